@@ -1,0 +1,26 @@
+# rfi_lane: the partition, hardened once and placed four times
+
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 32000
+
+[limits]
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+# main clock
+[[timing.clock]]
+name = ["clk"]
+modes = ["func"]
+period_ns = 8.47
+uncertainty_ns = [0.05, 0.25]
+
+# scan shift
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.25]
