@@ -265,8 +265,8 @@ An access is a four-phase handshake on ``reg_clk``. The host sets
 ``reg_req`` and holds all four until it sees ``reg_ack`` high. It then lowers
 ``reg_req``, and the flagger lowers ``reg_ack`` after it sees ``reg_req``
 low. The host starts the next access only after it has seen ``reg_ack`` low.
-Addresses are byte addresses of 32-bit words. An address that the map does
-not list reads 0, and a write to it is ignored, with a normal acknowledge.
+Addresses are byte addresses of 32-bit words and are decoded in full. An
+address that the map does not list, an unaligned one included, reads 0, and a write to it is ignored, with a normal acknowledge.
 
 3.2 Register map
 ----------------
@@ -291,7 +291,8 @@ status.
      - ``CONTROL``
      - RW
      - bit 0 ``enable`` (reset 1), bit 1 ``bypass`` (reset 0), bit 2
-       ``clear`` (write 1 to clear every counter, reads 0)
+       ``clear`` (write 1 to clear every counter, ``FRAME_ERRORS``
+       included, reads 0)
    * - 0x08
      - ``K_SAMPLE``
      - RW

@@ -199,7 +199,9 @@ A sample is flagged when either rule flags it. ``pk_flag[i]`` is that flag,
 and a flagged sample is replaced by its frequency median f on ``pk_data``
 unless ``bypass`` is 1, in which case every sample passes unchanged and the
 flags are still sent. During warm-up, and while ``enable`` is 0, every flag
-is 0, every sample passes unchanged and nothing is counted.
+is 0, every sample passes unchanged and no flag is counted.
+Frame errors are counted whenever the flagger is synchronized, warm-up
+included.
 ``FLAGGED_SAMPLESn`` counts the samples of lane n flagged by the sample rule
 and ``FLAGGED_CHANNELS`` the samples flagged by the channel rule, whatever
 ``bypass`` is.
