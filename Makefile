@@ -1,0 +1,63 @@
+# ----------------------------------------------------------------------------
+# Makefile    Dragonera-RFI build, test and hand-off targets
+# ----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+PYTHON     ?= python3
+JOBS       ?= 8
+LEVELS     := rfi_lane rfi_flagger
+CI_CHECKS  ?= lock,design,bench,mutants
+
+.PHONY: all ci model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
+
+all: ci
+
+# ----------------------------------------------------------------------------
+# Reference model and cases
+# ----------------------------------------------------------------------------
+
+model-test:
+	$(PYTHON) model/test_model.py
+
+cases:
+	$(PYTHON) model/gen_cases.py --out tests/cases
+
+# The committed cases must be exactly what the generator writes today
+cases-check:
+	rm -rf build/cases && mkdir -p build/cases
+	$(PYTHON) model/gen_cases.py --out build/cases
+	diff -r -q tests/cases build/cases --exclude='*.def' --exclude='*.mk' --exclude='*.json'
+
+# ----------------------------------------------------------------------------
+# Sign-off groups run in CI
+# ----------------------------------------------------------------------------
+
+bench:
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(JOBS) --out build/signoff/$$level.ci || exit 1; \
+	done
+
+# ----------------------------------------------------------------------------
+# Own checks beside the sign-off
+# ----------------------------------------------------------------------------
+
+reset-xsim:
+	$(PYTHON) scripts/reset_xsim.py
+
+# A netlist with the reset of the reg_ack flip-flop cut must fail
+reset-xsim-bad:
+	@if $(PYTHON) scripts/reset_xsim.py --break > build/reset_xsim_bad.log 2>&1; then \
+	  echo "reset_xsim passed on a broken reset"; exit 1; \
+	fi
+	@grep -q "reg_ack = x" build/reset_xsim_bad.log && echo "reset_xsim: broken reset detected"
+
+-include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-floorplan check-floorplan-bad signoff-early
+
+clean:
+	rm -rf build/*
