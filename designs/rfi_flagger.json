@@ -66,7 +66,8 @@
       "+test=reg_after_reset",
       "+test=reset_sweep",
       "+test=min_reset",
-      "+test=first_access"
+      "+test=first_access",
+      "+test=flags"
     ]
   },
   "spec": "doc/plan.rst",

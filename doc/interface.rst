@@ -408,8 +408,9 @@ resource is given in the table below.
        counters), and marks the copy stale
    * - ``reg_rst_n`` asserted while a transfer is in flight
      - the request is withdrawn by the reset. The ``clk`` side keeps its copy
-       and its counters. The host access is lost and ``reg_ack`` stays low
-       until the host lowers ``reg_req`` and starts again
+       and its counters. The access in progress is abandoned. If the host
+       still holds ``reg_req`` high when the reset ends, the access is
+       served once, as in the next row
    * - ``reg_req`` held high across ``reg_rst_n``
      - after the reset ends, the access is served once, after the transfer
        of the default copy
@@ -418,8 +419,10 @@ resource is given in the table below.
    * - two accesses
      - cannot meet, because the handshake orders them
 
-``STATUS.pending`` is 1 while the ``clk`` copy is stale or a transfer is in
-flight. ``STATUS.main_reset`` is 1 from the moment ``rst_n`` falls until the
+``STATUS.pending`` is 1 while the ``clk`` copy is stale, while the ``clk``
+domain is in reset, or while a push is in flight. The transfer of the
+``STATUS`` read itself does not count, so a read with nothing pending
+returns 0. ``STATUS.main_reset`` is 1 from the moment ``rst_n`` falls until the
 register file has seen the release of ``rst_n`` through its own two-stage
 synchronizer.
 

@@ -1,0 +1,445 @@
+.. ---------------------------------------------------------------------------
+.. physical.rst    Floorplan, power grid, clocking and budgets
+.. ---------------------------------------------------------------------------
+
+==========================================
+Dragonera-RFI physical implementation plan
+==========================================
+
+1. Design
+=========
+
+The chip's flagger is built in two levels. The partition ``rfi_lane`` is
+placed and routed once and its abstract is placed four times in the top
+``rfi_flagger``, as ``u_lane0`` to ``u_lane3`` from west to east. Both levels
+use the IHP SG13G2 standard cells and the kit's single-port memory
+RM_IHPSG13_1P_512x64_c2_bm_bist, four of them in every lane. The flow is
+OpenROAD-flow-scripts with the project's own floorplan, pin, macro, grid and
+scan scripts. Signal routing uses Metal2 to Metal5 in the lane and Metal2 to
+TopMetal1 at the top. TopMetal1 carries the lane's supply pins, and TopMetal2
+carries the top's supply straps.
+
+The main sizes follow from the memories. Each macro is 784.48 x 191.34 um, so
+the four of a lane cover 600,410 um2, more than the lane's cells will. The
+sizes below are derived from the synthesized netlist by the floorplan script
+of each level, which prints every term of the derivation.
+
+2. Lane floorplan
+=================
+
+2.1 Outline
+-----------
+
+The lane core is sized for a utilization of 52%, counted over cells and
+macros:
+
+    core = (macro area + placed cell area) / 0.52
+
+The placed cell area is estimated from the netlist before it is placed. The
+synthesized cells are counted without the buffers that synthesis inserts,
+which the floorplan removes. Every flip-flop then grows to its scan twin, and
+15% is added for the clock tree and timing repair. The terms at the current
+netlist are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - term
+     - value
+   * - synthesized cells, buffers aside
+     - 123,648 um2
+   * - scan flip-flops (1,541 x 14.5 um2)
+     - 22,368 um2
+   * - allowance for tree and repair, 15%
+     - 21,902 um2
+   * - placed cell estimate
+     - 167,918 um2
+   * - macros
+     - 600,410 um2
+   * - core area at 52%
+     - 1,477,553 um2
+
+The area leaves the lane's aspect free, and the strip fixes it (section 3.1).
+With a lane die of width W and height H, four lanes, two 40 um channels, a
+300 um shared column and two 10 um edges give a strip of 4 W + 400 um, and
+the lane height with the 100 um south band and a 10 um north edge gives a
+strip height of H + 110 um. A strip of 5:1 therefore needs
+
+    W = 1.25 H + 37.5 um
+
+and the core, inset by one site row (3.78 um) at the top and bottom and ten
+sites (4.8 um) at the sides, must hold the area above. Rounded to whole rows
+and sites, this gives the outline in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - width (um)
+     - height (um)
+   * - lane die
+     - 1,388.64
+     - 1,081.08
+   * - lane core
+     - 1,379.04
+     - 1,073.52
+   * - rows
+     - 2,873 sites
+     - 284 rows
+
+The placed lane holds 170,400 um2 of cells, so its utilization is 52.1%. The
+floorplan check accepts 52% within 2 points.
+
+2.2 Memory column and pin bands
+-------------------------------
+
+The four memories stand in one column at the west edge of the core. All of a
+memory's signal pins lie on one long edge, so two memories face each other
+across a pin band, and the read capture and write registers of both sit in
+that band at the pins. Memories 1 and 2 stand back to back, where no pin
+needs room. Memories 0 and 3 are flush with the core's north and south edges,
+and the two bands share the rest of the column height:
+
+    band = (1,073.52 um - 4 x 191.34 um) / 2 = 154.1 um
+
+The placement is listed in the table below, north to south. Memories are
+found by their master and taken in the order of their instance names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - memory
+     - orientation
+     - lower edge (um)
+     - pins
+   * - 0
+     - R0
+     - 885.96
+     - down, into band A
+   * - 1
+     - MX
+     - 540.54
+     - up, into band A
+   * - 2
+     - R0
+     - 349.20
+     - down, into band B, back to back with memory 1
+   * - 3
+     - MX
+     - 3.78
+     - up, into band B
+
+Each memory keeps a 10 um keep-out on every side, in which no row is made.
+The window register, its update logic and the statistics are placed in the
+logic column east of the memories, 574 um wide, level with the two bands.
+
+2.3 Lane pins
+-------------
+
+All signal pins are on Metal4 on the south edge, within the logic column, so
+that the top reaches them from its south band. They are spread evenly from
+west to east in the order of the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - group
+     - ports
+   * - scan input
+     - ``scan_en``, ``scan_in[7:0]``
+   * - inputs
+     - ``rst_n``, ``in_valid``, ``in_first``, ``in_seed``, ``in_warm``,
+       ``in_sample[11:0]``, ``in_group[8:0]``, ``cfg_sample_k[7:0]``
+   * - clock
+     - ``clk``, in the middle of the row
+   * - outputs
+     - ``out_median_valid``, ``out_median[11:0]``,
+       ``out_stored_median[11:0]``, ``out_flag_valid``, ``out_flag``,
+       ``out_sample[11:0]``
+   * - scan output
+     - ``scan_out[7:0]``
+
+3. Strip floorplan
+==================
+
+3.1 Outline
+-----------
+
+The strip takes the lane's die height plus the south band and a north edge,
+and five times that as its width. The shared column takes the width that the
+four lanes and the two channels leave. The resulting sizes are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - strip die
+     - 5,959.04 x 1,191.80 um (5.00:1)
+   * - strip core
+     - 5,938.56 x 1,168.02 um
+   * - shared column
+     - 304.0 um
+   * - south band, below the lanes
+     - 96.9 um
+   * - channels u_lane0/u_lane1 and u_lane2/u_lane3
+     - 40.0 um each
+
+3.2 Lane placement
+------------------
+
+The lanes are flush with the core's north edge. ``u_lane2`` and ``u_lane3``
+are mirrored about the vertical axis, so that every logic column faces the
+shared column, as the table below shows. The two channels are kept free of
+cells by placement blockages and serve only routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - instance
+     - orientation
+     - logic column
+   * - ``u_lane0``
+     - R0
+     - east side
+   * - ``u_lane1``
+     - R0
+     - east side, next to the shared column
+   * - ``u_lane2``
+     - MY
+     - west side, next to the shared column
+   * - ``u_lane3``
+     - MY
+     - west side
+
+3.3 Strip pins
+--------------
+
+The pins are placed by interface, as listed in the table below. The west
+pins enter the south band below ``u_lane0`` and run east in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - edge
+     - layer
+     - ports
+   * - north, over the shared column
+     - Metal4
+     - ``bf_valid``, ``bf_sof``, ``bf_data[47:0]``
+   * - south, under the shared column
+     - Metal4
+     - ``pk_valid``, ``pk_sof``, ``pk_flag[3:0]``, ``pk_data[47:0]``
+   * - west, within the south band
+     - Metal3
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``rst_n``, ``clk``,
+       ``reg_clk``, ``reg_rst_n``, the register port
+
+4. Power grid
+=============
+
+4.1 Lane grid
+-------------
+
+The lane grid is listed in the table below. The Metal1 rails are joined
+straight to the TopMetal1 straps, which are the lane's supply pins. Metal5 is
+used only over the memories. A Metal5 strap across the rows would lie on
+rails of the other net and block their via stacks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - Metal1
+     - 0.44
+     - 3.78
+     - rails on every row
+   * - Metal5
+     - 2.20
+     - 20.0
+     - over each memory, crossing its Metal4 pins ``VDD!``,
+       ``VDDARRAY!`` (both VDD) and ``VSS!``
+   * - TopMetal1
+     - 2.20
+     - 75.6
+     - straps over the whole lane, supply pins
+
+4.2 Strip grid
+--------------
+
+The strip grid is listed in the table below. TopMetal1 straps serve the
+top's own rows and stop at the lanes, whose abstracts block that layer.
+TopMetal2 straps run across the whole strip to its west and east edges. Over
+each lane a macro grid adds only the vias from TopMetal2 to the lane's
+TopMetal1 pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - layer
+     - width (um)
+     - pitch (um)
+     - use
+   * - Metal1
+     - 0.44
+     - 3.78
+     - rails in the top's rows
+   * - TopMetal1
+     - 2.20
+     - 75.6
+     - straps in the top's rows
+   * - TopMetal2
+     - 10.0
+     - 60.0
+     - straps across the strip, supply pins at both ends
+
+4.3 Drop budget
+---------------
+
+The static drop limit of 3% of 1.2 V is split into 1.5% (18 mV) inside the
+lane, fed at its TopMetal1 pins, and 1.5% at the top, fed at both ends of the
+TopMetal2 straps.
+
+A lane draws 27 mW at the typical corner with an input activity of 0.2 and
+no clock tree (placement estimate), and 35 mW is taken with the tree. With
+30 mW for the top's own logic, the strip draws about 170 mW, or 142 mA. A
+TopMetal2 strap of 10 um (0.0145 ohm/square) across 5,959 um has 8.6 ohm,
+and fed at both ends under an even load it drops I R / 8 at its middle. With
+19 straps a net, each carries 7.5 mA and drops 8.1 mV, which is 0.7% against
+the 1.5% allowed. The straps therefore serve up to about 380 mW.
+
+Inside the lane a Metal1 rail runs at most 37.8 um from a via stack of its
+own net. At the lane's power density a rail segment carries a few
+microamperes, so the lane's own drop is well under 0.1%.
+
+5. Clocking
+===========
+
+``clk`` and ``reg_clk`` enter on the west edge within the south band. The
+``clk`` trunk runs east along the band, with repeaters, to the shared column
+and to a tap under each lane's ``clk`` pin in the middle of its pin row. The
+top's tree is balanced to the lanes' insertion delay as their timing views
+state it. ``reg_clk`` serves only the register file and its synchronizers.
+
+The memory read path sets the lane's clock structure. ``A_DOUT`` settles
+6.42 to 6.66 ns after ``A_CLK`` at the slow corner, and the capture flip-flop
+needs 0.39 ns of setup, which leaves 1.2 ns of the period after the 0.25 ns
+uncertainty. The memory inputs need up to 0.85 ns of hold at the slow corner
+and 0.36 ns at the fast corner, more than a flip-flop's clock-to-output
+(0.13 ns at the fast corner). Each memory's ``A_CLK`` is therefore clocked
+0.9 ns ahead of its band registers. The margins that result are listed in the
+table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - without advance
+     - with 0.9 ns advance
+   * - read data to capture register, slow, setup
+     - 1.2 ns
+     - 2.1 ns
+   * - band register to memory input, fast, hold
+     - -0.28 ns
+     - 0.62 ns
+   * - band register to memory input, slow, hold
+     - -0.58 ns
+     - 0.32 ns
+
+The memory clock pins are taken off the register tree before clock tree
+synthesis and joined again after it at a tap whose arrival is 0.9 ns earlier
+than the mean of the band registers. The register tree uses clusters of at
+most 8 sinks, the Liberty fanout limit of the kit, and a buffer distance of
+100 um.
+
+6. Timing budgets
+=================
+
+6.1 Lane budget, first set
+--------------------------
+
+Every lane input goes straight into an input flip-flop and every output comes
+straight from an output flip-flop, so one budget serves all four instances.
+The route from the shared column to the far lanes (``u_lane0``,
+``u_lane3``) is up to about 2 mm, and the top is given most of the period for
+it. The lane keeps 8.47 - 6.5 = 1.97 ns for a port buffer, a short wire and
+the flip-flop's setup or clock-to-output, 0.25 ns of uncertainty included.
+The synchronized reset fans out to about 1,600 flip-flops inside the lane, so
+it keeps 4.47 ns for its tree and the recovery time. The minimum delays come
+from the near lanes (``u_lane1``, ``u_lane2``), whose routes are short: a
+fast-corner clock-to-output and a few hundred micrometres of wire give at
+least 0.2 ns. Delays count from the mean clock arrival at the lane's
+registers. The budget is listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 30
+
+   * - ports
+     - min (ns)
+     - max (ns)
+     - mode
+   * - ``in_*``, ``cfg_sample_k``, inputs
+     - 0.2
+     - 6.5
+     - functional
+   * - ``rst_n``, input
+     - 0.2
+     - 4.0
+     - functional
+   * - ``out_*``, outputs
+     - 0.2
+     - 6.5
+     - functional
+   * - ``scan_*``
+     - 0
+     - 50% of the period
+     - functional
+   * - every port
+     - 0
+     - 20.0
+     - scan shift
+
+Drivers are sg13g2_buf_4 and loads 20 fF, as at the top.
+
+6.2 Constraint modes
+--------------------
+
+The implementation flow uses one constraint file a level, in which
+``scan_en`` is left free so that shift paths are timed at the functional
+period and receive hold repair. Its setup paths get four periods, because it
+changes only at the 40 ns shift clock. The sign-off modes hold ``scan_en`` at
+0 (``func``) or 1 (``shift``) by case analysis. In ``shift`` both clocks run
+at 40 ns and every port has 20 ns.
+
+At the top, ``clk`` and ``reg_clk`` meet only in the configuration
+handshake. Each crossing is bounded to one ``clk`` period by
+``set_max_delay -ignore_clock_latency`` with its hold check removed, and the
+raw resets are bounded the same way from their pins.
+
+7. Scan
+=======
+
+Every flip-flop is swapped for its scan twin after the floorplan and before
+the grid is built, except the stages of the synchronizer wrappers. Those are
+the modules whose name contains ``sync`` and that hold no other module, kept
+as hierarchy by synthesis for this purpose. Until the chains are stitched,
+each scan input holds its own flip-flop's output, which leaves function and
+timing unchanged. Each lane gets eight balanced chains, stitched by location
+after global placement, and the top's chain j runs through chain j of
+``u_lane0`` and ``u_lane1``, the top's segment j, then chain j of
+``u_lane2`` and ``u_lane3``.

@@ -1,0 +1,311 @@
+.. ---------------------------------------------------------------------------
+.. verification.rst    Test plan of the flagger testbench
+.. ---------------------------------------------------------------------------
+
+=================================
+Dragonera-RFI verification plan
+=================================
+
+1. Testbench
+============
+
+The testbench ``rfi_flagger_tb`` (tb/rfi_flagger_tb.sv) places the top
+``rfi_flagger`` once as ``dut`` and works at its ports only. The expected
+results come from the specification and from the case files of the reference
+model, never from the RTL. The partition ``rfi_lane`` has no bench of its own
+and is tested where it stands, because every beat carries one sample to each
+of the four lane instances.
+
+The bench is built by Verilator with ``--binary --timing`` and runs once for
+each run of section 3, selected by ``+test=NAME``. ``+period_ns`` sets the
+period of ``clk``. ``reg_clk`` runs at 40 ns, and its first edge is delayed
+by ``+phase_ps`` or, without that plusarg, by a delay derived from the run
+name, so the two clocks meet at a different phase in every run. A run
+passes when its last line is ``BENCH PASS``. Each error prints a line that
+begins with ``BENCH FAIL``, and a run stops after five errors or when its
+watchdog expires.
+
+1.1 Start and reset
+-------------------
+
+Both resets are asserted 1 ns after time 0, so that every asynchronous reset
+sees an edge, and are held for 200 ns (160 ns in ``min_reset``). The port
+checks start two clock edges after the assertion. Gate-level runs begin from
+random states and random memory contents, and nothing before that point is
+judged.
+
+Every later ``rst_n`` assertion drops the expected output beats that are
+still in the pipeline. A reset that starts on a falling edge of ``clk`` is
+asserted 10 ps after it, so that the output monitor has already taken the
+beat of that cycle.
+
+1.2 Stimulus
+------------
+
+The stream is driven on the falling edge of ``clk`` and taken by the next
+rising edge, which defines the input cycle of a beat. Idle cycles carry
+random ``bf_sof`` and ``bf_data``, and ``scan_in`` changes in every cycle
+with ``scan_en`` at 0, so the design must ignore all three.
+
+The register host keeps to the four-phase protocol of the interface
+specification (section 3.1). It changes its inputs 10 ns after the rising
+edge of ``reg_clk``, inside the input window of 20 ns, and waits 16 idle
+cycles of ``clk`` before every access, so the counters are exact when read.
+After ``reg_ack`` it keeps ``reg_req`` high for zero to two more periods,
+chosen at random. An access that has no ``reg_ack`` within 100 periods of
+``reg_clk`` fails.
+Outside an access ``reg_write``, ``reg_addr`` and ``reg_wdata`` carry random
+values.
+
+The directed runs of section 3 other than ``test=flags`` build short
+streams of random beats, with an idle cycle about one time in seven. They
+stay within the warm-up of two frames, in which every accepted beat must
+leave unchanged and unflagged, so their expected outputs need no model. A
+``bf_sof`` on a beat other than the first beat of a frame counts one frame
+error and restarts the warm-up, which gives a known ``FRAME_ERRORS`` count
+after a few beats.
+
+1.3 Case files
+--------------
+
+The case runs execute tests/cases/NAME.case, written by the reference model.
+A case starts 400 cycles of ``clk`` after both resets end. The commands are
+listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - command
+     - action
+   * - ``I n``
+     - n idle cycles, n at least 1
+   * - ``B s d e``
+     - one beat with ``bf_sof`` = s and ``bf_data`` = d (12 hex digits). e is
+       ``-`` for a beat that gives no output, else ``f:p`` with the expected
+       ``pk_flag`` (1 hex digit) and ``pk_data`` (12 hex digits)
+   * - ``W aa v``
+     - 16 idle cycles, then a write of v (8 hex digits) to address aa
+   * - ``R aa v``
+     - 16 idle cycles, then a read of address aa that must return v exactly
+   * - ``X which n``
+     - ``rst_n`` (``main``), ``reg_rst_n`` (``reg``) or both (``both``)
+       asserted for n ns, at least 160, while the following commands go on
+   * - ``E``
+     - end of the case, after which every expected beat must have been seen
+
+A ``W`` or ``R`` that follows an ``X`` waits until 400 ns after the reset
+ends. The whole file is read before the first command runs. A file that is
+missing, a line that does not parse, a missing ``E`` and a command after
+``E`` each fail the run.
+
+1.4 Flag reference
+------------------
+
+In ``test=flags`` every channel c holds a constant power p(c), and an
+impulse replaces a sample at most once in 16 time indices of its channel.
+Every window after warm-up then holds at least 15 copies of p(c), so the
+time median is p(c) and the MAD is 0. The expected results follow from the
+plan (sections 3.1 to 3.6) as listed in the table below, with f(c) the
+median of p(c-2) to p(c+2), mirrored at the band edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - result
+     - expected value
+   * - sample rule
+     - flagged when the sample differs from p(c)
+   * - channel rule
+     - flagged when 16 x abs(p(c) - f(c)) > k_channel x f(c)
+   * - ``pk_data``
+     - f(c) for a flagged sample unless ``bypass`` is 1, else the sample
+   * - counters
+     - the sums of the two rules per lane and over all lanes
+
+The powers span the full 12-bit range with 0 and 4095 at both band edges,
+so about half of the samples are flagged at a k_channel of 0.5.
+
+2. Checks
+=========
+
+The checks in the table below apply in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - check
+     - rule
+   * - output beat
+     - each cycle with ``pk_valid`` at 1 takes the oldest expected beat, and
+       ``pk_sof``, ``pk_flag`` and ``pk_data`` must equal it
+   * - latency
+     - output cycle minus input cycle is exactly 11 for every beat
+   * - missing beat
+     - an expected beat with no output 11 cycles after its input fails at once
+   * - unexpected beat
+     - ``pk_valid`` at 1 with no expected beat fails
+   * - idle outputs
+     - ``pk_sof``, ``pk_data`` and ``pk_flag`` are 0 while ``pk_valid`` is 0
+   * - main reset
+     - ``pk_valid`` is 0 while ``rst_n`` is asserted
+   * - read data
+     - ``reg_rdata`` is 0 unless ``reg_ack`` is high for a read, and stays
+       stable while ``reg_ack`` is high
+   * - register reset
+     - ``reg_ack`` and ``reg_rdata`` are 0 while ``reg_rst_n`` is asserted
+   * - handshake
+     - ``reg_ack`` rises only on an edge that sees ``reg_req`` high, and falls
+       only on an edge that sees it low or after ``reg_rst_n``
+   * - unknown values
+     - no output other than ``scan_out`` is X or Z
+   * - watchdog
+     - each run ends within a time limit derived from its content
+
+3. Runs
+=======
+
+The runs are listed in the table below and named by their plusargs. The
+design review findings that each run closes are given in the last column.
+Findings R5 (window length), R6 (memory hold timing) and R7 (reset
+synchronizers in scan) are closed outside the bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 62 18
+
+   * - run
+     - content
+     - findings
+   * - ``test=workload``
+     - workload.case: traffic with no idle cycle for at least three frames
+       from synchronization, noise-like power with impulses and persistently high
+       channels, counters read at the end. Prints the figures of section 4
+     - R1
+   * - ``test=idle``
+     - idle.case: idle runs of 8, 18, 92 and 737 cycles inside a block,
+       between blocks and at the frame boundary, after warm-up, and single
+       idle cycles about one in seven. The latency is checked on every beat
+     - R1
+   * - ``test=mad``
+     - mad.case: the window of eight 100s, seven 101s and one 140 with a
+       sample 101 at ``K_SAMPLE`` = 0x10, which must be flagged, and windows
+       in which the deviations of rank 7 and 8 differ
+     - R2
+   * - ``test=config``
+     - config.case: bypass, enable and resynchronization, threshold changes,
+       counter clear, read-back of every register, unmapped addresses, ID
+     -
+   * - ``test=soferr``
+     - soferr.case: ``bf_sof`` at an unexpected beat, a missing ``bf_sof``,
+       ``FRAME_ERRORS``, flags at both band edges
+     -
+   * - ``test=reset``
+     - reset.case: each reset alone and both together in mid-traffic, with
+       counters and ``STATUS`` read after each
+     -
+   * - ``test=reg_after_reset``
+     - a ``CONTROL`` write of 0 in each of the first eight cycles of
+       ``reg_clk`` after ``rst_n`` alone and after ``reg_rst_n`` alone, and
+       one request held high across ``reg_rst_n``. Every access must
+       complete, the written values read back, and a stream with ``bf_sof``
+       must then give no output, which shows that the ``clk`` side took
+       ``enable`` = 0 and not an older or default copy
+     - R3
+   * - ``test=reset_sweep``
+     - ``rst_n`` asserted in each ``clk`` cycle of a ``FRAME_ERRORS`` read,
+       and ``reg_rst_n`` in each cycle of a ``CONTROL`` write that carries a
+       clear, each at three phases between the clocks. The design must then
+       work normally
+     - R4, R8
+   * - ``test=min_reset``
+     - each reset for 160 ns alone and together, including the first reset
+       from the start state, then each of them in each ``clk`` cycle of a
+       ``CONTROL`` write. The design must synchronize afterwards, pass a
+       short stream and read back its registers
+     -
+   * - ``test=first_access``
+     - a register access in the first ``reg_clk`` cycle after each reset, a
+       stream running through ``reg_rst_n``, and beats with ``bf_sof`` in
+       the first five ``clk`` cycles after ``rst_n`` and after both resets,
+       which must be discarded together with the rest of their frame
+     - R8
+   * - ``test=flags``
+     - a constant power on every channel, with at most one impulse in any
+       window, for two frames of warm-up and two flagged frames. The flags,
+       the substitutes and the counters are computed in the bench (section
+       1.4). ``K_CHANNEL`` takes the values 0x08, 0x21, 0x5E (with bypass)
+       and 0x93 (after a clear), and the counters are read after each
+     -
+   * - all runs
+     - the checks of section 2
+     -
+
+The outcomes accepted in the sweeps are those of the interface
+specification (section 3.4) and are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - event
+     - accepted outcome
+   * - ``rst_n`` during a counter read of N
+     - the read completes before the reset ends and returns N or 0, and N
+       if ``reg_ack`` was seen before the reset
+   * - ``reg_rst_n`` during a write with clear
+     - the counter reads 0 if ``reg_ack`` was seen, else its old value or 0.
+       The registers read their reset values, and synchronization is kept
+   * - ``rst_n`` during a ``CONTROL`` write
+     - the write completes, and the written value reaches the ``clk`` side
+       when it leaves reset
+   * - read of ``STATUS`` while ``main_reset`` is 1
+     - exactly ``main_reset`` and ``pending`` set
+   * - access in the first ``reg_clk`` cycle after ``reg_rst_n``
+     - served after the push of the reset values, counters kept
+
+4. Figures
+==========
+
+The workload run prints two figures. The throughput counts every output beat
+of the run and divides four samples per beat by the time from the first to
+the last output beat plus one period. With no idle cycle it is 4 / 8.47 ns
+= 472.3 Msamples/s. The latency is the largest output cycle minus input
+cycle seen. The figures and their goals are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - figure
+     - unit
+     - goal
+   * - ``msamples_per_s``
+     - Msamples/s
+     - at least 472
+   * - ``latency_cycles``
+     - ``clk`` cycles
+     - at most 26
+
+5. Not covered
+==============
+
+The bench does not cover the following.
+
+* The flagging function with a MAD above 0, and so ``K_SAMPLE``, is judged
+  only through the case files, and so only as far as the model's cases
+  reach. The other directed runs judge pass-through in warm-up.
+* ``STATUS.pending`` in a read served by a transfer, because the
+  specification does not fix whether that transfer still counts as in
+  flight. It is judged during ``main_reset`` and in the case files.
+* A request held high through a ``reg_rst_n`` that meets a transfer in
+  flight. The rows of the interface specification (section 3.4) for a reset
+  during a transfer and for a request held across a reset give different
+  outcomes for it, so the bench host lowers ``reg_req`` when ``reg_rst_n``
+  meets its access.
+* Window lengths other than the one built, scan shift and capture, and
+  ``scan_out``, which is not judged in functional runs.
+* The port latencies of the lane (3 and 7 cycles), which are not visible at
+  the top ports.
