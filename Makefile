@@ -32,10 +32,16 @@ cases-check:
 # Sign-off groups run in CI
 # ----------------------------------------------------------------------------
 
+# Both levels side by side, each on half the cores
 bench:
-	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $(JOBS) --out build/signoff/$$level.ci || exit 1; \
-	done
+	mkdir -p build/signoff
+	pids=""; for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml --only $(CI_CHECKS) -j $$(( $(JOBS) / 2 )) \
+	    --out build/signoff/$$level.ci > build/signoff/$$level.ci.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for level in $(LEVELS); do tail -n 25 build/signoff/$$level.ci.log; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Own checks beside the sign-off
@@ -57,7 +63,8 @@ reset-xsim-bad:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-floorplan check-floorplan-bad signoff-early
+ci: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
+    top-place check-floorplan-top signoff-early
 
 clean:
 	rm -rf build/*

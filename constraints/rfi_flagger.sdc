@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# rfi_flagger.sdc    Top constraints for the implementation flow
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------------
+
+create_clock -name clk     -period 8.47 [get_ports clk]
+create_clock -name reg_clk -period 40.0 [get_ports reg_clk]
+set_clock_uncertainty -setup 0.25 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set main_clock     [at_mean_arrival clk]
+set register_clock [at_mean_arrival reg_clk]
+
+# ----------------------------------------------------------------------------
+# Beamformer input and packetizer output
+# ----------------------------------------------------------------------------
+
+set beamformer [get_ports {bf_valid bf_sof bf_data[*]}]
+set packetizer [get_ports {pk_valid pk_sof pk_data[*] pk_flag[*]}]
+
+set_input_delay  {*}$main_clock -max 3.8 $beamformer
+set_input_delay  {*}$main_clock -min 0.0 $beamformer
+set_output_delay {*}$main_clock -max 3.4 $packetizer
+set_output_delay {*}$main_clock -min 0.0 $packetizer
+
+# ----------------------------------------------------------------------------
+# Register port
+# ----------------------------------------------------------------------------
+
+set register_inputs  [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
+set register_outputs [get_ports {reg_ack reg_rdata[*]}]
+
+set_input_delay  {*}$register_clock -max 20.0 $register_inputs
+set_input_delay  {*}$register_clock -min 0.0  $register_inputs
+set_output_delay {*}$register_clock -max 20.0 $register_outputs
+set_output_delay {*}$register_clock -min 0.0  $register_outputs
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# scan_en is left free here, so that shift paths are timed at the functional
+# period and receive hold repair. The sign-off modes hold it by case analysis.
+set_input_delay  {*}$main_clock -max 4.235 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$main_clock -min 0.0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$main_clock -max 4.235 [get_ports {scan_out[*]}]
+set_output_delay {*}$main_clock -min 0.0   [get_ports {scan_out[*]}]
+
+# scan_en changes only between shift and capture, at the 40 ns shift clock,
+# so its paths get four clk periods for setup.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+# Hold stays on the launching edge.
+set_multicycle_path -hold  3 -from [get_ports scan_en]
+# Into the reg_clk domain the crossing bound would take over, so setup from
+# scan_en there is left to the shift mode, where both clocks run at 40 ns.
+set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
+
+# ----------------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------------
+
+# rst_n and reg_rst_n are asserted at any time and reach only the reset
+# synchronizers. The bound keeps their routes within one period of clk.
+set_max_delay 8.47 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# No hold relation exists to an edge of either clock.
+set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Crossings between clk and reg_clk
+# ----------------------------------------------------------------------------
+
+# The domains meet only in the configuration handshake: the request and
+# acknowledge pass two-stage synchronizers, and the transfer data and the
+# counter snapshot are held stable until a synchronized edge captures them.
+# One clk period bounds every crossing route, which keeps the skew between
+# held bits well inside the two synchronizer periods.
+set_max_delay 8.47 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+# The same bound from the register file into the clk domain.
+set_max_delay 8.47 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+
+# Values that cross are stable for at least two periods of the capturing
+# clock, so no hold check applies from clk to reg_clk.
+set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
+# Nor from reg_clk to clk, for the same reason.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]

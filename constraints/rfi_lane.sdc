@@ -1,0 +1,61 @@
+# ----------------------------------------------------------------------------
+# rfi_lane.sdc    Lane constraints for the implementation flow
+# ----------------------------------------------------------------------------
+
+# ----------------------------------------------------------------------------
+# Clock
+# ----------------------------------------------------------------------------
+
+create_clock -name clk -period 8.47 [get_ports clk]
+set_clock_uncertainty -setup 0.25 [get_clocks clk]
+set_clock_uncertainty -hold  0.05 [get_clocks clk]
+
+# On-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late  1.05
+
+# ----------------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------------
+
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+set_load 0.020 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# ----------------------------------------------------------------------------
+# Data interface from and to the top
+# ----------------------------------------------------------------------------
+
+set data_inputs  [get_ports {in_valid in_first in_seed in_warm in_sample[*] in_group[*] cfg_sample_k[*]}]
+set data_outputs [get_ports {out_median_valid out_median[*] out_stored_median[*] out_flag_valid out_flag out_sample[*]}]
+
+set_input_delay  {*}$outside -max 6.50 $data_inputs
+set_input_delay  {*}$outside -min 0.20 $data_inputs
+set_output_delay {*}$outside -max 6.50 $data_outputs
+set_output_delay {*}$outside -min 0.20 $data_outputs
+
+# ----------------------------------------------------------------------------
+# Reset, released by the synchronizer at the top
+# ----------------------------------------------------------------------------
+
+set_input_delay {*}$outside -max 4.00 [get_ports rst_n]
+set_input_delay {*}$outside -min 0.20 [get_ports rst_n]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+# scan_en is left free here, so that shift paths are timed at the functional
+# period and receive hold repair. The sign-off modes hold it by case analysis.
+set_input_delay  {*}$outside -max 4.235 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 4.235 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0   [get_ports {scan_out[*]}]
+
+# scan_en changes only between shift and capture, at the 40 ns shift clock,
+# so its paths get four clk periods for setup.
+set_multicycle_path -setup 4 -from [get_ports scan_en]
+# Hold stays on the launching edge.
+set_multicycle_path -hold  3 -from [get_ports scan_en]

@@ -1,0 +1,97 @@
+# ----------------------------------------------------------------------------
+# floorplan.tcl    Lane outline from the synthesized area
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set site_width 0.48
+set row_height 3.78
+
+# ----------------------------------------------------------------------------
+# Areas of the netlist
+# ----------------------------------------------------------------------------
+
+set scan_twin [dict create]
+foreach pair $::env(RFI_SCAN_MAP) {
+  lassign [split $pair :] plain scan
+  dict set scan_twin $plain $scan
+}
+
+set macro_area 0.0
+set cell_area  0.0
+set scan_area  0.0
+set db [ord::get_db]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  # Yosys buffers are removed later in this stage
+  if {[string match sg13g2_buf_* [$master getName]]} continue
+  set cell_area [expr {$cell_area + $area}]
+  if {[dict exists $scan_twin [$master getName]]} {
+    set twin [$db findMaster [dict get $scan_twin [$master getName]]]
+    set scan_area [expr {$scan_area + double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu - $area}]
+  }
+}
+if {$macro_area == 0.0 || $cell_area == 0.0} {
+  utl::error FLW 901 "lane netlist has no macros or no cells"
+}
+
+# Clock tree and repair come on top of the scan netlist
+set placed_area [expr {($cell_area + $scan_area) * (1.0 + $::env(RFI_CELL_ALLOWANCE))}]
+set core_area   [expr {($macro_area + $placed_area) / $::env(RFI_UTILIZATION)}]
+
+# ----------------------------------------------------------------------------
+# Outline trimmed to the 5:1 strip
+# ----------------------------------------------------------------------------
+
+# Strip width   = 4 W + 2 channel + shared column + 2 edge
+# Strip height  = H + south band + edge
+# With width = aspect x height, the lane width follows from its height, and
+# the core area fixes the height.
+set margin_x [expr {round($::env(RFI_LANE_MARGIN) / $site_width) * $site_width}]
+set margin_y [expr {round($::env(RFI_LANE_MARGIN) / $row_height) * $row_height}]
+set aspect   $::env(RFI_STRIP_ASPECT)
+set fixed_x  [expr {2 * $::env(RFI_STRIP_CHANNEL) + $::env(RFI_SHARED_COLUMN) + 2 * $::env(RFI_STRIP_EDGE)}]
+set fixed_y  [expr {$::env(RFI_SOUTH_BAND) + $::env(RFI_STRIP_EDGE)}]
+
+# (a H + b - 2 mx) (H - 2 my) = core area, with W = a H + b
+set a [expr {$aspect / 4.0}]
+set b [expr {($aspect * $fixed_y - $fixed_x) / 4.0}]
+set p [expr {$b - 2 * $margin_x - 2 * $margin_y * $a}]
+set q [expr {-2 * $margin_y * ($b - 2 * $margin_x) - $core_area}]
+set die_height [expr {(-$p + sqrt($p * $p - 4 * $a * $q)) / (2 * $a)}]
+
+set rows        [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set die_height  [expr {$core_height + 2 * $margin_y}]
+set sites       [expr {round(($a * $die_height + $b - 2 * $margin_x) / $site_width)}]
+set core_width  [expr {$sites * $site_width}]
+set die_width   [expr {$core_width + 2 * $margin_x}]
+
+# The macro column and its pin bands must fit
+set sram_master [$db findMaster $::env(SRAM_NAME)]
+set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
+set band [expr {($core_height - 4 * $sram_height - $::env(RFI_MACRO_GAP)) / 2.0}]
+if {$band < 4 * $::env(RFI_MACRO_HALO)} {
+  utl::error FLW 902 "pin bands of [format %.1f $band] um are too low for the halos"
+}
+
+set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
+  [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
+
+puts "Lane outline"
+puts [format "  %-36s %10.0f um2" "cells, buffers aside" $cell_area]
+puts [format "  %-36s %10.0f um2" "scan flip-flop increase" $scan_area]
+puts [format "  %-36s %10.0f um2" "placed estimate (+[expr {round(100 * $::env(RFI_CELL_ALLOWANCE))}]% tree, repair)" $placed_area]
+puts [format "  %-36s %10.0f um2" "macros" $macro_area]
+puts [format "  %-36s %10.0f um2" "core at $::env(RFI_UTILIZATION)" $core_area]
+puts [format "  %-36s %10.2f x %.2f um" "core" $core_width $core_height]
+puts [format "  %-36s %10.2f x %.2f um" "die" $die_width $die_height]
+puts [format "  %-36s %10.1f um" "pin band height" $band]
+puts [format "  %-36s %10.3f" "strip aspect" \
+  [expr {(4 * $die_width + $fixed_x) / ($die_height + $fixed_y)}]]

@@ -1,0 +1,128 @@
+# rfi_flagger: sign-off configuration of the top strip
+
+include = "signoff/rfi_flagger.limits.toml"
+design  = "designs/rfi_flagger.json"
+
+[files]
+synth = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/1_2_yosys.v"
+odb   = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/6_final.odb"
+gds   = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfi_flagger_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfi_flagger_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Lane partition and memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "rfi_lane"
+lef  = "build/rfi_lane/views/rfi_lane.lef"
+gds  = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/6_final.gds"
+lib  = { slow = "build/rfi_lane/views/rfi_lane_slow.lib", typical = "build/rfi_lane/views/rfi_lane_typ.lib", fast = "build/rfi_lane/views/rfi_lane_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also sets the main_reset status synchronizer in the reg_clk domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in scan shift the synchronized resets are held released by scan_en, so the raw resets reach the chains only through the synchronizer stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.transfer_request", "u_config_sync.transfer_acknowledge"]
+reason = "four-phase configuration handshake: request and acknowledge each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.transfer_enable", "u_register_file.transfer_bypass", "u_register_file.transfer_k_sample", "u_register_file.transfer_k_channel", "u_register_file.transfer_clear"]
+reason = "transfer data is held stable from the request until the acknowledge returns, and the clk side loads it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.snapshot_counters", "u_config_sync.snapshot_synced", "u_config_sync.snapshot_warm"]
+reason = "the counter snapshot is taken under the synchronized request and read in the reg_clk domain only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched in the layout"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The chip grid feeds the strip at the west and east ends of its TopMetal2
+# straps, 2 um inside the die edge, one point a strap end. The points follow
+# the strip grid (offset 20 um, pitch 60 um) on the 5,959.04 x 1,191.80 um die.
+[power]
+mode = "func"
+sources.VDD = [
+  ["TopMetal2", 2.0, 61.34], ["TopMetal2", 5957.04, 61.34],
+  ["TopMetal2", 2.0, 121.34], ["TopMetal2", 5957.04, 121.34],
+  ["TopMetal2", 2.0, 181.34], ["TopMetal2", 5957.04, 181.34],
+  ["TopMetal2", 2.0, 241.34], ["TopMetal2", 5957.04, 241.34],
+  ["TopMetal2", 2.0, 301.34], ["TopMetal2", 5957.04, 301.34],
+  ["TopMetal2", 2.0, 361.34], ["TopMetal2", 5957.04, 361.34],
+  ["TopMetal2", 2.0, 421.34], ["TopMetal2", 5957.04, 421.34],
+  ["TopMetal2", 2.0, 481.34], ["TopMetal2", 5957.04, 481.34],
+  ["TopMetal2", 2.0, 541.34], ["TopMetal2", 5957.04, 541.34],
+  ["TopMetal2", 2.0, 601.34], ["TopMetal2", 5957.04, 601.34],
+  ["TopMetal2", 2.0, 661.34], ["TopMetal2", 5957.04, 661.34],
+  ["TopMetal2", 2.0, 721.34], ["TopMetal2", 5957.04, 721.34],
+  ["TopMetal2", 2.0, 781.34], ["TopMetal2", 5957.04, 781.34],
+  ["TopMetal2", 2.0, 841.34], ["TopMetal2", 5957.04, 841.34],
+  ["TopMetal2", 2.0, 901.34], ["TopMetal2", 5957.04, 901.34],
+  ["TopMetal2", 2.0, 961.34], ["TopMetal2", 5957.04, 961.34],
+  ["TopMetal2", 2.0, 1021.34], ["TopMetal2", 5957.04, 1021.34],
+  ["TopMetal2", 2.0, 1081.34], ["TopMetal2", 5957.04, 1081.34],
+  ["TopMetal2", 2.0, 1141.34], ["TopMetal2", 5957.04, 1141.34],
+]
+sources.VSS = [
+  ["TopMetal2", 2.0, 31.34], ["TopMetal2", 5957.04, 31.34],
+  ["TopMetal2", 2.0, 91.34], ["TopMetal2", 5957.04, 91.34],
+  ["TopMetal2", 2.0, 151.34], ["TopMetal2", 5957.04, 151.34],
+  ["TopMetal2", 2.0, 211.34], ["TopMetal2", 5957.04, 211.34],
+  ["TopMetal2", 2.0, 271.34], ["TopMetal2", 5957.04, 271.34],
+  ["TopMetal2", 2.0, 331.34], ["TopMetal2", 5957.04, 331.34],
+  ["TopMetal2", 2.0, 391.34], ["TopMetal2", 5957.04, 391.34],
+  ["TopMetal2", 2.0, 451.34], ["TopMetal2", 5957.04, 451.34],
+  ["TopMetal2", 2.0, 511.34], ["TopMetal2", 5957.04, 511.34],
+  ["TopMetal2", 2.0, 571.34], ["TopMetal2", 5957.04, 571.34],
+  ["TopMetal2", 2.0, 631.34], ["TopMetal2", 5957.04, 631.34],
+  ["TopMetal2", 2.0, 691.34], ["TopMetal2", 5957.04, 691.34],
+  ["TopMetal2", 2.0, 751.34], ["TopMetal2", 5957.04, 751.34],
+  ["TopMetal2", 2.0, 811.34], ["TopMetal2", 5957.04, 811.34],
+  ["TopMetal2", 2.0, 871.34], ["TopMetal2", 5957.04, 871.34],
+  ["TopMetal2", 2.0, 931.34], ["TopMetal2", 5957.04, 931.34],
+  ["TopMetal2", 2.0, 991.34], ["TopMetal2", 5957.04, 991.34],
+  ["TopMetal2", 2.0, 1051.34], ["TopMetal2", 5957.04, 1051.34],
+  ["TopMetal2", 2.0, 1111.34], ["TopMetal2", 5957.04, 1111.34],
+  ["TopMetal2", 2.0, 1171.34], ["TopMetal2", 5957.04, 1171.34],
+]
