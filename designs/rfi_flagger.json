@@ -73,7 +73,8 @@
   "spec": "doc/plan.rst",
   "model": "model/rfi_model.py",
   "macros": [
-    "RM_IHPSG13_1P_512x64_c2_bm_bist"
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "rfi_lane"
   ],
   "platform": "ihp-sg13g2",
   "flow": {

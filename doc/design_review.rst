@@ -19,7 +19,7 @@ or run named in its row passes.
 ===========
 
 The findings are listed in the table below, with the test or run that covers
-each. Bench runs are named by their plusargs (doc/verification.rst).
+each. Bench runs are named by their plusargs, as in the verification plan.
 
 .. list-table::
    :header-rows: 1

@@ -341,3 +341,13 @@ Window length moves the size most. The plan is 16, and 12 to 16 is accepted
 after trial synthesis. Throughput and latency do not change with it. The
 window length chosen and the cell counts that decided it are recorded in
 the runs.
+
+The lane synthesized to 7,207 cells at L = 16, buffers and ties aside,
+against an estimate of 16,000 (run lane-place-2), so L stays at 16.
+
+8. Floorplan, power and clocking
+================================
+
+The floorplan of both levels, the power grid, the clock structure and the
+port budgets of the lane are specified, with their sizes and margins
+derived, in the Dragonera-RFI physical implementation plan.

@@ -1,0 +1,88 @@
+.. ---------------------------------------------------------------------------
+.. runs.rst    Table of implementation runs
+.. ---------------------------------------------------------------------------
+
+=======
+Runs
+=======
+
+Every run that decided something is listed in the table below, failed ones
+too, with the stage it reached. Timing is at the slow corner with 5% OCV and
+250 ps of setup uncertainty. Figures before the clock tree use ideal clocks
+and placement parasitics. Hold, overflow and DRC are given once the stage
+that measures them has run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 9 9 8 8 6 12 10
+
+   * - run
+     - level
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - record
+   * - bench-1
+     - both
+     - RTL bench
+     -
+     -
+     -
+     -
+     -
+     -
+     - bench_1.rst
+   * - lane-place-0
+     - lane
+     - placement, stopped in repair_design
+     -
+     -
+     -
+     -
+     -
+     -
+     - lane_place.rst
+   * - lane-place-1
+     - lane
+     - detailed placement
+     - -5.374
+     -
+     -
+     -
+     -
+     -
+     - lane_place.rst
+   * - lane-place-2
+     - lane
+     - detailed placement
+     - -0.013
+     - -0.013
+     -
+     -
+     -
+     - 170,410
+     - lane_place.rst
+   * - top-place-1
+     - top
+     - detailed placement
+     - -0.365
+     - -10.571
+     -
+     -
+     -
+     - 179,798
+     - top_place.rst
+   * - top-place-2
+     - top
+     - detailed placement
+     - +0.007
+     - 0.000
+     -
+     -
+     -
+     - 179,139
+     - top_place.rst
