@@ -35,6 +35,7 @@ module rfi_flagger_tb;
   localparam logic [7:0]  ADDR_K_SAMPLE     = 8'h08;
   localparam logic [7:0]  ADDR_K_CHANNEL    = 8'h0C;
   localparam logic [7:0]  ADDR_STATUS       = 8'h10;
+  localparam logic [7:0]  ADDR_FLAGGED0     = 8'h20;
   localparam logic [7:0]  ADDR_FRAME_ERRORS = 8'h34;
 
   localparam logic [31:0] CONTROL_RESET     = 32'h0000_0001;
@@ -1000,6 +1001,34 @@ module rfi_flagger_tb;
       fail("STATUS read after rst_n never completed");
     else if ((data & MAIN_RESET) != 0 ? data != (MAIN_RESET | PENDING) : (data & STATE_BITS) != 0)
       fail($sformatf("STATUS read after rst_n gave %08h", data));
+
+    // reads while rst_n is held, reg_clk domain running
+    recover_main();
+    stream(4, 1'b1, 1'b1);
+    make_frame_errors(2);
+    reg_expect(ADDR_FRAME_ERRORS, 32'd2);
+    idle(DRAIN_CYCLES);
+    assert_reset(MAIN);
+    repeat (40) @(negedge clk);
+    host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b0, 1'b0, data, done);
+    if (!done || data != 0)
+      fail($sformatf("counter read during rst_n: done %0d, counter %08h", done, data));
+    host_access(1'b0, ADDR_STATUS, '0, 1'b0, 1'b0, data, done);
+    if (!done || data != (MAIN_RESET | PENDING))
+      fail($sformatf("STATUS read during rst_n: done %0d, STATUS %08h", done, data));
+    release_reset(MAIN);
+
+    // power-up order: reg_rst_n released first, so no snapshot was ever taken
+    idle(DRAIN_CYCLES);
+    assert_reset(BOTH);
+    #(RESET_NS);
+    release_reset(REG);
+    repeat (12) @(posedge reg_clk);
+    host_access(1'b0, ADDR_FLAGGED0, '0, 1'b0, 1'b0, data, done);
+    if (!done || data != 0)
+      fail($sformatf("counter read before rst_n release: done %0d, counter %08h", done, data));
+    release_reset(MAIN);
+    check_defaults();
 
     // counter read after rst_n
     recover_main();
