@@ -86,3 +86,13 @@ that measures them has run.
      -
      - 179,139
      - top_place.rst
+   * - scan-1
+     - both
+     - global placement, chains stitched on copies
+     - +0.025 / +0.009
+     -
+     -
+     -
+     -
+     -
+     - scan_1.rst
