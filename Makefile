@@ -8,7 +8,7 @@ JOBS       ?= 8
 LEVELS     := rfi_lane rfi_flagger
 CI_CHECKS  ?= lock,design,bench,mutants
 
-.PHONY: all ci model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
+.PHONY: all ci pictures model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
 
 all: ci
 
@@ -58,6 +58,21 @@ reset-xsim-bad:
 	@grep -q "reg_ack = x" build/reset_xsim_bad.log && echo "reset_xsim: broken reset detected"
 
 -include flow/flow.mk
+
+# ----------------------------------------------------------------------------
+# Layout pictures of the placed levels
+# ----------------------------------------------------------------------------
+
+PYTHON_EXE ?= python3
+
+pictures: lane-place top-place
+	mkdir -p build/pictures
+	openroad -python -no_splash -no_init -exit flow/placement_boxes.py \
+	  build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/3_place.odb build/pictures/lane.boxes
+	$(PYTHON_EXE) flow/layout_picture.py build/pictures/lane.boxes doc/lane_layout.png 800
+	openroad -python -no_splash -no_init -exit flow/placement_boxes.py \
+	  build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/3_place.odb build/pictures/top.boxes
+	$(PYTHON_EXE) flow/layout_picture.py build/pictures/top.boxes doc/top_layout.png 1000
 
 # ----------------------------------------------------------------------------
 # Continuous integration

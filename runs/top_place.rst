@@ -34,3 +34,8 @@ in the flow SDC only, with that reason.
 functional path runs from ``u_sequencer.synced`` to ``u_lane3/in_group[0]``,
 15 stages deep over the 2 mm to the far lane, which asks for a register
 before that route. The clock tree, routing and hold were not run.
+
+The placed strip of top-place-2 is shown below, with the four lanes in grey,
+the shared column between ``u_lane1`` and ``u_lane2`` and the south band.
+
+.. image:: ../doc/top_layout.png

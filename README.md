@@ -10,7 +10,7 @@ samples by the frequency median, and sends four samples and four flags per
 cycle to the packetizer. The partition `rfi_lane` (four memories of 512 x 64
 bits) is hardened once and placed four times in the top `rfi_flagger`.
 
-![Placed rfi_lane: memory column on the west, logic column east of it, pins on the south edge](doc/lane_layout.png)
+![Placed rfi_lane (run lane-place-2): the four memories in grey in the west column, flip-flops in red, logic in blue, buffers in green, clock gates in orange; signal pins on the south edge](doc/lane_layout.png)
 
 The design is **not signed off**. It is placed at both levels; the clock
 tree, routing, GDS and the full sign-off run are the next work, and RTL
