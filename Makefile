@@ -8,7 +8,7 @@ JOBS       ?= 8
 LEVELS     := rfi_lane rfi_flagger
 CI_CHECKS  ?= lock,design,bench,mutants
 
-.PHONY: all ci pictures model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
+.PHONY: all ci pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
 
 all: ci
 
@@ -60,6 +60,41 @@ reset-xsim-bad:
 -include flow/flow.mk
 
 # ----------------------------------------------------------------------------
+# Flat timing across both levels
+# ----------------------------------------------------------------------------
+
+FLAT_STANDIN      := build/flat/standin
+FLAT_STANDIN_ARGS := --clocks ideal --scan-unstitched \
+  --lane-netlist $(FLAT_STANDIN)/rfi_lane/layout/final.v \
+  --top-netlist $(FLAT_STANDIN)/rfi_flagger/layout/final.v \
+  --lane-spef '$(FLAT_STANDIN)/rfi_lane/parasitics/{corner}.spef' \
+  --top-spef '$(FLAT_STANDIN)/rfi_flagger/parasitics/{corner}.spef'
+
+# Stand-ins from the placed databases, with placement parasitics
+flat-standin: lane-place top-place
+	$(PYTHON) scripts/flat_timing.py --make-stand-ins
+
+flat-timing-placed: flat-standin
+	$(PYTHON) scripts/flat_timing.py --threads 4 $(FLAT_STANDIN_ARGS) --out build/flat/placed
+
+# On the sign-off outputs of both levels
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --threads 4 --out build/flat/run
+
+# A truncated SPEF and a missing lane instance must both fail
+flat-timing-bad: flat-standin
+	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break spef --modes func --corners slow \
+	    --out build/flat/bad_spef > build/flat/bad_spef.log 2>&1; then \
+	  echo "flat_timing passed on a truncated SPEF"; exit 1; \
+	fi
+	@grep -q "loaded drivers without parasitics" build/flat/bad_spef.log && echo "flat_timing: truncated SPEF detected"
+	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break lane --modes func --corners slow \
+	    --out build/flat/bad_lane > build/flat/bad_lane.log 2>&1; then \
+	  echo "flat_timing passed without u_lane2"; exit 1; \
+	fi
+	@grep -q "no instance u_lane2" build/flat/bad_lane.log && echo "flat_timing: missing lane instance detected"
+
+# ----------------------------------------------------------------------------
 # Layout pictures of the placed levels
 # ----------------------------------------------------------------------------
 
@@ -79,7 +114,7 @@ pictures: lane-place top-place
 # ----------------------------------------------------------------------------
 
 ci: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
-    top-place check-floorplan-top signoff-early
+    top-place check-floorplan-top flat-timing-bad signoff-early
 
 clean:
 	rm -rf build/*

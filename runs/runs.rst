@@ -96,3 +96,13 @@ that measures them has run.
      -
      -
      - scan_1.rst
+   * - flat-placed-estimate
+     - both, flat
+     - placement, estimate
+     - see record
+     -
+     -
+     -
+     -
+     -
+     - flat_placed_estimate.rst
