@@ -96,7 +96,7 @@ that measures them has run.
      -
      -
      - scan_1.rst
-   * - flat-placed-estimate
+   * - flat-placed-1
      - both, flat
      - placement, estimate
      - see record
