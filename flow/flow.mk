@@ -8,6 +8,7 @@ FLOW_PYTHON  ?= python3
 ORFS_PLATFORM = ihp-sg13g2
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-early
+.PHONY: lane-cts lane-route lane-gds lane-views lane-picture
 .PHONY: top-synth top-place top-early signoff-early check-floorplan check-floorplan-top check-floorplan-bad check-flow-bad
 .PHONY: flow-force
 
@@ -56,7 +57,12 @@ define run_stage
 	echo "$(notdir $(basename $(1))) $$(( $$(date +%s) - start )) s" | tee $(1)
 endef
 
-FLOW_SCRIPTS := $(filter-out flow/selftest.tcl,$(wildcard flow/*.tcl)) flow/common.mk
+# Scripts of the clock tree stage and after are inputs of those stages alone
+LANE_ROUTE_SCRIPTS := flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl \
+	flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl flow/rfi_lane/final_post.tcl \
+	flow/stage_timing.tcl flow/write_views.tcl
+
+FLOW_SCRIPTS := $(filter-out flow/selftest.tcl $(LANE_ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) flow/common.mk
 
 # ----------------------------------------------------------------------------
 # Memory timing views
@@ -81,7 +87,7 @@ $(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 
 LANE_SYNTH_INPUTS := $(LANE_DESIGN) $(call design_files,$(LANE_DESIGN)) \
 	constraints/rfi_lane.sdc flow/rfi_lane/config.mk flow/common.mk flow/synth_report.tcl flow/synth_canonical.tcl
-LANE_FLOOR_INPUTS := $(LANE_STAMPS)/synth.sha $(wildcard flow/rfi_lane/*.tcl) $(FLOW_SCRIPTS)
+LANE_FLOOR_INPUTS := $(LANE_STAMPS)/synth.sha $(filter-out $(LANE_ROUTE_SCRIPTS),$(wildcard flow/rfi_lane/*.tcl)) $(FLOW_SCRIPTS)
 LANE_PLACE_INPUTS := $(LANE_STAMPS)/floorplan.sha
 
 $(LANE_STAMPS)/synth.sha: flow-force
@@ -116,6 +122,67 @@ $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/place.done flow/mark_estimate.py
 	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract
 	$(FLOW_PYTHON) flow/mark_estimate.py $(LANE_RESULTS) $(LANE_VIEWS)
 	@touch $@
+
+# ----------------------------------------------------------------------------
+# Lane, clock tree to GDS
+# ----------------------------------------------------------------------------
+
+LANE_CTS_INPUTS   := $(LANE_STAMPS)/place.sha flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl flow/stage_timing.tcl
+LANE_ROUTE_INPUTS := $(LANE_STAMPS)/cts.sha flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl
+LANE_GDS_INPUTS   := $(LANE_STAMPS)/route.sha flow/rfi_lane/final_post.tcl
+LANE_VIEW_INPUTS  := $(LANE_STAMPS)/gds.sha flow/write_views.tcl constraints/rfi_lane.sdc
+LANE_CORNERS      := slow typ fast
+
+$(LANE_STAMPS)/cts.sha: $(LANE_STAMPS)/place.sha flow-force
+	$(call refresh_hash,$@,$(LANE_CTS_INPUTS))
+
+$(LANE_STAMPS)/route.sha: $(LANE_STAMPS)/cts.sha flow-force
+	$(call refresh_hash,$@,$(LANE_ROUTE_INPUTS))
+
+$(LANE_STAMPS)/gds.sha: $(LANE_STAMPS)/route.sha flow-force
+	$(call refresh_hash,$@,$(LANE_GDS_INPUTS))
+
+$(LANE_STAMPS)/final_views.sha: $(LANE_STAMPS)/gds.sha flow-force
+	$(call refresh_hash,$@,$(LANE_VIEW_INPUTS))
+
+$(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sha $(LANE_STAMPS)/place.done
+	$(call run_stage,$(LANE_STAMPS)/cts.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-cts)
+	@touch $@
+
+# Detailed routing starts only once route_post.tcl accepts the global route
+$(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.sha $(LANE_STAMPS)/cts.done
+	$(call run_stage,$(LANE_STAMPS)/grt.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-5_1_grt)
+	$(call run_stage,$(LANE_STAMPS)/route.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@touch $@
+
+$(LANE_STAMPS)/gds.done: $(LANE_STAMPS)/gds.sha $(LANE_STAMPS)/route.done
+	$(call run_stage,$(LANE_STAMPS)/finish.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-finish)
+	$(call run_stage,$(LANE_STAMPS)/gds.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-gds)
+	@touch $@
+
+# One session a corner, from an SDC without the input driver, which the top
+# supplies. The abstract comes from the stock stage.
+LANE_FINAL_VIEWS := $(LANE_WORK)/final_views
+
+$(LANE_STAMPS)/final_views.done: $(LANE_STAMPS)/final_views.sha $(LANE_STAMPS)/gds.done
+	@mkdir -p $(LANE_FINAL_VIEWS)
+	for corner in $(LANE_CORNERS); do \
+	  RFI_ROOT=$(FLOW_ROOT) RFI_CORNER=$$corner RESULTS=$(LANE_RESULTS) VIEWS=$(LANE_FINAL_VIEWS) \
+	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
+	    -log $(LANE_FINAL_VIEWS)/views_$$corner.log flow/write_views.tcl </dev/null || exit 1; \
+	done
+	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) CORNERS= do-generate_abstract
+	cp $(LANE_RESULTS)/rfi_lane.lef $(LANE_FINAL_VIEWS)/rfi_lane.lef
+	@touch $@
+
+lane-cts:   $(LANE_STAMPS)/cts.done
+lane-route: $(LANE_STAMPS)/route.done
+lane-gds:   $(LANE_STAMPS)/gds.done
+lane-views: $(LANE_STAMPS)/final_views.done
+
+lane-picture: $(LANE_STAMPS)/gds.done
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LANE_RESULTS)/6_final.gds \
+	  -rd png=doc/lane_routed.png -r flow/lane_picture.py
 
 lane-synth:     $(LANE_STAMPS)/synth.done
 lane-floorplan: $(LANE_STAMPS)/floorplan.done

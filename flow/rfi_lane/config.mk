@@ -48,3 +48,35 @@ export MAX_ROUTING_LAYER  = Metal5
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY      = 0.50
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL              = $(RFI_FLOW)/rfi_lane/cts_pre.tcl
+export POST_CTS_TCL             = $(RFI_FLOW)/rfi_lane/cts_post.tcl
+export RFI_MEMORY_CLOCK_ADVANCE = 0.9
+export RFI_MEMORY_CLOCK_BUFFER  = sg13g2_buf_8
+
+# Sign-off reads the slow corner with 12% more wire capacitance than the
+# flow's extraction, so repair keeps that much in reserve.
+export SETUP_SLACK_MARGIN       = 0.30
+export CAP_MARGIN               = 20
+export SLEW_MARGIN              = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL     = $(RFI_FLOW)/rfi_lane/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL    = $(RFI_FLOW)/rfi_lane/route_post.tcl
+export RFI_EDGE_DIODE           = sg13g2_antennanp
+export RFI_GRT_SETUP_LIMIT      = 0.10
+# Hold misses up to 0.10 ns at global route are left to the repair after it
+export RFI_GRT_HOLD_LIMIT       = 0.10
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL    = $(RFI_FLOW)/rfi_lane/final_post.tcl
