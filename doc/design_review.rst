@@ -86,7 +86,8 @@ each. Bench runs are named by their plusargs, as in the verification plan.
        registers by the clock tree, and the bit mask is tied.
      - hold reports on every memory input pin at the slow and fast corners
        after the clock tree, with the count of hold cells in the pin bands
-       (open until the clock tree is built)
+       (run lane-route-1: advance 0.77 to 0.87 ns at slow, 210 and 37 hold
+       cells in bands A and B; open until sign-off hold passes)
    * - R7
      - Scanned reset synchronizers can reset the design during capture. A
        pattern that leaves 0 in the last stage of the ``rst_n`` synchronizer

@@ -161,7 +161,8 @@ The tap fix and repair margins of 0.3 ns (setup) and 20% (slew and
 capacitance) were run again from synthesis, and sign-off was run on the
 timing, logic and routing checks only. Global routing was accepted at a fast
 hold slack of -0.049 ns with the hold limit of the routing gate raised to
-0.10 ns on the command line. The results are listed below.
+0.10 ns, which flow/rfi_lane/config.mk now carries so that make repeats
+this pass. The results are listed below.
 
 .. list-table::
    :header-rows: 1

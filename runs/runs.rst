@@ -9,7 +9,8 @@ Runs
 Every run that decided something is listed in the table below, failed ones
 too, with the stage it reached. Timing is at the slow corner with 5% OCV and
 250 ps of setup uncertainty. Figures before the clock tree use ideal clocks
-and placement parasitics. Hold, overflow and DRC are given once the stage
+and placement parasitics, and routed figures are sign-off's, with extracted
+parasitics (hold at the fast corner). Hold, overflow and DRC are given once the stage
 that measures them has run.
 
 .. list-table::
@@ -106,3 +107,23 @@ that measures them has run.
      -
      -
      - flat_placed_estimate.rst
+   * - lane-route-1
+     - lane
+     - GDS, full sign-off (FAIL)
+     - -0.835
+     -
+     - pass
+     - 0
+     - 0
+     - 207,306
+     - lane_route_1.rst
+   * - lane-route-2
+     - lane
+     - GDS, partial sign-off (FAIL)
+     - -0.462
+     -
+     - -0.010
+     - 0
+     - not run
+     -
+     - lane_route_1.rst

@@ -12,9 +12,12 @@ bits) is hardened once and placed four times in the top `rfi_flagger`.
 
 ![Placed rfi_lane (run lane-place-2): the four memories in grey in the west column, flip-flops in red, logic in blue, buffers in green, clock gates in orange; signal pins on the south edge](doc/lane_layout.png)
 
-The design is **not signed off**. It is placed at both levels; the clock
-tree, routing, GDS and the full sign-off run are the next work, and RTL
-freeze has not been declared.
+The design is **not signed off**. Both levels are placed. The lane is
+routed to GDS and its first full `signoff` run failed (runs/lane_route_1.rst,
+every miss listed in signoff/pending): setup at the slow corner misses by
+0.462 ns on the window update loop, and capacitance, slew and a small hold
+miss remain. The top is not routed yet, and RTL freeze has not been
+declared.
 
 ## Targets and results
 
@@ -36,9 +39,13 @@ at placement use placement parasitics and ideal clocks.
 | plain channels between lanes | at most 40 um | 40.0 um | top-place-2 |
 | coverage | 90% lines and branches | 99.5% lines, 98.7% branches | bench-1 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bench-1 |
-| static IR drop | 3% per rail (1.5% per level) | not run yet | |
-| scan | eight chains per lane and at the top | scan flip-flops swapped, chains not stitched | |
-| timing sign-off, DRC, LVS | `signoff` passes | not run yet | |
+| lane setup, routed, slow corner | WNS at least 0 | -0.462 ns | lane-route-2 |
+| lane hold, routed, fast corner | at least 0 | -0.010 ns | lane-route-2 |
+| lane DRC and LVS | no marker | passed | lane-route-1 |
+| memory clock advance (R6) | about 0.9 ns | 0.77 to 0.87 ns at slow | lane-route-1 |
+| static IR drop | 3% per rail (1.5% per level) | not measured yet | |
+| scan | eight chains per lane and at the top | stitched and shifted on copies, not yet in the flow | scan-1 |
+| top timing sign-off, DRC, LVS | `signoff` passes | not run yet | |
 
 ## Layout of the repository
 
@@ -79,11 +86,13 @@ Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-- Clock tree with the memory clocks 0.9 ns early (design review R6), routing,
-  GDS, the lane's timing views per corner and the full sign-off at both
-  levels.
-- Scan chains: eight per lane and eight at the top, stitched by location,
-  and the scan shift simulation through every chain.
+- Lane: close setup on the window update loop (a copy of the block-start
+  register per quarter of the window), size the reset tree and the long
+  memory read nets, rerun the full sign-off (power, IR, DRC and LVS on the
+  second layout), and write its timing views.
+- Top: clock tree, routing, GDS and full sign-off on the routed lane views.
+- Scan: hook the stitch (flow/scan_stitch.tcl) into both flows, so that the
+  layouts carry the chains, and run the shift simulation on them.
 - Flat timing across both levels with extracted parasitics, and the second
   port budget set (v2) that follows from it.
 - Static IR drop and power on the sustained workload.
