@@ -70,12 +70,16 @@ self-check, checks that the committed cases equal the generator's output,
 runs `signoff` on both levels for the lock, design, bench and mutant checks,
 the four-state reset simulation (and its failure on a broken reset), the
 flow of the lane through placement with its stage checks, the floorplan and
-scan target check (and its failure on a bad input), the top's placement, and
-`signoff run --early` on both levels. It takes about 25 minutes on 8 cores.
+scan target check (and its failure on a bad input), the top's placement,
+the flat timing script's failure on bad inputs, and `signoff run --early` on
+both levels. It takes about 20 minutes on 8 cores.
 
 Other targets: `make lane-synth lane-floorplan lane-place lane-abstract
-top-synth top-place` run the flow stage by stage, and each stage is redone
-only when the content of its inputs changes. `make cases` regenerates the
+top-synth top-place` and `make lane-cts lane-route lane-gds lane-views`
+run the flow stage by stage, and each stage is redone only when the content
+of its inputs changes. `make reset-xsim`, `make flat-timing` and
+`make pictures` run the project's own simulation, flat timing and layout
+pictures. `make cases` regenerates the
 test cases.
 
 The project needs the installed tools: the sign-off command `signoff`, which
