@@ -45,3 +45,19 @@ That loop is the known risk of the design. ``beat_first`` drives the 256-bit
 selection, and a copy of it per quarter of the window would take about 1 ns
 of fanout off the loop if routing or the clock tree eat the margin. The clock
 tree, routing and hold were not run.
+
+**lane-place-3** is the placement that the committed flow gives since the
+routing pass (lane-route-1) added its repair margins for sign-off: 0.3 ns
+of setup and 20% of slew and capacitance, which apply from placement on.
+It was made in a clean checkout by the CI target. The WNS is -0.282 ns and
+the TNS -0.626 ns at 52.1% utilization (171,082 um2 of cells), still within
+the gate of -0.42 ns. The worst path is the same loop, now 21 stages deep:
+
+::
+
+     slack depth  startpoint              endpoint
+    -0.282    21  beat_first$_DFF_P_/Q    u_window.window[168]$_DFF_P_/D
+
+The margins buffer the high-fanout nets harder, and ``beat_first`` carries
+the largest of them inside the loop, so the copy of it per quarter of the
+window is the fix that the next RTL change should make.

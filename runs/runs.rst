@@ -127,3 +127,23 @@ that measures them has run.
      - not run
      -
      - lane_route_1.rst
+   * - lane-place-3
+     - lane
+     - detailed placement, routing settings
+     - -0.282
+     - -0.626
+     -
+     -
+     -
+     - 171,082
+     - lane_place.rst
+   * - top-place-3
+     - top
+     - detailed placement, lane views of lane-place-3
+     - +0.003
+     - 0.000
+     -
+     -
+     -
+     -
+     - top_place.rst

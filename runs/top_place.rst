@@ -35,6 +35,9 @@ functional path runs from ``u_sequencer.synced`` to ``u_lane3/in_group[0]``,
 15 stages deep over the 2 mm to the far lane, which asks for a register
 before that route. The clock tree, routing and hold were not run.
 
+**top-place-3**, on the lane views of lane-place-3 in the same clean
+checkout, reached a WNS of +0.003 ns and a TNS of 0.
+
 The placed strip of top-place-2 is shown below, with the four lanes in grey,
 the shared column between ``u_lane1`` and ``u_lane2`` and the south band.
 

@@ -29,14 +29,14 @@ at placement use placement parasitics and ideal clocks.
 |---|---|---|---|
 | throughput | at least 472 Msamples/s | 472.3 Msamples/s | bench-1 |
 | latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles, every beat | bench-1 |
-| clock `clk` | 8.47 ns at slow, 5% OCV, 250 ps uncertainty | lane WNS -0.013 ns, top WNS +0.007 ns (placed) | lane-place-2, top-place-2 |
+| clock `clk` | 8.47 ns at slow, 5% OCV, 250 ps uncertainty | placed: lane WNS -0.282 ns (gate -0.42 ns), top WNS +0.003 ns | lane-place-3, top-place-3 |
 | lane cells | about 16,000 | 7,207 (buffers and ties aside) | lane-place-2 |
 | top cells | about 11,000 | 8,922 (buffers and ties aside) | top-place-2 |
 | memories | 16 | 16 (4 per lane) | lane-place-2 |
 | window length | 12 to 16, planned 16 | 16 | lane-place-2 |
-| lane utilization | 52% | 52.1% | lane-place-2 |
-| strip aspect | 5:1 | 5.000:1 (5,959.04 x 1,191.80 um) | top-place-2 |
-| plain channels between lanes | at most 40 um | 40.0 um | top-place-2 |
+| lane utilization | 52% | 52.1% | lane-place-3 |
+| strip aspect | 5:1 | 5.000:1 (5,959.04 x 1,191.80 um) | top-place-3 |
+| plain channels between lanes | at most 40 um | 40.0 um | top-place-3 |
 | coverage | 90% lines and branches | 99.5% lines, 98.7% branches | bench-1 |
 | mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bench-1 |
 | lane setup, routed, slow corner | WNS at least 0 | -0.462 ns | lane-route-2 |
