@@ -8,7 +8,7 @@ JOBS       ?= 8
 LEVELS     := rfi_lane rfi_flagger
 CI_CHECKS  ?= lock,design,bench,mutants
 
-.PHONY: all ci pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
+.PHONY: all ci ci-checks pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
 
 all: ci
 
@@ -113,8 +113,12 @@ pictures: lane-place top-place
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
-    top-place check-floorplan-top flat-timing-bad signoff-early
+# The top is placed on the placed lane's views here, which keeps CI short
+ci:
+	$(MAKE) --no-print-directory ci-checks TOP_VIEWS=placed
+
+ci-checks: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
+    top-place check-floorplan-top flat-timing-bad lane-early
 
 clean:
 	rm -rf build/*

@@ -55,7 +55,9 @@ export RFI_SCAN_MAP = sg13g2_dfrbp_1:sg13g2_sdfrbp_1 sg13g2_dfrbp_2:sg13g2_sdfrb
 # Timing-driven placement strips every buffer first, scan enable tree included
 export GPL_TIMING_DRIVEN        = 0
 export GPL_ROUTABILITY_DRIVEN   = 1
-export POST_GLOBAL_PLACE_TCL    = $(RFI_FLOW)/check_constraints.tcl
+# Chains are stitched by placement, and the constraints checked on the
+# stitched netlist
+export POST_GLOBAL_PLACE_TCL    = $(RFI_FLOW)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL    = $(RFI_FLOW)/place_repair.tcl
 
 # ----------------------------------------------------------------------------

@@ -28,8 +28,20 @@ TOP_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/rfi_flagger/base
 TOP_STAMPS   := $(TOP_WORK)/stamps
 TOP_DESIGN   ?= designs/rfi_flagger.json
 
-# The lane views that the top reads, written from the placed lane
-LANE_VIEWS   := $(LANE_WORK)/views
+# The lane views that the top reads: from the placed lane for an early top
+# (CI), from the routed lane for the top's own layout
+LANE_VIEWS       := $(LANE_WORK)/views
+LANE_FINAL_VIEWS := $(LANE_WORK)/final_views
+TOP_VIEWS        ?= final
+ifeq ($(TOP_VIEWS),final)
+TOP_LANE_VIEWS   := $(LANE_FINAL_VIEWS)
+TOP_LANE_DONE    := $(LANE_STAMPS)/final_views.done
+else ifeq ($(TOP_VIEWS),placed)
+TOP_LANE_VIEWS   := $(LANE_VIEWS)
+TOP_LANE_DONE    := $(LANE_STAMPS)/views.done
+else
+$(error TOP_VIEWS must be final or placed, not $(TOP_VIEWS))
+endif
 
 # $(call orfs,LEVEL,WORK,DESIGN) runs the ORFS makefile on one level
 orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -62,7 +74,11 @@ LANE_ROUTE_SCRIPTS := flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl \
 	flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl flow/rfi_lane/final_post.tcl \
 	flow/stage_timing.tcl flow/write_views.tcl
 
-FLOW_SCRIPTS := $(filter-out flow/selftest.tcl $(LANE_ROUTE_SCRIPTS),$(wildcard flow/*.tcl)) flow/common.mk
+# Hooks of the stages up to placement, named one by one so that a script of
+# a later stage never reruns the floorplan
+FLOW_SCRIPTS := $(addprefix flow/,check_constraints.tcl check_macros.tcl check_supply.tcl \
+	fastroute.tcl make_tracks.tcl place_repair.tcl place_report.tcl scan_stitch.tcl \
+	scan_swap.tcl synth_canonical.tcl synth_report.tcl tapcell.tcl) flow/common.mk
 
 # ----------------------------------------------------------------------------
 # Memory timing views
@@ -162,7 +178,6 @@ $(LANE_STAMPS)/gds.done: $(LANE_STAMPS)/gds.sha $(LANE_STAMPS)/route.done
 
 # One session a corner, from an SDC without the input driver, which the top
 # supplies. The abstract comes from the stock stage.
-LANE_FINAL_VIEWS := $(LANE_WORK)/final_views
 
 $(LANE_STAMPS)/final_views.done: $(LANE_STAMPS)/final_views.sha $(LANE_STAMPS)/gds.done
 	@mkdir -p $(LANE_FINAL_VIEWS)
@@ -198,13 +213,15 @@ lane-early: $(LANE_STAMPS)/place.done
 
 TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) \
 	constraints/rfi_flagger.sdc flow/rfi_flagger/config.mk flow/common.mk flow/synth_report.tcl flow/synth_canonical.tcl
+TOP_ROUTE_SCRIPTS := $(wildcard flow/rfi_flagger/cts_*.tcl flow/rfi_flagger/route_*.tcl flow/rfi_flagger/final_*.tcl)
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/synth.sha $(LANE_STAMPS)/place.sha \
-	$(wildcard flow/rfi_flagger/*.tcl) $(FLOW_SCRIPTS)
+	$(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/rfi_flagger/*.tcl)) $(FLOW_SCRIPTS) \
+	$(TOP_LANE_VIEWS)/rfi_lane.lef $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/rfi_lane_$(corner).lib)
 
 $(TOP_STAMPS)/synth.sha: flow-force
 	$(call refresh_hash,$@,$(TOP_SYNTH_INPUTS))
 
-$(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/synth.sha $(LANE_STAMPS)/place.sha flow-force
+$(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/synth.sha $(LANE_STAMPS)/place.sha $(TOP_LANE_DONE) flow-force
 	$(call refresh_hash,$@,$(TOP_PLACE_INPUTS))
 
 # The lane is a black box here, so the top synthesizes without its views
@@ -212,18 +229,18 @@ $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha $(SRAM_LIBS)
 	$(call run_stage,$(TOP_STAMPS)/synth.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) do-yosys-canonicalize do-yosys)
 	@touch $@
 
-$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/synth.done $(LANE_STAMPS)/views.done
-	$(call run_stage,$(TOP_STAMPS)/floorplan.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(LANE_VIEWS) do-1_synth do-floorplan)
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/synth.done $(TOP_LANE_DONE)
+	$(call run_stage,$(TOP_STAMPS)/floorplan.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-1_synth do-floorplan)
 	RESULTS=$(TOP_RESULTS) openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
 	  -log $(TOP_WORK)/reports/synth_cells.log flow/synth_report.tcl </dev/null
-	$(call run_stage,$(TOP_STAMPS)/place.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(LANE_VIEWS) do-place)
+	$(call run_stage,$(TOP_STAMPS)/place.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-place)
 	@touch $@
 
 top-synth: $(TOP_STAMPS)/synth.done
 top-place: $(TOP_STAMPS)/place.done
 
-# The lane's [[macro]] entry names the views, so they must exist
-top-early: $(TOP_STAMPS)/synth.done $(LANE_STAMPS)/views.done
+# The lane's [[macro]] entry names the final views, so they must exist
+top-early: $(TOP_STAMPS)/synth.done $(LANE_STAMPS)/final_views.done
 	signoff run signoff/rfi_flagger.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/rfi_flagger.early
 
 signoff-early: lane-early top-early

@@ -28,13 +28,17 @@ module rfi_lane
 );
 
   localparam int MEDIAN = (WINDOW_LENGTH - 1) / 2;
+  localparam int COPIES = 4;
 
   logic                          beat_valid;
   logic [VALUE_WIDTH-1:0]        beat_sample;
   logic [GROUP_WIDTH-1:0]        beat_group;
   logic                          beat_first;
-  logic                          beat_seed;
   logic                          beat_warm;
+  logic [COPIES-1:0]             window_first;
+  logic [COPIES-1:0]             window_seed;
+  logic [COPIES-1:0][VALUE_WIDTH-1:0]
+                                 window_beat;
   logic [K_WIDTH-1:0]            sample_k;
   logic                          window_valid;
   logic [VALUE_WIDTH-1:0]        window_sample;
@@ -67,21 +71,34 @@ module rfi_lane
     beat_sample <= in_sample;
     beat_group  <= in_group;
     beat_first  <= in_first;
-    beat_seed   <= in_seed;
     beat_warm   <= in_warm;
     sample_k    <= cfg_sample_k;
   end
 
+  // Window copies of the beat
+  // Each quarter of the window reads its own copy, which keeps the sample
+  // fanout local to the quarter. The keep attribute stops synthesis from
+  // merging the copies back into one register.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    for (int copy = 0; copy < COPIES; copy++) begin
+      window_beat[copy]  <= in_sample;
+      window_first[copy] <= in_first;
+      window_seed[copy]  <= in_seed;
+    end
+  end
+
   // Window update (cycle 3)
   rfi_window #(
-    .WINDOW_LENGTH (WINDOW_LENGTH)
+    .WINDOW_LENGTH (WINDOW_LENGTH),
+    .COPIES        (COPIES)
   ) u_window (
     .clk        (clk),
     .scan_en    (scan_en),
     .beat_valid (beat_valid),
-    .beat_first (beat_first),
-    .beat_seed  (beat_seed),
-    .sample     (beat_sample),
+    .beat_first (window_first),
+    .beat_seed  (window_seed),
+    .sample     (window_beat),
     .prefetch   (prefetch),
     .window     (window)
   );

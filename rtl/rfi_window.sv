@@ -5,19 +5,21 @@
 module rfi_window
   import rfi_lane_pkg::*;
 #(
-  parameter int WINDOW_LENGTH = 16
+  parameter int WINDOW_LENGTH = 16,
+  parameter int COPIES        = 4
 ) (
-  input  logic                       clk,
-  input  logic                       scan_en,
-  input  logic                       beat_valid,
-  input  logic                       beat_first,
-  input  logic                       beat_seed,
-  input  logic [VALUE_WIDTH-1:0]     sample,
-  input  entry_t [WINDOW_LENGTH-1:0] prefetch,
-  output entry_t [WINDOW_LENGTH-1:0] window
+  input  logic                               clk,
+  input  logic                               scan_en,
+  input  logic                               beat_valid,
+  input  logic [COPIES-1:0]                  beat_first,
+  input  logic [COPIES-1:0]                  beat_seed,
+  input  logic [COPIES-1:0][VALUE_WIDTH-1:0] sample,
+  input  entry_t [WINDOW_LENGTH-1:0]         prefetch,
+  output entry_t [WINDOW_LENGTH-1:0]         window
 );
 
-  localparam int LAST = WINDOW_LENGTH - 1;
+  localparam int LAST  = WINDOW_LENGTH - 1;
+  localparam int SHARE = (WINDOW_LENGTH + COPIES - 1) / COPIES;
 
   entry_t [WINDOW_LENGTH-1:0] current;
   entry_t [WINDOW_LENGTH-1:0] aged;
@@ -39,21 +41,20 @@ module rfi_window
   logic   [WINDOW_LENGTH-1:0] take_sample;
   logic                       window_clock;
 
-  // Block start
-  assign current = beat_first ? prefetch : window;
-
-  // Comparisons and ages
+  // Block start and comparisons
+  // Each group of SHARE entries reads its own copy of the beat registers.
   // An entry equal to the sample counts as below it, so the sample is
   // inserted above equal values.
   always_comb begin
     for (int i = 0; i < WINDOW_LENGTH; i++) begin
-      below[i]          = current[i].value <= sample;
+      current[i]        = beat_first[i / SHARE] ? prefetch[i] : window[i];
+      below[i]          = current[i].value <= sample[i / SHARE];
       oldest[i]         = current[i].age == AGE_WIDTH'(LAST);
       aged[i].value     = current[i].value;
       aged[i].age       = current[i].age + 1'b1;
-      inserted[i].value = sample;
+      inserted[i].value = sample[i / SHARE];
       inserted[i].age   = '0;
-      seeded[i].value   = sample;
+      seeded[i].value   = sample[i / SHARE];
       seeded[i].age     = AGE_WIDTH'(LAST - i);
     end
   end
@@ -100,7 +101,11 @@ module rfi_window
   end
 
   // Seeding in the first frame
-  assign next_window = (beat_first & beat_seed) ? seeded : updated;
+  always_comb begin
+    for (int i = 0; i < WINDOW_LENGTH; i++) begin
+      next_window[i] = (beat_first[i / SHARE] & beat_seed[i / SHARE]) ? seeded[i] : updated[i];
+    end
+  end
 
   // Window register
   clock_gate u_window_gate (

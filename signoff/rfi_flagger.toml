@@ -29,9 +29,9 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "rfi_lane"
-lef  = "build/rfi_lane/views/rfi_lane.lef"
+lef  = "build/rfi_lane/final_views/rfi_lane.lef"
 gds  = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/6_final.gds"
-lib  = { slow = "build/rfi_lane/views/rfi_lane_slow.lib", typical = "build/rfi_lane/views/rfi_lane_typ.lib", fast = "build/rfi_lane/views/rfi_lane_fast.lib" }
+lib  = { slow = "build/rfi_lane/final_views/rfi_lane_slow.lib", typical = "build/rfi_lane/final_views/rfi_lane_typ.lib", fast = "build/rfi_lane/final_views/rfi_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
 # Crossings

@@ -37,7 +37,7 @@ export RFI_STRIP_CHANNEL  = 40.0
 export RFI_SHARED_COLUMN  = 300.0
 export RFI_SOUTH_BAND     = 100.0
 export RFI_STRIP_EDGE     = 10.0
-export RFI_SCAN_CHAINS    = 0
+export RFI_SCAN_CHAINS    = 8
 
 export RFI_PIN_LAYER      = Metal4
 export MIN_ROUTING_LAYER  = Metal2
