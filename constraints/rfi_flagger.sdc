@@ -22,6 +22,10 @@ set_timing_derate -late  1.05
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 
+# Output ports carry no slew limit of their own, so repair left the 5 mm
+# route from u_lane3 to the west scan pins unbuffered (5.6 ns at the port).
+set_max_transition 1.0 [all_outputs]
+
 source /opt/signoff/sdc.tcl
 set main_clock     [at_mean_arrival clk]
 set register_clock [at_mean_arrival reg_clk]

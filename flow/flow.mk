@@ -28,6 +28,11 @@ TOP_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/rfi_flagger/base
 TOP_STAMPS   := $(TOP_WORK)/stamps
 TOP_DESIGN   ?= designs/rfi_flagger.json
 
+# The routed databases after their ECO stage are the final ones
+ECO_VARIANT        := eco
+LANE_FINAL_RESULTS := $(LANE_WORK)/results/$(ORFS_PLATFORM)/rfi_lane/$(ECO_VARIANT)
+TOP_FINAL_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/rfi_flagger/$(ECO_VARIANT)
+
 # The lane views that the top reads: from the placed lane for an early top
 # (CI), from the routed lane for the top's own layout
 LANE_VIEWS       := $(LANE_WORK)/views
@@ -146,7 +151,7 @@ $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/place.done flow/mark_estimate.py
 LANE_CTS_INPUTS   := $(LANE_STAMPS)/place.sha flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl flow/stage_timing.tcl
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/cts.sha flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl
 LANE_GDS_INPUTS   := $(LANE_STAMPS)/route.sha flow/rfi_lane/final_post.tcl
-LANE_VIEW_INPUTS  := $(LANE_STAMPS)/gds.sha flow/write_views.tcl constraints/rfi_lane.sdc
+LANE_VIEW_INPUTS  := $(LANE_STAMPS)/eco.sha flow/write_views.tcl constraints/rfi_lane.sdc
 LANE_CORNERS      := slow typ fast
 
 $(LANE_STAMPS)/cts.sha: $(LANE_STAMPS)/place.sha flow-force
@@ -158,7 +163,7 @@ $(LANE_STAMPS)/route.sha: $(LANE_STAMPS)/cts.sha flow-force
 $(LANE_STAMPS)/gds.sha: $(LANE_STAMPS)/route.sha flow-force
 	$(call refresh_hash,$@,$(LANE_GDS_INPUTS))
 
-$(LANE_STAMPS)/final_views.sha: $(LANE_STAMPS)/gds.sha flow-force
+$(LANE_STAMPS)/final_views.sha: $(LANE_STAMPS)/eco.sha flow-force
 	$(call refresh_hash,$@,$(LANE_VIEW_INPUTS))
 
 $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sha $(LANE_STAMPS)/place.done
@@ -179,15 +184,15 @@ $(LANE_STAMPS)/gds.done: $(LANE_STAMPS)/gds.sha $(LANE_STAMPS)/route.done
 # One session a corner, from an SDC without the input driver, which the top
 # supplies. The abstract comes from the stock stage.
 
-$(LANE_STAMPS)/final_views.done: $(LANE_STAMPS)/final_views.sha $(LANE_STAMPS)/gds.done
+$(LANE_STAMPS)/final_views.done: $(LANE_STAMPS)/final_views.sha $(LANE_STAMPS)/eco.done
 	@mkdir -p $(LANE_FINAL_VIEWS)
 	for corner in $(LANE_CORNERS); do \
-	  RFI_ROOT=$(FLOW_ROOT) RFI_CORNER=$$corner RESULTS=$(LANE_RESULTS) VIEWS=$(LANE_FINAL_VIEWS) \
+	  RFI_ROOT=$(FLOW_ROOT) RFI_CORNER=$$corner RESULTS=$(LANE_FINAL_RESULTS) VIEWS=$(LANE_FINAL_VIEWS) \
 	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
 	    -log $(LANE_FINAL_VIEWS)/views_$$corner.log flow/write_views.tcl </dev/null || exit 1; \
 	done
-	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) CORNERS= do-generate_abstract
-	cp $(LANE_RESULTS)/rfi_lane.lef $(LANE_FINAL_VIEWS)/rfi_lane.lef
+	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) FLOW_VARIANT=$(ECO_VARIANT) CORNERS= do-generate_abstract
+	cp $(LANE_FINAL_RESULTS)/rfi_lane.lef $(LANE_FINAL_VIEWS)/rfi_lane.lef
 	@touch $@
 
 lane-cts:   $(LANE_STAMPS)/cts.done
@@ -195,8 +200,8 @@ lane-route: $(LANE_STAMPS)/route.done
 lane-gds:   $(LANE_STAMPS)/gds.done
 lane-views: $(LANE_STAMPS)/final_views.done
 
-lane-picture: $(LANE_STAMPS)/gds.done
-	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LANE_RESULTS)/6_final.gds \
+lane-picture: $(LANE_STAMPS)/eco.done
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LANE_FINAL_RESULTS)/6_final.gds \
 	  -rd png=doc/lane_routed.png -r flow/lane_picture.py
 
 lane-synth:     $(LANE_STAMPS)/synth.done
@@ -273,3 +278,5 @@ check-floorplan-bad: $(LANE_STAMPS)/place.done
 	@grep -q "FAIL routing" build/flow/check_bad.log || { cat build/flow/check_bad.log; echo "check-floorplan-bad: routing miss not reported"; exit 1; }
 	@grep -q "FAIL utilization" build/flow/check_bad.log || { cat build/flow/check_bad.log; echo "check-floorplan-bad: utilization miss not reported"; exit 1; }
 	@echo "check-floorplan-bad: bad settings refused as expected"
+
+include flow/eco.mk flow/top_route.mk

@@ -10,5 +10,5 @@ setattr -mod -set keep_hierarchy 1 *sync*
 # A black-boxed partition comes with its default parameters written on every
 # instance, which the netlist reader refuses. The top overrides none of them.
 if {[info exists ::env(RFI_PARTITION)]} {
-  setparam -unset WINDOW_LENGTH -unset MEDIAN t:$::env(RFI_PARTITION)
+  setparam -unset WINDOW_LENGTH -unset MEDIAN -unset COPIES t:$::env(RFI_PARTITION)
 }

@@ -5,8 +5,8 @@ design  = "designs/rfi_flagger.json"
 
 [files]
 synth = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/1_2_yosys.v"
-odb   = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/6_final.odb"
-gds   = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/6_final.gds"
+odb   = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/eco/6_final.odb"
+gds   = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -30,7 +30,7 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "rfi_lane"
 lef  = "build/rfi_lane/final_views/rfi_lane.lef"
-gds  = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/6_final.gds"
+gds  = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/eco/6_final.gds"
 lib  = { slow = "build/rfi_lane/final_views/rfi_lane_slow.lib", typical = "build/rfi_lane/final_views/rfi_lane_typ.lib", fast = "build/rfi_lane/final_views/rfi_lane_fast.lib" }
 
 # ----------------------------------------------------------------------------
@@ -126,3 +126,12 @@ sources.VSS = [
   ["TopMetal2", 2.0, 1111.34], ["TopMetal2", 5957.04, 1111.34],
   ["TopMetal2", 2.0, 1171.34], ["TopMetal2", 5957.04, 1171.34],
 ]
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "rfi_register_file"
+text   = ["default: begin"]
+reason = "the access state has three codes in two bits, and reset and every transition write one of them, so the fourth code never occurs and the default item that recovers from it cannot be reached"

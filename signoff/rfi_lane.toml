@@ -5,8 +5,8 @@ design  = "designs/rfi_lane.json"
 
 [files]
 synth = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/1_2_yosys.v"
-odb   = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/6_final.odb"
-gds   = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/6_final.gds"
+odb   = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/eco/6_final.odb"
+gds   = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/eco/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

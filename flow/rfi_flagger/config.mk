@@ -38,7 +38,9 @@ export RFI_STRIP_ASPECT   = 5.0
 export RFI_STRIP_CHANNEL  = 40.0
 export RFI_SOUTH_BAND     = 100.0
 export RFI_STRIP_EDGE     = 10.0
-export RFI_SCAN_CHAINS    = 0
+export RFI_SCAN_CHAINS    = 8
+# Lane chain lengths, from the lane's own stitch
+export RFI_LANE_SCAN_REPORT ?= $(RFI_ROOT)/build/rfi_lane/reports/ihp-sg13g2/rfi_lane/base/scan_chains.txt
 
 export RFI_PIN_LAYER_NS   = Metal4
 export RFI_PIN_LAYER_EW   = Metal3
@@ -50,3 +52,40 @@ export MAX_ROUTING_LAYER  = TopMetal1
 # ----------------------------------------------------------------------------
 
 export PLACE_DENSITY      = 0.55
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+export PRE_CTS_TCL               = $(RFI_FLOW)/rfi_flagger/cts_pre.tcl
+export POST_CTS_TCL              = $(RFI_FLOW)/rfi_flagger/cts_post.tcl
+export RFI_LANE_CLOCK_BUFFER     = sg13g2_buf_8
+export RFI_LANE_CLOCK_TOLERANCE  = 0.10
+export RFI_LANE_TAP_REACH        = 200.0
+export RFI_PORT_REPEATER         = sg13g2_buf_8
+export RFI_PORT_REPEATER_STEP    = 400.0
+export SETUP_SLACK_MARGIN        = 0.20
+export CAP_MARGIN                = 20
+export SLEW_MARGIN               = 20
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL      = $(RFI_FLOW)/rfi_flagger/route_pre.tcl
+export POST_GLOBAL_ROUTE_TCL     = $(RFI_FLOW)/rfi_flagger/route_post.tcl
+export RFI_EDGE_DIODE            = sg13g2_antennanp
+export RFI_GRT_SETUP_LIMIT       = 0.10
+export RFI_GRT_HOLD_LIMIT        = 0.10
+export SKIP_INCREMENTAL_REPAIR   = 1
+export SKIP_ANTENNA_REPAIR       = 1
+export RFI_GRT_PLACE_WINDOW      = 1200
+
+# ----------------------------------------------------------------------------
+# Finish
+# ----------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL     = $(RFI_FLOW)/rfi_flagger/final_post.tcl
+# The routed lane's layout is merged into the strip's
+export RFI_LANE_GDS             ?= $(RFI_ROOT)/build/rfi_lane/results/$(PLATFORM)/rfi_lane/eco/6_final.gds
+export ADDITIONAL_GDS            = $(RFI_LANE_GDS)

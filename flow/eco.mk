@@ -1,0 +1,51 @@
+# ----------------------------------------------------------------------------
+# eco.mk    Routed-database ECO targets for the lane and the top
+# ----------------------------------------------------------------------------
+
+.PHONY: lane-eco top-eco
+
+# The repair aims 0.10 ns past zero, the gap seen between the flow's
+# extraction and sign-off's on the routed lane
+ECO_SETTINGS := RFI_ECO_SOURCE=base RFI_ECO_SETUP_MARGIN=0.10 \
+	RFI_ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 RFI_ECO_LOAD_BUFFER=sg13g2_buf_8
+
+# $(call eco_stage,LEVEL,WORK,DESIGN,RESULTS,STAMPS,ARGS) runs the ECO into
+# its own variant, then the stock final report and GDS on the result
+define eco_stage
+	$(call run_stage,$(5)/eco.time,$(call orfs,$(1),$(2),$(3)) $(6) $(ECO_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT) \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run)
+	@test -f $(4)/6_1_fill.odb || { echo "$(1): ECO wrote no 6_1_fill.odb"; exit 1; }
+	$(call run_stage,$(5)/eco_finish.time,$(call orfs,$(1),$(2),$(3)) $(6) $(ECO_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds)
+	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
+endef
+
+# ----------------------------------------------------------------------------
+# Lane
+# ----------------------------------------------------------------------------
+
+LANE_ECO_INPUTS := $(LANE_STAMPS)/gds.sha flow/eco.mk flow/eco.tcl flow/stage_timing.tcl flow/rfi_lane/config.mk
+
+$(LANE_STAMPS)/eco.sha: $(LANE_STAMPS)/gds.sha flow-force
+	$(call refresh_hash,$@,$(LANE_ECO_INPUTS))
+
+$(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.sha $(LANE_STAMPS)/gds.done
+	$(call eco_stage,rfi_lane,$(LANE_WORK),$(LANE_DESIGN),$(LANE_FINAL_RESULTS),$(LANE_STAMPS))
+	@touch $@
+
+lane-eco: $(LANE_STAMPS)/eco.done
+
+# ----------------------------------------------------------------------------
+# Top
+# ----------------------------------------------------------------------------
+
+# The routed database itself stands for the top's route inputs
+TOP_ECO_INPUTS := $(TOP_RESULTS)/6_final.odb flow/eco.mk flow/eco.tcl flow/stage_timing.tcl flow/rfi_flagger/config.mk
+
+$(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/gds.done flow-force
+	$(call refresh_hash,$@,$(TOP_ECO_INPUTS))
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/gds.done
+	$(call eco_stage,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN),$(TOP_FINAL_RESULTS),$(TOP_STAMPS),RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) RFI_LANE_GDS=$(TOP_LANE_GDS))
+	@touch $@
+
+top-eco: $(TOP_STAMPS)/eco.done

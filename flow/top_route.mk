@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# top_route.mk    Top strip targets from clock tree to GDS
+# ----------------------------------------------------------------------------
+
+.PHONY: top-cts top-route top-gds
+
+# ----------------------------------------------------------------------------
+# Top, clock tree to GDS
+# ----------------------------------------------------------------------------
+
+# The strip merges the routed lane, whatever views its placement read
+TOP_LANE_GDS     := $(LANE_FINAL_RESULTS)/6_final.gds
+
+TOP_CTS_INPUTS   := $(TOP_STAMPS)/place.sha flow/rfi_flagger/cts_pre.tcl flow/rfi_flagger/cts_post.tcl flow/stage_timing.tcl
+TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts.sha flow/rfi_flagger/route_pre.tcl flow/rfi_flagger/route_post.tcl
+TOP_GDS_INPUTS   := $(TOP_STAMPS)/route.sha flow/rfi_flagger/final_post.tcl $(TOP_LANE_GDS)
+
+$(TOP_STAMPS)/cts.sha: $(TOP_STAMPS)/place.sha flow-force
+	$(call refresh_hash,$@,$(TOP_CTS_INPUTS))
+
+$(TOP_STAMPS)/route.sha: $(TOP_STAMPS)/cts.sha flow-force
+	$(call refresh_hash,$@,$(TOP_ROUTE_INPUTS))
+
+$(TOP_STAMPS)/gds.sha: $(TOP_STAMPS)/route.sha $(LANE_STAMPS)/eco.done flow-force
+	$(call refresh_hash,$@,$(TOP_GDS_INPUTS))
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.sha $(TOP_STAMPS)/place.done
+	$(call run_stage,$(TOP_STAMPS)/cts.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-cts)
+	@touch $@
+
+# Detailed routing starts only once route_post.tcl accepts the global route
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.sha $(TOP_STAMPS)/cts.done
+	$(call run_stage,$(TOP_STAMPS)/grt.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-5_1_grt)
+	$(call run_stage,$(TOP_STAMPS)/route.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	@touch $@
+
+$(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/route.done $(LANE_STAMPS)/eco.done
+	$(call run_stage,$(TOP_STAMPS)/finish.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) RFI_LANE_GDS=$(TOP_LANE_GDS) do-finish)
+	$(call run_stage,$(TOP_STAMPS)/gds.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) RFI_LANE_GDS=$(TOP_LANE_GDS) do-gds)
+	@touch $@
+
+top-cts:   $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top-gds:   $(TOP_STAMPS)/gds.done
