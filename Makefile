@@ -58,6 +58,7 @@ reset-xsim-bad:
 	@grep -q "reg_ack = x" build/reset_xsim_bad.log && echo "reset_xsim: broken reset detected"
 
 -include flow/flow.mk
+-include flow/checks.mk
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -108,6 +109,30 @@ pictures: lane-place top-place
 	openroad -python -no_splash -no_init -exit flow/placement_boxes.py \
 	  build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/3_place.odb build/pictures/top.boxes
 	$(PYTHON_EXE) flow/layout_picture.py build/pictures/top.boxes doc/top_layout.png 1000
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+# Both levels to GDS with their ECOs, the command on each level (the lane
+# first, since the top's levels check reads its run), then the project's own
+# checks. Every step runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := scan-shift scan-shift-bad reset-xsim reset-xsim-bad flat-timing \
+	check-floorplan check-floorplan-top check-floorplan-scan clock-report
+
+signoff: lane-views top-eco
+	@mkdir -p build/signoff
+	@status=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level \
+	    > build/signoff/$$level.log 2>&1 || status=1; \
+	  tail -n 1 build/signoff/$$level.log; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 \
+	    && echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/$$check.log)"; status=1; }; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Continuous integration

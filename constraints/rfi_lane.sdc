@@ -36,6 +36,11 @@ set_input_delay  {*}$outside -min 0.20 $data_inputs
 set_output_delay {*}$outside -max 6.50 $data_outputs
 set_output_delay {*}$outside -min 0.20 $data_outputs
 
+# The shift mode gives every input a minimum of 0, which the sample inputs
+# cannot take without losing setup in the function mode. The configuration
+# inputs are registered at the pins, so their hold is repaired at 0 here.
+set_input_delay  {*}$outside -min 0.0  [get_ports {cfg_sample_k[*]}]
+
 # ----------------------------------------------------------------------------
 # Reset, released by the synchronizer at the top
 # ----------------------------------------------------------------------------

@@ -223,7 +223,9 @@ synchronizers in scan) are closed outside the bench.
    * - ``test=min_reset``
      - each reset for 160 ns alone and together, including the first reset
        from the start state, then each of them in each ``clk`` cycle of a
-       ``CONTROL`` write. The design must synchronize afterwards, pass a
+       ``CONTROL`` write. ``rst_n`` alone is asserted just after a rising
+       edge that sent an output beat, so that the outputs are judged before
+       any edge in reset. The design must synchronize afterwards, pass a
        short stream and read back its registers
      -
    * - ``test=first_access``
@@ -237,7 +239,9 @@ synchronizers in scan) are closed outside the bench.
        window, for two frames of warm-up and two flagged frames. The flags,
        the substitutes and the counters are computed in the bench (section
        1.4). ``K_CHANNEL`` takes the values 0x08, 0x21, 0x5E (with bypass)
-       and 0x93 (after a clear), and the counters are read after each
+       and 0x93 (after a clear), and the counters are read after each.
+       The last warm-up beat arrives during a ``STATUS`` read, after the
+       counter snapshot, and must not show as warm in that read
      -
    * - all runs
      - the checks of section 2
@@ -289,7 +293,36 @@ cycle seen. The figures and their goals are listed in the table below.
      - ``clk`` cycles
      - at most 26
 
-5. Not covered
+5. Coverage and mutants
+=======================
+
+The runs reach 100% of the lines and branches of both levels. The one
+exclusion is the default item of the register file's access state, whose
+fourth code no reset or transition writes. The mutant bars pass at both
+levels (30 of 30 and 16 of 20 in control logic for the lane, 29 of 30 and
+18 of 20 for the top), and the mutants that survive are listed in the table
+below with the reason that no bench run can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 42 58
+
+   * - mutant
+     - reason
+   * - lost reset of ``window_valid``, ``out_flag_valid``,
+       ``out_median_valid`` and ``out_flag`` (lane), and of
+       ``u_lane0.beat_valid`` (top)
+     - each loads from a register that is already reset, and the lane
+       reset from the top's synchronizer lasts at least two edges, so the
+       register holds 0 by the first edge in reset. The difference shows
+       only at the lane pins while every consumer is in reset
+   * - ``median_read`` stuck at 0 in lane 2
+     - lane 2's stored median has no load at the top, so the missed read
+       changes no output
+   * - bit 27 of ``FLAGGED_SAMPLES1`` stuck at 0
+     - reaching it takes 2^27 flagged samples, about 1.1 s of traffic
+
+6. Not covered
 ==============
 
 The bench does not cover the following.

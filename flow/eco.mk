@@ -4,19 +4,31 @@
 
 .PHONY: lane-eco top-eco
 
-# The repair aims 0.10 ns past zero, the gap seen between the flow's
-# extraction and sign-off's on the routed lane
-ECO_SETTINGS := RFI_ECO_SOURCE=base RFI_ECO_SETUP_MARGIN=0.10 \
+# Setup is repaired 0.10 ns past zero under a late derate of 1.11 in place
+# of the SDC's 1.05, for the gap between the flow's extraction and sign-off's
+ECO_SETTINGS := RFI_ECO_SETUP_MARGIN=0.10 RFI_ECO_LATE_DERATE=1.11 RFI_ECO_SDC_LATE_DERATE=1.05 \
 	RFI_ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 RFI_ECO_LOAD_BUFFER=sg13g2_buf_8
 
-# $(call eco_stage,LEVEL,WORK,DESIGN,RESULTS,STAMPS,ARGS) runs the ECO into
-# its own variant, then the stock final report and GDS on the result
-define eco_stage
-	$(call run_stage,$(5)/eco.time,$(call orfs,$(1),$(2),$(3)) $(6) $(ECO_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT) \
+# The repair pass buffers and resizes from the routed database into its own
+# variant, and the sizing pass resizes on the repair pass's extracted result
+ECO_REPAIR_VARIANT := eco_repair
+
+# $(call eco_pass,LEVEL,WORK,DESIGN,RESULTS,STAMPS,ARGS,PASS,SOURCE,VARIANT,TARGETS)
+define eco_pass
+	$(call run_stage,$(5)/eco_$(7).time,$(call orfs,$(1),$(2),$(3)) $(6) $(ECO_SETTINGS) \
+	  RFI_ECO_PASS=$(7) RFI_ECO_SOURCE=$(8) FLOW_VARIANT=$(9) \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco run)
-	@test -f $(4)/6_1_fill.odb || { echo "$(1): ECO wrote no 6_1_fill.odb"; exit 1; }
-	$(call run_stage,$(5)/eco_finish.time,$(call orfs,$(1),$(2),$(3)) $(6) $(ECO_SETTINGS) FLOW_VARIANT=$(ECO_VARIANT) do-6_report do-gds)
+	@test -f $(4)/6_1_fill.odb || { echo "$(1): ECO $(7) pass wrote no 6_1_fill.odb"; exit 1; }
+	$(call run_stage,$(5)/eco_$(7)_report.time,$(call orfs,$(1),$(2),$(3)) $(6) $(ECO_SETTINGS) \
+	  RFI_ECO_PASS=$(7) RFI_ECO_SOURCE=$(8) FLOW_VARIANT=$(9) $(10))
 	cp $(4)/6_1_fill.sdc $(4)/6_final.sdc
+endef
+
+# $(call eco_stage,LEVEL,WORK,DESIGN,RESULTS,STAMPS,ARGS) runs both passes,
+# then the stock final report and GDS on the result
+define eco_stage
+	$(call eco_pass,$(1),$(2),$(3),$(patsubst %/$(ECO_VARIANT),%/$(ECO_REPAIR_VARIANT),$(4)),$(5),$(6),repair,base,$(ECO_REPAIR_VARIANT),do-6_report)
+	$(call eco_pass,$(1),$(2),$(3),$(4),$(5),$(6),sizing,$(ECO_REPAIR_VARIANT),$(ECO_VARIANT),do-6_report do-gds)
 endef
 
 # ----------------------------------------------------------------------------

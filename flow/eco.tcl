@@ -7,11 +7,20 @@ source $::env(RFI_FLOW)/stage_timing.tcl
 
 set start_time [clock seconds]
 
-foreach name {RFI_ECO_SOURCE RFI_ECO_SETUP_MARGIN RFI_ECO_HOLD_CELL RFI_ECO_LOAD_BUFFER
+foreach name {RFI_ECO_SOURCE RFI_ECO_PASS RFI_ECO_SETUP_MARGIN RFI_ECO_LATE_DERATE RFI_ECO_SDC_LATE_DERATE
+              RFI_ECO_HOLD_CELL RFI_ECO_LOAD_BUFFER
               HOLD_SLACK_MARGIN FILL_CELLS RCX_RULES} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 960 "ECO setting $name is not set"
   }
+}
+
+# The repair pass may buffer. Its new nets have no parasitics in this
+# session (EST-0027), so their drivers can come out too weak, and a second
+# pass on the rerouted and extracted result only resizes and swaps pins.
+set pass $::env(RFI_ECO_PASS)
+if {$pass ni {repair sizing}} {
+  utl::error FLW 959 "RFI_ECO_PASS must be repair or sizing, not $pass"
 }
 
 set source_dir [file join [file dirname $::env(RESULTS_DIR)] $::env(RFI_ECO_SOURCE)]
@@ -26,7 +35,7 @@ foreach file {6_final.odb 6_final.sdc 6_final.spef} {
 
 # A result of an earlier run must never reach the final report
 file delete -force $::env(RESULTS_DIR)/6_1_fill.odb $::env(RESULTS_DIR)/6_1_fill.sdc \
-  $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  $::env(RESULTS_DIR)/6_1_fill-failed.odb $::env(RESULTS_DIR)/6_1_fill-written.odb
 
 # ----------------------------------------------------------------------------
 # Routed database and its extraction
@@ -82,7 +91,7 @@ proc timing_figures {} {
 }
 
 set report [open $::env(REPORTS_DIR)/6_0_eco.rpt w]
-puts $report "ECO of [$block getName] from $source_dir/6_final.odb"
+puts $report "ECO of [$block getName] from $source_dir/6_final.odb, $pass pass"
 puts $report ""
 foreach channel [list stdout $report] {
   stage_timing $channel "before ECO, flow extraction of $::env(RFI_ECO_SOURCE)"
@@ -152,7 +161,9 @@ utl::info FLW 964 "Held [llength $held_nets] clock nets and [llength $held_insts
 # Capacitance and slew
 # ----------------------------------------------------------------------------
 
-repair_design_helper
+if {$pass eq "repair"} {
+  repair_design_helper
+}
 
 proc pin_location {pin} {
   set box [[sta::sta_to_db_pin $pin] getBBox]
@@ -164,7 +175,7 @@ proc pin_location {pin} {
 # that is still over its limit.
 set load_buffer $::env(RFI_ECO_LOAD_BUFFER)
 set mended 0
-foreach name [violators max_capacitance] {
+foreach name [expr {$pass eq "repair" ? [violators max_capacitance] : {}}] {
   set pin [get_pins $name]
   if {[llength $pin] != 1 || [get_property $pin direction] ne "output"} continue
   if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
@@ -178,14 +189,25 @@ utl::info FLW 965 "Macro outputs buffered: $mended."
 # Setup
 # ----------------------------------------------------------------------------
 
-# The margin covers the gap between this extraction and sign-off's
-log_cmd repair_timing -setup -setup_margin $::env(RFI_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+# Sign-off's extraction gives the routed lane about 11% more wire
+# capacitance than this one, and its long paths 6% more delay, so setup is
+# repaired under a larger late derate and the SDC's is put back after.
+log_cmd set_timing_derate -late $::env(RFI_ECO_LATE_DERATE)
+if {$pass eq "repair"} {
+  log_cmd repair_timing -setup -setup_margin $::env(RFI_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+} else {
+  log_cmd repair_timing -setup -setup_margin $::env(RFI_ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+}
+log_cmd set_timing_derate -late $::env(RFI_ECO_SDC_LATE_DERATE)
 
 # ----------------------------------------------------------------------------
 # Hold at the fast corner
 # ----------------------------------------------------------------------------
 
-log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+if {[worst_slack -min] < $::env(HOLD_SLACK_MARGIN)} {
+  log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+}
 
 # repair_timing can leave a few endpoints (RSZ-0064). A delay cell goes in
 # front of each, where setup has room for it.
@@ -333,6 +355,10 @@ log_cmd filler_placement $::env(FILL_CELLS)
 check_placement
 global_connect
 
+# Extraction drops the router's patches, so the database is written first
+set written $::env(RESULTS_DIR)/6_1_fill-written.odb
+write_db $written
+
 # ----------------------------------------------------------------------------
 # Timing after, same extraction as the final report
 # ----------------------------------------------------------------------------
@@ -386,13 +412,15 @@ foreach line $worse { puts $report "worse: $line" }
 close $report
 
 if {$router_violations > 0 || $antenna_nets > 0} {
-  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+  file rename -force $written $::env(RESULTS_DIR)/6_1_fill-failed.odb
   utl::error FLW 971 "ECO routing left $router_violations router and $antenna_nets antenna violations"
 }
-if {[llength $worse] > 0} {
-  write_db $::env(RESULTS_DIR)/6_1_fill-failed.odb
+# The repair pass may leave setup worse for the sizing pass to take back,
+# and the sizing pass may not
+if {[llength $worse] > 0 && $pass eq "sizing"} {
+  file rename -force $written $::env(RESULTS_DIR)/6_1_fill-failed.odb
   utl::error FLW 972 "ECO timing is worse: [join $worse {, }]"
 }
 
-write_db  $::env(RESULTS_DIR)/6_1_fill.odb
+file rename -force $written $::env(RESULTS_DIR)/6_1_fill.odb
 write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

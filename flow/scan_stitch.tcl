@@ -619,6 +619,44 @@ foreach line $chain_rows { puts $line }
 utl::info FLW 850 "[llength $flops] scan flip-flops in $chains chains, $latch_count lockup latches,\
   [llength $plain] synchronizer stages left out, report in $report"
 
+# ----------------------------------------------------------------------------
+# Scan port buffers
+# ----------------------------------------------------------------------------
+
+# buffer_ports ran before the stitch and passed over ports that had no load
+# or were held by a tie, so each scan port that meets logic directly gets
+# a buffer of its own beside the pin.
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_4]
+set core [$block getCoreArea]
+set buffered 0
+foreach port [$block getBTerms] {
+  if {![string match scan_in* [$port getName]] && ![string match scan_out* [$port getName]]} continue
+  set net [$port getNet]
+  set pins [$net getITerms]
+  if {[llength $pins] == 1 && [string match sg13g2_buf_* [[[[lindex $pins 0] getInst] getMaster] getName]]} continue
+  set name "scan_port_buffer_$buffered"
+  set buffer [odb::dbInst_create $block $port_buffer $name]
+  set inner  [odb::dbNet_create $block "${name}_net"]
+  lassign [scan_stitch::centre [$port getBBox]] x y
+  set x [expr {min(max($x, [$core xMin]), [$core xMax] - [$port_buffer getWidth])}]
+  set y [expr {min(max($y, [$core yMin]), [$core yMax] - [$port_buffer getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  if {[$port getIoType] eq "INPUT"} {
+    foreach pin $pins { $pin disconnect; $pin connect $inner }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  } else {
+    $port disconnect
+    $port connect $inner
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $inner
+  }
+  incr buffered
+}
+global_connect
+utl::info FLW 851 "Scan ports given a buffer after the stitch: $buffered."
+
 # Stitching gives the scan ports their timing, so the constraints are
 # checked on the stitched netlist
 source $::env(RFI_FLOW)/check_constraints.tcl

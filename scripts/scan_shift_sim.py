@@ -18,7 +18,8 @@ LEVELS    = ("rfi_lane", "rfi_flagger")
 PARTITION = "rfi_lane"
 LANES     = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 MACRO     = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-THREADS   = 4
+THREADS   = 3
+OPENROAD_THREADS = 2
 
 SHIFT_PERIOD_NS = 40
 CHECKED_BITS    = 256
@@ -152,7 +153,7 @@ def write_netlist(openroad, database, netlist, work):
                       f"read_db {database}\n"
                       f"write_verilog {netlist}\n")
     netlist.unlink(missing_ok=True)
-    _, seconds = run([openroad, "-no_splash", "-no_init", "-threads", THREADS, "-exit", script],
+    _, seconds = run([openroad, "-no_splash", "-no_init", "-threads", OPENROAD_THREADS, "-exit", script],
                      work / f"{netlist.stem}.log", "openroad")
     require_file(netlist, "netlist written from the database")
     print(f"netlist: {netlist.name} from {database} ({seconds:.0f} s)")
@@ -354,25 +355,56 @@ def judge(chains, pattern, outputs):
         checked += len(seen) - length
         delays = [delay for delay in range(len(seen) - 63)
                   if all(seen[cycle] == sent[cycle - delay] for cycle in range(delay, len(seen)))]
-        found = ", ".join(map(str, delays)) if delays else "none"
-        print(f"  chain {index}: length {length:5d}, {len(seen) - length:5d} bits checked, "
-              f"{len(wrong):4d} wrong, pattern reappears after {found} cycles")
+        chain["delay"] = ", ".join(map(str, delays)) if delays else "none"
+        chain["checked"] = len(seen) - length
+        chain["wrong"] = len(wrong)
         if wrong:
             misses.append(f"chain {index} from cycle {wrong[0]}")
     return misses, checked
+
+
+def summary(level, chains):
+    print(f"\nScan shift of {level}")
+    print(f"  {'chain':>5} {'length':>7} {'delay':>7} {'checked':>8} {'wrong':>6}  result")
+    for index, chain in sorted(chains.items()):
+        print(f"  {index:>5} {chain['length']:>7} {chain['delay']:>7} {chain['checked']:>8} "
+              f"{chain['wrong']:>6}  {'FAIL' if chain['wrong'] else 'PASS'}")
 
 
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
 
+def final_path(level, kind):
+    """The final netlist after the ECO, or the chain report of the stitch."""
+    if kind == "netlist":
+        return ROOT / "build" / level / "results" / "ihp-sg13g2" / level / "eco" / "6_final.v"
+    return ROOT / "build" / level / "reports" / "ihp-sg13g2" / level / "base" / "scan_chains.txt"
+
+
+def level_netlist(openroad, database, netlist, work, name):
+    """A netlist as given, or written from a database."""
+    if netlist:
+        path = require_file(Path(netlist).resolve(), "netlist")
+        print(f"netlist: {path}")
+        return path
+    return write_netlist(openroad, Path(database).resolve(), work / f"{name}.v", work)
+
+
 def main():
+    global THREADS
     parser = argparse.ArgumentParser(description="Scan shift simulation of a stitched level.")
     parser.add_argument("--level", choices=LEVELS, required=True)
-    parser.add_argument("--odb", required=True, help="stitched database of the level")
-    parser.add_argument("--chains", required=True, help="chain report of the level's stitch")
-    parser.add_argument("--lane-odb", help="stitched lane database, linked under every lane at the top")
+    source = parser.add_mutually_exclusive_group()
+    source.add_argument("--netlist", help="netlist of the level (default: the final netlist after the ECO)")
+    source.add_argument("--odb", help="stitched database of the level, written out as a netlist")
+    parser.add_argument("--chains", help="chain report of the level's stitch (default: the flow's)")
+    lane_source = parser.add_mutually_exclusive_group()
+    lane_source.add_argument("--lane-netlist", help="lane netlist under every lane at the top "
+                             "(default: the lane's final netlist after the ECO)")
+    lane_source.add_argument("--lane-odb", help="stitched lane database, linked under every lane at the top")
     parser.add_argument("--work", help="work folder (default build/scan/shift_LEVEL)")
+    parser.add_argument("--threads", type=int, default=THREADS)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--break", dest="cut", action="store_true",
                         help="tie the scan input of one flip-flop in chain 0 to 0 in a copy of the netlist")
@@ -381,22 +413,29 @@ def main():
     level = arguments.level
     suffix = "_break" if arguments.cut else ""
     work = Path(arguments.work or ROOT / "build" / "scan" / f"shift_{level}{suffix}").resolve()
+    THREADS = arguments.threads
+    netlist = arguments.netlist or (None if arguments.odb else final_path(level, "netlist"))
+    chains_path = arguments.chains or final_path(level, "chains")
+    lane_netlist = arguments.lane_netlist
+    if level != PARTITION and not arguments.lane_odb and not lane_netlist:
+        lane_netlist = final_path(PARTITION, "netlist")
     try:
-        if (level == "rfi_flagger") != bool(arguments.lane_odb):
-            fail("--lane-odb is needed at the top level and only there")
+        if level == PARTITION and (arguments.lane_odb or arguments.lane_netlist):
+            fail("a lane netlist or database is taken at the top level only")
         work.mkdir(parents=True, exist_ok=True)
-        openroad = require_tool("openroad")
+        openroad = require_tool("openroad") if arguments.odb or arguments.lane_odb else None
         yosys = require_tool("yosys")
         verilator = require_tool("verilator")
 
-        chains, links = read_report(Path(arguments.chains).resolve(), level)
+        chains, links = read_report(Path(chains_path).resolve(), level)
+        print(f"chains: {len(chains)} from {chains_path}")
         models, modules = cell_models(yosys, work)
 
-        netlist = write_netlist(openroad, Path(arguments.odb).resolve(), work / f"{level}.v", work)
+        netlist = level_netlist(openroad, arguments.odb, netlist, work, level)
         text, ports, cells = read_netlist(netlist, level)
         sources = [netlist]
-        if arguments.lane_odb:
-            lane = write_netlist(openroad, Path(arguments.lane_odb).resolve(), work / f"{PARTITION}.v", work)
+        if level != PARTITION:
+            lane = level_netlist(openroad, arguments.lane_odb, lane_netlist, work, PARTITION)
             _, _, lane_cells = read_netlist(lane, PARTITION)
             cells = (cells | lane_cells) - {PARTITION}
             sources.append(lane)
@@ -428,6 +467,7 @@ def main():
         print(f"scan_shift: FAIL ({error})")
         return 1
 
+    summary(level, chains)
     lengths = sorted(chain["length"] for chain in chains.values())
     if misses:
         print(f"scan_shift: FAIL ({level}, wrong output in {'; '.join(misses)})")

@@ -881,7 +881,14 @@ module rfi_flagger_tb;
     reg_write_word(ADDR_K_SAMPLE, 32'h3C);
     reg_write_word(ADDR_K_CHANNEL, 32'h11);
 
-    // rst_n alone
+    // rst_n alone, with output beats leaving
+    // The reset is asserted just after a rising edge that sent a beat, so the
+    // monitor samples the outputs before any clock edge in reset.
+    stream(24, 1'b1, 1'b1);
+    do begin
+      @(posedge clk);
+      #(period_ns * 0.2);
+    end while (pk_valid !== 1'b1);
     pulse_reset(MAIN, MIN_RESET_NS);
     @(negedge clk);
     recover_main();
@@ -1104,8 +1111,8 @@ module rfi_flagger_tb;
     return values[2];
   endfunction
 
-  // beats of whole groups, continuing the frame
-  task automatic flag_groups(input int groups, input bit warm_up);
+  // one beat of the current group
+  task automatic flag_beat(input int beat, input bit warm_up);
     logic [47:0] data;
     logic [47:0] result;
     logic [3:0]  flag;
@@ -1117,34 +1124,108 @@ module rfi_flagger_tb;
     bit          sample_flag;
     bit          channel_flag;
 
+    time_index = 8 * frame_number + beat;
+    for (int lane = 0; lane < 4; lane++) begin
+      channel = 4 * frame_group + lane;
+      sample  = channel_power[channel];
+      if (!warm_up && time_index - last_impulse[channel] >= 16 && $urandom_range(31) == 0) begin
+        sample = (sample + 1 + $urandom_range(4094)) % 4096;
+        last_impulse[channel] = time_index;
+      end
+      median       = frequency_median(channel);
+      deviation    = channel_power[channel] > median ? channel_power[channel] - median
+                                                     : median - channel_power[channel];
+      sample_flag  = !warm_up && sample != channel_power[channel];
+      channel_flag = !warm_up && 16 * deviation > k_channel * median;
+      flag[lane]              = sample_flag || channel_flag;
+      data[12 * lane +: 12]   = 12'(sample);
+      result[12 * lane +: 12] = (flag[lane] && !bypass) ? 12'(median) : 12'(sample);
+      flagged_samples[lane]  += sample_flag;
+      flagged_channels       += channel_flag;
+    end
+    drive_beat(frame_group == 0 && beat == 0, data, 1'b1, flag, result);
+  endtask
+
+  function automatic void next_group();
+    frame_group = (frame_group + 1) % GROUPS;
+    if (frame_group == 0) frame_number++;
+  endfunction
+
+  // beats of whole groups, continuing the frame
+  task automatic flag_groups(input int groups, input bit warm_up);
     repeat (groups) begin
       for (int beat = 0; beat < 8; beat++) begin
-        time_index = 8 * frame_number + beat;
-        for (int lane = 0; lane < 4; lane++) begin
-          channel = 4 * frame_group + lane;
-          sample  = channel_power[channel];
-          if (!warm_up && time_index - last_impulse[channel] >= 16 && $urandom_range(31) == 0) begin
-            sample = (sample + 1 + $urandom_range(4094)) % 4096;
-            last_impulse[channel] = time_index;
-          end
-          median       = frequency_median(channel);
-          deviation    = channel_power[channel] > median ? channel_power[channel] - median
-                                                         : median - channel_power[channel];
-          sample_flag  = !warm_up && sample != channel_power[channel];
-          channel_flag = !warm_up && 16 * deviation > k_channel * median;
-          flag[lane]              = sample_flag || channel_flag;
-          data[12 * lane +: 12]   = 12'(sample);
-          result[12 * lane +: 12] = (flag[lane] && !bypass) ? 12'(median) : 12'(sample);
-          flagged_samples[lane]  += sample_flag;
-          flagged_channels       += channel_flag;
-        end
         if ($urandom_range(6) == 0) drive_idle();
-        drive_beat(frame_group == 0 && beat == 0, data, 1'b1, flag, result);
+        flag_beat(beat, warm_up);
       end
-      frame_group = (frame_group + 1) % GROUPS;
-      if (frame_group == 0) frame_number++;
+      next_group();
     end
     bf_valid = 1'b0;
+  endtask
+
+  // Warm-up ends during a STATUS read. The snapshot edge precedes the
+  // acknowledge, which passes two synchronizer stages and then the reg_ack
+  // flip-flop, so it lies more than two reg_clk periods before reg_ack
+  // rises. The last warm-up beat is taken inside that span, so the read
+  // must still show warm at 0.
+  task automatic finish_warm_up_in_read();
+    logic [31:0] data;
+    bit          done;
+    real         request_time;
+    real         ack_rise_time;
+    real         beat_time;
+    int          edges;
+
+    flag_groups(2 * GROUPS - 1, 1'b1);
+    for (int beat = 0; beat < 7; beat++) flag_beat(beat, 1'b1);
+    bf_valid = 1'b0;
+
+    // length of a STATUS read in reg_clk edges
+    prepare_access();
+    fork
+      host_access(1'b0, ADDR_STATUS, '0, 1'b0, 1'b0, data, done);
+      begin
+        wait (reg_req === 1'b1);
+        request_time = $realtime;
+        wait (reg_ack === 1'b1);
+        ack_rise_time = $realtime;
+      end
+    join
+    @(negedge clk);
+    edges = $rtoi($ceil((ack_rise_time - request_time) / REG_PERIOD_NS));
+    if ((data & STATE_BITS) != SYNCED)
+      fail($sformatf("STATUS reads %08h one beat before the end of warm-up", data));
+
+    // last beat one reg_clk period ahead of the expected acknowledge
+    prepare_access();
+    fork
+      host_access(1'b0, ADDR_STATUS, '0, 1'b0, 1'b0, data, done);
+      begin
+        wait (reg_req === 1'b1);
+        wait (reg_ack === 1'b1);
+        ack_rise_time = $realtime;
+      end
+      begin
+        wait (reg_req === 1'b1);
+        repeat (edges - 1) @(posedge reg_clk);
+        @(negedge clk);
+        beat_time = $realtime + period_ns / 2.0;
+        flag_beat(7, 1'b1);
+        bf_valid = 1'b0;
+      end
+    join
+    next_group();
+    @(negedge clk);
+    $display("last warm-up beat taken %0.3f ns before reg_ack of the STATUS read",
+             ack_rise_time - beat_time);
+    if (!done)
+      fail("STATUS read across the end of warm-up never completed");
+    else if (beat_time >= ack_rise_time || beat_time <= ack_rise_time - 2.0 * REG_PERIOD_NS)
+      fail($sformatf("last warm-up beat at %0.3f ns missed the STATUS read acknowledged at %0.3f ns",
+                     beat_time, ack_rise_time));
+    else if ((data & STATE_BITS) != SYNCED)
+      fail($sformatf("STATUS reads %08h, but warm-up ended %0.3f ns before reg_ack rose",
+                     data, ack_rise_time - beat_time));
   endtask
 
   task automatic check_counters();
@@ -1178,7 +1259,7 @@ module rfi_flagger_tb;
     recover_main();
 
     // two frames of warm-up
-    flag_groups(2 * GROUPS, 1'b1);
+    finish_warm_up_in_read();
     reg_expect(ADDR_STATUS, SYNCED | WARM, STATE_BITS);
     check_counters();
 

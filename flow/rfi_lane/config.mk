@@ -74,6 +74,7 @@ export RFI_EDGE_DIODE           = sg13g2_antennanp
 export RFI_GRT_SETUP_LIMIT      = 0.10
 # Hold misses up to 0.10 ns at global route are left to the repair after it
 export RFI_GRT_HOLD_LIMIT       = 0.10
+export RFI_GRT_HOLD_MARGIN      = 0.05
 
 # ----------------------------------------------------------------------------
 # Finish

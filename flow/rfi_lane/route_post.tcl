@@ -5,15 +5,14 @@
 source $::env(RFI_FLOW)/stage_timing.tcl
 
 # Late hold repair
-# The antenna diodes and the reroute after the stock repair can leave fast
-# corner hold misses at the memory inputs, which are mended here once.
-if {[worst_slack -min] < 0} {
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
+# Detailed routing took up to 0.2 ns of fast-corner hold from the memory
+# inputs against this estimate (lane-route-4), so their hold is repaired
+# here with that much margin, where new buffers still get wire estimates.
+global_route -start_incremental
+repair_timing -hold -hold_margin $::env(RFI_GRT_HOLD_MARGIN) -verbose
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
 
 set report [open $::env(REPORTS_DIR)/5_1_grt_lane.rpt w]
 stage_timing $report "after global route and repair, global route parasitics"

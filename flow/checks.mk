@@ -1,0 +1,124 @@
+# ----------------------------------------------------------------------------
+# checks.mk    Scan and clock checks on the finished levels
+# ----------------------------------------------------------------------------
+
+.PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
+.PHONY: clock-report clock-report-lane clock-report-top clock-report-bad
+.PHONY: check-floorplan-scan check-floorplan-scan-lane check-floorplan-scan-top check-floorplan-scan-bad
+
+# These targets read the results as they stand and never start a flow stage.
+# A missing result stops the script that needs it.
+
+SCAN_WORK      := $(FLOW_ROOT)/build/scan
+CLOCK_WORK     := $(FLOW_ROOT)/build/clock
+SCANCHECK_WORK := $(FLOW_ROOT)/build/scancheck
+
+# The stitch reports its chains beside the placed results
+LANE_CHAINS := $(subst /results/,/reports/,$(LANE_RESULTS))/scan_chains.txt
+TOP_CHAINS  := $(subst /results/,/reports/,$(TOP_RESULTS))/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Scan shift simulation
+# ----------------------------------------------------------------------------
+
+SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py --threads 3
+
+scan-shift-lane:
+	$(SCAN_SHIFT) --level rfi_lane --netlist $(LANE_FINAL_RESULTS)/6_final.v \
+	  --chains $(LANE_CHAINS) --work $(SCAN_WORK)/rfi_lane
+
+# The top links the lane's final netlist under all four lane instances
+scan-shift-top:
+	$(SCAN_SHIFT) --level rfi_flagger --netlist $(TOP_FINAL_RESULTS)/6_final.v \
+	  --lane-netlist $(LANE_FINAL_RESULTS)/6_final.v \
+	  --chains $(TOP_CHAINS) --work $(SCAN_WORK)/rfi_flagger
+
+scan-shift: scan-shift-lane scan-shift-top
+
+# A scan input tied low in chain 0 must show up as wrong bits in chain 0
+# and nowhere else
+scan-shift-bad:
+	@mkdir -p $(SCAN_WORK)
+	@if $(SCAN_SHIFT) --level rfi_lane --netlist $(LANE_FINAL_RESULTS)/6_final.v --chains $(LANE_CHAINS) \
+	    --break --work $(SCAN_WORK)/rfi_lane_break > $(SCAN_WORK)/rfi_lane_break.log 2>&1; then \
+	  cat $(SCAN_WORK)/rfi_lane_break.log; echo "scan-shift-bad: the broken chain passed"; exit 1; fi
+	@grep -q "^scan_shift: FAIL (rfi_lane, wrong output in chain 0 from cycle [0-9]*)$$" $(SCAN_WORK)/rfi_lane_break.log || \
+	  { cat $(SCAN_WORK)/rfi_lane_break.log; echo "scan-shift-bad: failed for another reason"; exit 1; }
+	@grep "^break:\|^scan_shift:" $(SCAN_WORK)/rfi_lane_break.log
+	@echo "scan-shift-bad: broken chain refused as expected"
+
+# ----------------------------------------------------------------------------
+# Clock insertion delay and skew
+# ----------------------------------------------------------------------------
+
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py
+
+clock-report-lane:
+	$(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
+	  --spef $(LANE_FINAL_RESULTS)/6_final.spef --sdc $(LANE_FINAL_RESULTS)/6_final.sdc \
+	  --work $(CLOCK_WORK)/rfi_lane
+
+# The lanes are timed by the routed lane's views
+clock-report-top:
+	$(CLOCK_REPORT) --level rfi_flagger --odb $(TOP_FINAL_RESULTS)/6_final.odb \
+	  --spef $(TOP_FINAL_RESULTS)/6_final.spef --sdc $(TOP_FINAL_RESULTS)/6_final.sdc \
+	  --lane-views $(LANE_FINAL_VIEWS) --work $(CLOCK_WORK)/rfi_flagger
+
+clock-report: clock-report-lane clock-report-top
+
+# The lane's SPEF cut after half of its nets must be refused for the drivers
+# that it leaves without parasitics
+clock-report-bad:
+	@mkdir -p $(CLOCK_WORK)/rfi_lane_bad
+	@test -s $(LANE_FINAL_RESULTS)/6_final.spef || { echo "missing result: $(LANE_FINAL_RESULTS)/6_final.spef"; exit 1; }
+	awk -v nets=$$(grep -c '^\*D_NET' $(LANE_FINAL_RESULTS)/6_final.spef) \
+	  '/^\*D_NET/ && ++seen > nets / 2 { exit } { print }' \
+	  $(LANE_FINAL_RESULTS)/6_final.spef > $(CLOCK_WORK)/rfi_lane_bad/half.spef
+	@if $(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
+	    --spef $(CLOCK_WORK)/rfi_lane_bad/half.spef --sdc $(LANE_FINAL_RESULTS)/6_final.sdc \
+	    --work $(CLOCK_WORK)/rfi_lane_bad > $(CLOCK_WORK)/rfi_lane_bad.log 2>&1; then \
+	  cat $(CLOCK_WORK)/rfi_lane_bad.log; echo "clock-report-bad: the cut SPEF was accepted"; exit 1; fi
+	@grep -q "drivers unannotated" $(CLOCK_WORK)/rfi_lane_bad.log || \
+	  { cat $(CLOCK_WORK)/rfi_lane_bad.log; echo "clock-report-bad: failed for another reason"; exit 1; }
+	@cat $(CLOCK_WORK)/rfi_lane_bad.log
+	@echo "clock-report-bad: cut SPEF refused as expected"
+
+# ----------------------------------------------------------------------------
+# Scan targets of the floorplan check
+# ----------------------------------------------------------------------------
+
+# Chains are traced on the final databases, where the clock tree, the hold
+# repair and the ECO have all had their turn, against the stitch's report.
+SCAN_CHECK = openroad -python -no_splash -no_init -threads 1 -exit scripts/check_floorplan.py --scan-only
+
+check-floorplan-scan-lane:
+	@mkdir -p $(SCANCHECK_WORK)
+	set -o pipefail; $(SCAN_CHECK) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb --chains $(LANE_CHAINS) \
+	  --settings flow/rfi_lane/config.mk flow/common.mk 2>&1 | tee $(SCANCHECK_WORK)/rfi_lane.txt
+
+check-floorplan-scan-top:
+	@mkdir -p $(SCANCHECK_WORK)
+	set -o pipefail; $(SCAN_CHECK) --level rfi_flagger --odb $(TOP_FINAL_RESULTS)/6_final.odb --chains $(TOP_CHAINS) \
+	  --lane-chains $(LANE_CHAINS) --settings flow/rfi_flagger/config.mk flow/common.mk 2>&1 | tee $(SCANCHECK_WORK)/rfi_flagger.txt
+
+check-floorplan-scan: check-floorplan-scan-lane check-floorplan-scan-top
+
+# A ninth chain in the settings, and a report that lost the last link of
+# chain 0, must both be refused
+check-floorplan-scan-bad:
+	@mkdir -p $(SCANCHECK_WORK)
+	@if $(SCAN_CHECK) --level rfi_lane --odb $(LANE_RESULTS)/3_place.odb --chains $(LANE_CHAINS) \
+	    --settings tests/cases/rfi_lane_bad_scan.mk flow/common.mk > $(SCANCHECK_WORK)/bad_settings.log 2>&1; then \
+	  cat $(SCANCHECK_WORK)/bad_settings.log; echo "check-floorplan-scan-bad: nine chains accepted"; exit 1; fi
+	@grep -q "^FAIL chains *RFI_SCAN_CHAINS = 9," $(SCANCHECK_WORK)/bad_settings.log && grep -q "^1 failed$$" $(SCANCHECK_WORK)/bad_settings.log || \
+	  { cat $(SCANCHECK_WORK)/bad_settings.log; echo "check-floorplan-scan-bad: chain count miss not reported"; exit 1; }
+	awk '$$1 == "link" && $$2 == 0 { last = NR } { line[NR] = $$0 } \
+	  END { for (number = 1; number <= NR; number++) if (number != last) print line[number] }' \
+	  $(LANE_CHAINS) > $(SCANCHECK_WORK)/short_chains.txt
+	@if $(SCAN_CHECK) --level rfi_lane --odb $(LANE_RESULTS)/3_place.odb --chains $(SCANCHECK_WORK)/short_chains.txt \
+	    --settings flow/rfi_lane/config.mk flow/common.mk > $(SCANCHECK_WORK)/bad_report.log 2>&1; then \
+	  cat $(SCANCHECK_WORK)/bad_report.log; echo "check-floorplan-scan-bad: short report accepted"; exit 1; fi
+	@grep -q "^FAIL chains *traced links .*: 1 mismatches (first chain 0 link " $(SCANCHECK_WORK)/bad_report.log || \
+	  { cat $(SCANCHECK_WORK)/bad_report.log; echo "check-floorplan-scan-bad: link miss not reported"; exit 1; }
+	@grep -h "^FAIL" $(SCANCHECK_WORK)/bad_settings.log $(SCANCHECK_WORK)/bad_report.log
+	@echo "check-floorplan-scan-bad: bad settings and short report refused as expected"
