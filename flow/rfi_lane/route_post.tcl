@@ -5,9 +5,10 @@
 source $::env(RFI_FLOW)/stage_timing.tcl
 
 # Late hold repair
-# Detailed routing took up to 0.2 ns of fast-corner hold from the memory
-# inputs against this estimate (lane-route-4), so their hold is repaired
-# here with that much margin, where new buffers still get wire estimates.
+# Hold is repaired once more on the global route, where new buffers still
+# get wire estimates. A margin that covers what detailed routing takes from
+# the memory inputs (0.25 ns in lane-route-6) left the global route
+# congested, so the ECO mends the rest.
 global_route -start_incremental
 repair_timing -hold -hold_margin $::env(RFI_GRT_HOLD_MARGIN) -verbose
 detailed_placement
