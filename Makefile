@@ -6,7 +6,7 @@ SHELL      := /bin/bash
 PYTHON     ?= python3
 JOBS       ?= 8
 LEVELS     := rfi_lane rfi_flagger
-CI_CHECKS  ?= lock,design,bench,mutants
+CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
 .PHONY: all ci ci-checks pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
 

@@ -61,3 +61,15 @@ set_output_delay {*}$register_clock -min 0.0  $register_outputs
 set_max_delay 8.47 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 # No hold relation exists to an edge of either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
+
+# ----------------------------------------------------------------------------
+# Functional crossings from reg_clk
+# ----------------------------------------------------------------------------
+
+# In shift the counters and the configuration registers of the clk domain
+# take their scan inputs, and the request synchronizer's first stage holds a
+# value that capture never reads, so their D inputs from reg_clk carry
+# nothing in this mode. Those paths see the clk tree's 3.6 ns of extra
+# insertion (balanced to the lanes) as a hold miss. The chains' own crossing
+# through the lockup latch ends on a scan input and stays timed.
+set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_counters.*/D u_config_sync*/D}]

@@ -4,7 +4,7 @@
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
 .PHONY: clock-report clock-report-lane clock-report-top clock-report-bad
-.PHONY: check-floorplan-scan check-floorplan-scan-lane check-floorplan-scan-top check-floorplan-scan-bad
+.PHONY: check-floorplan-scan check-floorplan-scan-lane check-floorplan-scan-top check-floorplan-scan-bad lane-memory-hold
 
 # These targets read the results as they stand and never start a flow stage.
 # A missing result stops the script that needs it.
@@ -122,3 +122,14 @@ check-floorplan-scan-bad:
 	  { cat $(SCANCHECK_WORK)/bad_report.log; echo "check-floorplan-scan-bad: link miss not reported"; exit 1; }
 	@grep -h "^FAIL" $(SCANCHECK_WORK)/bad_settings.log $(SCANCHECK_WORK)/bad_report.log
 	@echo "check-floorplan-scan-bad: bad settings and short report refused as expected"
+
+# ----------------------------------------------------------------------------
+# Memory input hold of the final lane
+# ----------------------------------------------------------------------------
+
+lane-memory-hold:
+	@mkdir -p $(FLOW_ROOT)/build/memory_hold
+	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) FLOW_VARIANT=$(ECO_VARIANT) \
+	  RFI_MEMORY_HOLD_RESULTS=$(LANE_FINAL_RESULTS) RFI_MEMORY_HOLD_REPORT=$(FLOW_ROOT)/build/memory_hold/rfi_lane.rpt \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/memory_hold.tcl RUN_LOG_NAME_STEM=memory_hold run
+	@grep -q "^memory inputs timed" build/memory_hold/rfi_lane.rpt || { echo "lane-memory-hold: no summary"; exit 1; }

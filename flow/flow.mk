@@ -202,7 +202,7 @@ lane-views: $(LANE_STAMPS)/final_views.done
 
 lane-picture: $(LANE_STAMPS)/eco.done
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(LANE_FINAL_RESULTS)/6_final.gds \
-	  -rd png=doc/lane_routed.png -r flow/lane_picture.py
+	  -rd png=doc/lane_routed.png -rd width=1000 -rd height=780 -r flow/routed_picture.py
 
 lane-synth:     $(LANE_STAMPS)/synth.done
 lane-floorplan: $(LANE_STAMPS)/floorplan.done

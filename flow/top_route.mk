@@ -2,7 +2,7 @@
 # top_route.mk    Top strip targets from clock tree to GDS
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-route top-gds
+.PHONY: top-cts top-route top-gds top-picture
 
 # ----------------------------------------------------------------------------
 # Top, clock tree to GDS
@@ -42,3 +42,7 @@ $(TOP_STAMPS)/gds.done: $(TOP_STAMPS)/gds.sha $(TOP_STAMPS)/route.done $(LANE_ST
 top-cts:   $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
 top-gds:   $(TOP_STAMPS)/gds.done
+
+top-picture: $(TOP_STAMPS)/eco.done
+	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP_FINAL_RESULTS)/6_final.gds \
+	  -rd png=doc/top_routed.png -rd width=1400 -rd height=300 -r flow/routed_picture.py

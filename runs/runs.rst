@@ -147,3 +147,93 @@ that measures them has run.
      -
      -
      - top_place.rst
+   * - lane-route-3
+     - lane
+     - GDS, ECO, full sign-off
+     - -0.464
+     - -8.828
+     - -0.038
+     - 0
+     - 9,935
+     - 212,709
+     - lane_route_3.rst
+   * - lane-route-4
+     - lane
+     - ECO refused (setup worse)
+     - -0.630 (flow)
+     - -9.867 (flow)
+     - 0.012 (flow)
+     - 0
+     - 0
+     -
+     - lane_route_4.rst
+   * - lane-route-5
+     - lane
+     - ECO refused (setup worse)
+     - -0.714 (flow)
+     - -8.471 (flow)
+     - 0.050 (flow)
+     - 0
+     - 0
+     -
+     - lane_route_4.rst
+   * - lane-route-6
+     - lane
+     - global route, congested
+     -
+     -
+     -
+     - overflow
+     -
+     -
+     - lane_route_6.rst
+   * - lane-route-7
+     - lane
+     - global route, timing gate
+     - -0.124 (estimate)
+     -
+     -
+     - 0
+     -
+     -
+     - lane_route_6.rst
+   * - lane-route-8
+     - lane
+     - GDS, two-pass ECO, full sign-off
+     - +0.182
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 218,292
+     - lane_route_6.rst
+   * - top-route-1
+     - top
+     - detailed route
+     - +0.421 (global route estimate)
+     - 0.000
+     - +0.052 (estimate)
+     - 0
+     - 0
+     -
+     - top_route.rst
+   * - top-route-2
+     - top
+     - GDS, two-pass ECO, full sign-off
+     - +0.102
+     - 0.000
+     - +0.066
+     - 0
+     - see record
+     - 212,201
+     - top_route.rst
+   * - flat-1
+     - both
+     - flat timing, v1
+     - -0.253
+     -
+     - +0.060
+     -
+     -
+     -
+     - flat_1.rst

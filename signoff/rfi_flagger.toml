@@ -65,14 +65,30 @@ from   = ["u_config_sync.snapshot_counters", "u_config_sync.snapshot_synced", "u
 reason = "the counter snapshot is taken under the synchronized request and read in the reg_clk domain only after the synchronized acknowledge"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Lockup latches of the scan stitch, one on each side of the reg_clk segment
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1) hold the last bit of one clock's segment for half a cycle, so that the next clock's first flip-flop never races it in shift"
+
+# Every register of the register file is eight bits wide or less
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map of the interface specification defines no writable field above bit 7, so those write data bits have no load"
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0 }
+hold   = { scan_en = 0, "u_lane2/scan_in[0]" = 0, "u_lane2/scan_in[1]" = 0, "u_lane2/scan_in[2]" = 0, "u_lane2/scan_in[3]" = 0, "u_lane2/scan_in[4]" = 0, "u_lane2/scan_in[5]" = 0, "u_lane2/scan_in[6]" = 0, "u_lane2/scan_in[7]" = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
-reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched in the layout"
+reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched in the layout, where the top segment of each chain feeds u_lane2, so its scan inputs are held with scan_en for the comparison"
 
 # ----------------------------------------------------------------------------
 # Power

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# lane_picture.py    Routed lane picture from the GDS
+# routed_picture.py    Routed layout picture from the GDS
 # ----------------------------------------------------------------------------
 
 import os
@@ -11,7 +11,7 @@ png = os.path.abspath(png)
 properties = os.path.join(os.environ["FLOW_HOME"], "platforms", "ihp-sg13g2", "sg13g2.lyp")
 for path in (gds, properties):
     if not os.path.exists(path):
-        raise RuntimeError(f"lane_picture: missing {path}")
+        raise RuntimeError(f"routed_picture: missing {path}")
 
 view = pya.LayoutView()
 view.load_layout(gds)
@@ -31,8 +31,8 @@ while not layer.at_end():
     view.set_layer_properties(layer, properties_node)
     layer.next()
 
-view.save_image(png, 1000, 780)
+view.save_image(png, int(width), int(height))
 size = os.path.getsize(png)
 if size == 0 or size > 300 * 1024:
-    raise RuntimeError(f"lane_picture: {png} is {size} bytes, outside 1 to 300 KB")
-print(f"lane_picture: wrote {png}, {size} bytes")
+    raise RuntimeError(f"routed_picture: {png} is {size} bytes, outside 1 to 300 KB")
+print(f"routed_picture: wrote {png}, {size} bytes")

@@ -10,42 +10,47 @@ samples by the frequency median, and sends four samples and four flags per
 cycle to the packetizer. The partition `rfi_lane` (four memories of 512 x 64
 bits) is hardened once and placed four times in the top `rfi_flagger`.
 
-![Placed rfi_lane (run lane-place-2): the four memories in grey in the west column, flip-flops in red, logic in blue, buffers in green, clock gates in orange; signal pins on the south edge](doc/lane_layout.png)
+![Routed rfi_lane (run lane-route-8): the four memories in yellow in the west column with their pin bands between them, logic to the east, signal pins on the south edge](doc/lane_routed.png)
 
-The design is **not signed off**. Both levels are placed. The lane is
-routed to GDS and its first full `signoff` run failed (runs/lane_route_1.rst,
-every miss listed in signoff/pending): setup at the slow corner misses by
-0.462 ns on the window update loop, and capacitance, slew and a small hold
-miss remain. The top is not routed yet, and RTL freeze has not been
-declared.
+![Routed rfi_flagger (run top-route-2): u_lane0 and u_lane1, the shared column, u_lane2 and u_lane3 (mirrored) from west to east, with the south band](doc/top_routed.png)
+
+The design is **not signed off**. Both levels are routed to GDS, and the
+full `signoff` run on each ends in SIGNOFF FAIL. Setup, hold, DRC, LVS,
+antennas, power and IR drop pass on the lane. Its misses are five clock pins
+over the slew limit at the typical corner and one register output over its
+capacitance limit. The top's own timing, DRC and routing pass, and it misses
+one capacitance limit and the LVS of the lane macro, which waits for the
+lane's own pass. Every miss stands in signoff/pending with its figure.
+The RTL is frozen at commit 92a267a. From there on an RTL change needs a
+reason from a report, a review or a failing test.
 
 ## Targets and results
 
 The table below holds the specification's targets against the figures
-measured so far, with the run that gave each one (runs/runs.rst). Figures
-at placement use placement parasitics and ideal clocks.
+measured so far, with the run that gave each one (runs/runs.rst). Routed
+timing is sign-off's, with extracted parasitics and 5% OCV.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| throughput | at least 472 Msamples/s | 472.3 Msamples/s | bench-1 |
-| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles, every beat | bench-1 |
-| clock `clk` | 8.47 ns at slow, 5% OCV, 250 ps uncertainty | placed: lane WNS -0.282 ns (gate -0.42 ns), top WNS +0.003 ns | lane-place-3, top-place-3 |
-| lane cells | about 16,000 | 7,207 (buffers and ties aside) | lane-place-2 |
-| top cells | about 11,000 | 8,922 (buffers and ties aside) | top-place-2 |
-| memories | 16 | 16 (4 per lane) | lane-place-2 |
-| window length | 12 to 16, planned 16 | 16 | lane-place-2 |
-| lane utilization | 52% | 52.1% | lane-place-3 |
-| strip aspect | 5:1 | 5.000:1 (5,959.04 x 1,191.80 um) | top-place-3 |
-| plain channels between lanes | at most 40 um | 40.0 um | top-place-3 |
-| coverage | 90% lines and branches | 99.5% lines, 98.7% branches | bench-1 |
-| mutants | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | bench-1 |
-| lane setup, routed, slow corner | WNS at least 0 | -0.462 ns | lane-route-2 |
-| lane hold, routed, fast corner | at least 0 | -0.010 ns | lane-route-2 |
-| lane DRC and LVS | no marker | passed | lane-route-1 |
-| memory clock advance (R6) | about 0.9 ns | 0.77 to 0.87 ns at slow | lane-route-1 |
-| static IR drop | 3% per rail (1.5% per level) | not measured yet | |
-| scan | eight chains per lane and at the top | stitched and shifted on copies, not yet in the flow | scan-1 |
-| top timing sign-off, DRC, LVS | `signoff` passes | not run yet | |
+| throughput | at least 472 Msamples/s | 472.3 Msamples/s | lane-route-8 sign-off |
+| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles, every beat | lane-route-8 sign-off |
+| lane setup and hold, every mode and corner | at least 0 | +0.182 ns setup, +0.043 ns hold | lane-route-8 sign-off |
+| top setup and hold, every mode and corner | at least 0 | +0.102 ns setup, +0.066 ns hold (shift hold after the crossing exception) | top-route-2 sign-off |
+| flat timing, both levels, both modes | at least 0 | -0.253 ns (u_lane3 to `scan_out[1]`, func, slow) | flat-1 |
+| lane cells | about 16,000 | 7,303 (buffers and ties aside) | lane-route-8 |
+| lane cell area, routed | | 218,292 um2 of cells, 600,410 um2 of memories | lane-route-8 |
+| lane utilization | 52% | 52.3% placed, 55.3% routed | lane-route-8 |
+| lane outline at 52% | fixed at RTL freeze | core 1,421.76 x 1,107.54 um (not applied yet) | lane-route-8 |
+| memories | 16 | 16 (4 per lane) | lane-route-8 |
+| memory clock advance (R6) | about 0.9 ns | 0.99 ns band A, 0.52 ns band B, at slow | lane-route-8 |
+| strip aspect | 5:1 | 5.000:1 (5,959.04 x 1,191.80 um) | top-route-2 |
+| plain channels between lanes | at most 40 um | 40.0 um | top-route-2 |
+| static IR drop | 1.5% per level | 0.13% on the lane | lane-route-8 sign-off |
+| power, sustained workload | | 18.2 mW per lane | lane-route-8 sign-off |
+| scan | eight chains per lane and at the top | 8 of 197 to 198 per lane, 8 of 975 to 976 at the top, shifted | lane-route-8, top-route-2 |
+| coverage | 90% lines and branches | 100% lines, 100% branches | lane-route-8 sign-off |
+| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 16 of 20, top 29 of 30 and 18 of 20 | lane-route-8, top-route-2 sign-off |
+| DRC, LVS | no marker | lane passed; top DRC see runs, LVS waits for the lane | lane-route-8, top-route-2 sign-off |
 
 ## Layout of the repository
 
@@ -67,20 +72,31 @@ at placement use placement parasitics and ideal clocks.
 
 The test command is `make ci`, which `.ci/run` calls. It runs the model's
 self-check, checks that the committed cases equal the generator's output,
-runs `signoff` on both levels for the lock, design, bench and mutant checks,
-the four-state reset simulation (and its failure on a broken reset), the
-flow of the lane through placement with its stage checks, the floorplan and
-scan target check (and its failure on a bad input), the top's placement,
-the flat timing script's failure on bad inputs, and `signoff run --early` on
-both levels. It takes about 20 minutes on 8 cores.
+runs `signoff` on both levels for the lock, design, bench, mutant and
+coverage checks (coverage since RTL freeze), the four-state reset
+simulation (and its failure on a broken reset), the flow of the lane through
+placement with its stage checks, the floorplan and scan target check (and
+its failure on a bad input), the top's placement on the placed lane's views,
+the flat timing script's failure on bad inputs, and `signoff run --early`
+on the lane. It takes about 20 minutes on 8 cores.
 
-Other targets: `make lane-synth lane-floorplan lane-place lane-abstract
-top-synth top-place` and `make lane-cts lane-route lane-gds lane-views`
-run the flow stage by stage, and each stage is redone only when the content
-of its inputs changes. `make reset-xsim`, `make flat-timing` and
-`make pictures` run the project's own simulation, flat timing and layout
-pictures. `make cases` regenerates the
-test cases.
+`make signoff` rebuilds both levels from a clean checkout to GDS, with
+their ECO stages, runs `signoff` in full on the lane and then on the top,
+and runs the project's own checks: the scan shift simulation of every chain
+of both levels and its failure on a broken chain, the four-state reset
+simulation, flat timing across both levels, the floorplan and scan targets
+(utilization, strip aspect, channel widths, pin sides, chains) and the clock
+report. It takes about two hours on 8 cores and fails if any step fails.
+
+The flow runs stage by stage: `make lane-synth lane-floorplan lane-place
+lane-cts lane-route lane-gds lane-eco lane-views` for the lane and
+`make top-synth top-place top-cts top-route top-gds top-eco` for the top.
+Each stage is redone only when the content of its inputs changes. The ECO
+stage repairs the routed database in two passes (flow/eco.tcl), and its
+result is the final one that the views, the top and the sign-off read.
+`make lane-picture top-picture` draw the routed layouts, and
+`make lane-memory-hold` reports the hold at every memory input with the
+hold cells in the pin bands.
 
 The project needs the installed tools: the sign-off command `signoff`, which
 is the project's sign-off and whose checks the project does not repeat,
@@ -90,14 +106,15 @@ Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-- Lane: close setup on the window update loop (a copy of the block-start
-  register per quarter of the window), size the reset tree and the long
-  memory read nets, rerun the full sign-off (power, IR, DRC and LVS on the
-  second layout), and write its timing views.
-- Top: clock tree, routing, GDS and full sign-off on the routed lane views.
-- Scan: hook the stitch (flow/scan_stitch.tcl) into both flows, so that the
-  layouts carry the chains, and run the shift simulation on them.
-- Flat timing across both levels with extracted parasitics, and the second
-  port budget set (v2) that follows from it.
-- Static IR drop and power on the sustained workload.
-- The lane's timing views used by the top are estimates from the placed lane.
+- Lane: five clock pins of the prefetch gated tree over the slew limit at
+  the typical corner, and one register output over its capacitance limit.
+- Top: one repair buffer over its capacitance limit. The LVS of the lane
+  macro waits for the lane's own SIGNOFF PASS.
+- Flat timing: the scan outputs of `u_lane3` miss the functional budget of
+  the west scan pins by 0.253 ns, which the second port budget set (v2)
+  must settle.
+- R6: band B's memory clocks lead their registers by 0.52 ns, short of the
+  planned 0.9 ns. Hold at the memory inputs is met with 352 hold cells in
+  band B (225 in band A).
+- The outline at 52% utilization is derived (runs/lane_route_6.rst) and not
+  yet applied; the routed lane stands at 55.3%.
