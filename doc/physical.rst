@@ -89,8 +89,12 @@ and sites, this gives the outline in the table below.
      - 2,873 sites
      - 284 rows
 
-The placed lane holds 170,400 um2 of cells, so its utilization is 52.1%. The
-floorplan check accepts 52% within 2 points.
+The placed lane of lane-route-8 stands at 52.3%, and the floorplan check
+accepts 52% within 2 points. Routed, with its clock tree, hold cells and
+ECO, the lane holds 218,292 um2 of cells, which is 55.3% of the core. A
+core of 1,421.76 x 1,107.54 um would bring the routed lane to 52%
+(runs/lane_route_6.rst), the figure from which the outline can be fixed
+as a goal.
 
 2.2 Memory column and pin bands
 -------------------------------
@@ -314,7 +318,9 @@ lane, fed at its TopMetal1 pins, and 1.5% at the top, fed at both ends of the
 TopMetal2 straps.
 
 A lane draws 27 mW at the typical corner with an input activity of 0.2 and
-no clock tree (placement estimate), and 35 mW is taken with the tree. With
+no clock tree (placement estimate), and 35 mW is taken with the tree. The
+routed lane drew 18.2 mW on the sustained workload at sign-off, with a drop
+of 0.13% (lane-route-8). With
 30 mW for the top's own logic, the strip draws about 170 mW, or 142 mA. A
 TopMetal2 strap of 10 um (0.0145 ohm/square) across 5,959 um has 8.6 ohm,
 and fed at both ends under an even load it drops I R / 8 at its middle. With
