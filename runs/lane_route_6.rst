@@ -100,7 +100,11 @@ workload) and IR drop (0.13%). The misses are these:
        slow corner. The flow's extraction reads 11% less, so the ECO did not
        see it
    * - record
-     - runs/signoff.csv has no row for the lane yet
+     - runs/signoff.csv had no row for the lane
+
+A second full run with ``--record`` (``--out build/signoff/rfi_lane.rec``)
+gave the same figures and wrote the lane's row of runs/signoff.csv. It
+failed only on the pending row for the record, which was then removed.
 
 3. Memory inputs (R6)
 =====================
