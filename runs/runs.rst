@@ -224,7 +224,7 @@ that measures them has run.
      - 0.000
      - +0.066
      - 0
-     - see record
+     - not finished
      - 212,201
      - top_route.rst
    * - flat-1

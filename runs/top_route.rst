@@ -123,6 +123,9 @@ table below.
    * - lvs
      - the lane macro is not signed off, so nothing shows it clean
      - open until the lane passes
+   * - drc
+     - the decks had not finished after more than two hours on 6 threads
+     - open, result not known
 
 In shift both clocks run at 40 ns and are timed together, and the ``clk``
 tree is 3.6 ns deeper than the ``reg_clk`` tree because it is balanced to

@@ -18,9 +18,10 @@ The design is **not signed off**. Both levels are routed to GDS, and the
 full `signoff` run on each ends in SIGNOFF FAIL. Setup, hold, DRC, LVS,
 antennas, power and IR drop pass on the lane. Its misses are five clock pins
 over the slew limit at the typical corner and one register output over its
-capacitance limit. The top's own timing, DRC and routing pass, and it misses
+capacitance limit. The top's own timing and routing pass, and it misses
 one capacitance limit and the LVS of the lane macro, which waits for the
-lane's own pass. Every miss stands in signoff/pending with its figure.
+lane's own pass. The top's DRC run had not finished after more than two
+hours, so its result is not known. Every miss stands in signoff/pending with its figure.
 The RTL is frozen at commit 92a267a. From there on an RTL change needs a
 reason from a report, a review or a failing test.
 
@@ -50,7 +51,7 @@ timing is sign-off's, with extracted parasitics and 5% OCV.
 | scan | eight chains per lane and at the top | 8 of 197 to 198 per lane, 8 of 975 to 976 at the top, shifted | lane-route-8, top-route-2 |
 | coverage | 90% lines and branches | 100% lines, 100% branches | lane-route-8 sign-off |
 | mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 16 of 20, top 29 of 30 and 18 of 20 | lane-route-8, top-route-2 sign-off |
-| DRC, LVS | no marker | lane passed; top DRC see runs, LVS waits for the lane | lane-route-8, top-route-2 sign-off |
+| DRC, LVS | no marker | lane passed; top DRC not finished, top LVS waits for the lane | lane-route-8, top-route-2 sign-off |
 
 ## Layout of the repository
 
