@@ -10,9 +10,13 @@ import sys
 
 import odb
 
-# Floorplan targets of the specification
+# Floorplan targets of the specification. The outlines are fixed at RTL
+# freeze; the routed lane is held to 52% within one point (the physical plan,
+# section 2.1, gives the reason).
 UTILIZATION = 0.52
-UTILIZATION_TOLERANCE = 0.02
+UTILIZATION_TOLERANCE = 0.01
+LANE_CORE_UM = (1416.96, 1103.76)
+STRIP_DIE_UM = (6106.24, 1221.32)
 STRIP_ASPECT = 5.0
 ASPECT_TOLERANCE = 0.01
 CHANNEL_MAX_UM = 40.0
@@ -534,10 +538,20 @@ def check_chains(report, block, settings, scan, plain, paths):
 # Lane
 # ----------------------------------------------------------------------------
 
+def is_routed(block):
+    return any(net.getWire() is not None for net in block.getNets()
+               if net.getSigType() not in ("POWER", "GROUND"))
+
+
 def check_lane(report, block, settings):
-    report.result("utilization", number(settings, "RFI_UTILIZATION") == UTILIZATION,
-                  f"setting RFI_UTILIZATION = {settings['RFI_UTILIZATION']}, target {UTILIZATION}")
+    wanted = (number(settings, "RFI_LANE_CORE_WIDTH"), number(settings, "RFI_LANE_CORE_HEIGHT"))
+    report.result("outline", wanted == LANE_CORE_UM,
+                  f"setting {wanted[0]:.2f} x {wanted[1]:.2f} um, fixed core "
+                  f"{LANE_CORE_UM[0]:.2f} x {LANE_CORE_UM[1]:.2f} um")
     core = block.getCoreArea()
+    measured = (round(microns(block, core.dx()), 2), round(microns(block, core.dy()), 2))
+    report.result("outline", measured == LANE_CORE_UM,
+                  f"database core {measured[0]:.2f} x {measured[1]:.2f} um")
     core_area = microns(block, core.dx()) * microns(block, core.dy())
     cells = macros = 0.0
     memories = []
@@ -551,9 +565,16 @@ def check_lane(report, block, settings):
         elif not master.isFiller():
             cells += area
     utilization = (cells + macros) / core_area
-    report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  f"{100 * utilization:.1f}% of {core_area:.0f} um2 "
-                  f"(target {100 * UTILIZATION:.0f} +/- {100 * UTILIZATION_TOLERANCE:.0f})")
+    figure = (f"{100 * utilization:.1f}% ({cells:.0f} um2 of cells, {macros:.0f} um2 of memories "
+              f"over {core_area:.0f} um2)")
+    if is_routed(block):
+        report.result("utilization", abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
+                      f"routed {figure}, target {100 * UTILIZATION:.0f} +/- "
+                      f"{100 * UTILIZATION_TOLERANCE:.0f}")
+    else:
+        report.result("utilization", utilization <= UTILIZATION + UTILIZATION_TOLERANCE,
+                      f"placed {figure}, at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f} "
+                      f"before the tree and repair; the routed database is held to the target")
 
     if len(memories) != 4:
         report.result("macros", False, f"{len(memories)} memories, wanted 4")
@@ -646,6 +667,10 @@ def check_lane(report, block, settings):
 
 def check_strip(report, block, settings):
     die = block.getDieArea()
+    measured = (round(microns(block, die.dx()), 2), round(microns(block, die.dy()), 2))
+    report.result("outline", measured == STRIP_DIE_UM,
+                  f"die {measured[0]:.2f} x {measured[1]:.2f} um, fixed "
+                  f"{STRIP_DIE_UM[0]:.2f} x {STRIP_DIE_UM[1]:.2f} um")
     aspect = die.dx() / die.dy()
     report.result("aspect", abs(aspect / STRIP_ASPECT - 1) <= ASPECT_TOLERANCE,
                   f"{microns(block, die.dx()):.1f} x {microns(block, die.dy()):.1f} um, "

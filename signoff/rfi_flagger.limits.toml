@@ -85,3 +85,10 @@ min = 472.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26.0
+
+# strip outline from the lane outline at 52% utilization, fixed at RTL freeze
+# (6,106.24 x 1,221.32 um = 7,457,673 um2, aspect 5:1)
+[[goal]]
+figure = "die_area_um2"
+min = 7390000.0
+max = 7530000.0

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl    Strip outline from the lane outline
+# floorplan.tcl    Fixed strip outline around the lanes
 # ----------------------------------------------------------------------------
 
 set db  [ord::get_db]
@@ -14,20 +14,22 @@ if {$lane eq "NULL"} {
 set lane_width  [expr {double([$lane getWidth]) / $dbu}]
 set lane_height [expr {double([$lane getHeight]) / $dbu}]
 
-# The lane outline was trimmed for this strip: its height and the south band
-# set the strip height, the aspect sets its width, and the shared column
-# takes what the four lanes and two channels leave.
+# The strip outline is fixed with the lane's at RTL freeze. The lane
+# abstract must fill it as planned: four lanes, two channels and the shared
+# column across, and the lane above the south band.
 set edge    $::env(RFI_STRIP_EDGE)
 set channel $::env(RFI_STRIP_CHANNEL)
-set rows [expr {round(($lane_height + $::env(RFI_SOUTH_BAND) - $edge) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $edge}]
-set sites [expr {round(($::env(RFI_STRIP_ASPECT) * $die_height - 2 * $edge) / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $edge}]
+set die_width   $::env(RFI_STRIP_WIDTH)
+set die_height  $::env(RFI_STRIP_HEIGHT)
+set core_width  [expr {$die_width - 2 * $edge}]
+set core_height [expr {$die_height - 2 * $edge}]
 set shared [expr {$core_width - 4 * $lane_width - 2 * $channel}]
-if {$shared < 200.0} {
-  utl::error FLW 972 "shared column of [format %.1f $shared] um is too narrow"
+set south  [expr {$die_height - $edge - $lane_height}]
+if {abs($shared - $::env(RFI_SHARED_COLUMN)) > 0.5} {
+  utl::error FLW 972 "shared column of [format %.2f $shared] um, planned $::env(RFI_SHARED_COLUMN) um"
+}
+if {abs($south - $::env(RFI_SOUTH_BAND)) > 0.5} {
+  utl::error FLW 973 "south band of [format %.2f $south] um, planned $::env(RFI_SOUTH_BAND) um"
 }
 
 set ::env(DIE_AREA)  [format "0 0 %.2f %.2f" $die_width $die_height]

@@ -26,9 +26,12 @@ export ADDITIONAL_FAST_LIBS = $(SRAM_LIB_DIR)/$(SRAM_NAME)_fast_1p32V_m55C.lib
 # Floorplan
 # ----------------------------------------------------------------------------
 
-export RFI_UTILIZATION    = 0.52
-export RFI_UTIL_TOLERANCE = 0.03
-export RFI_CELL_ALLOWANCE = 0.15
+# Outline at 52% utilization, fixed at RTL freeze: 811,860 um2 of routed
+# cells and memories (lane-route-11) over 0.52, on the site and row grid
+# (doc/physical.rst section 2.1). The floorplan no longer derives it from a
+# synthesis.
+export RFI_LANE_CORE_WIDTH  = 1416.96
+export RFI_LANE_CORE_HEIGHT = 1103.76
 export RFI_LANE_MARGIN    = 5.0
 export RFI_MACRO_HALO     = 10.0
 # Memories 1 and 2 stand back to back 2 um apart: the kit's memory draws

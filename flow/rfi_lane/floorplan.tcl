@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# floorplan.tcl    Lane outline from the synthesized area
+# floorplan.tcl    Fixed lane outline and the netlist's area in it
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -40,37 +40,31 @@ if {$macro_area == 0.0 || $cell_area == 0.0} {
   utl::error FLW 901 "lane netlist has no macros or no cells"
 }
 
-# Clock tree and repair come on top of the scan netlist
-set placed_area [expr {($cell_area + $scan_area) * (1.0 + $::env(RFI_CELL_ALLOWANCE))}]
-set core_area   [expr {($macro_area + $placed_area) / $::env(RFI_UTILIZATION)}]
+# Clock tree and repair come on top of the scan netlist; the estimate is
+# only printed against the fixed outline
+set placed_area [expr {$cell_area + $scan_area}]
 
 # ----------------------------------------------------------------------------
-# Outline trimmed to the 5:1 strip
+# Fixed outline
 # ----------------------------------------------------------------------------
 
-# Strip width   = 4 W + 2 channel + shared column + 2 edge
-# Strip height  = H + south band + edge
-# With width = aspect x height, the lane width follows from its height, and
-# the core area fixes the height.
+# The core is fixed in config.mk at RTL freeze. It must lie on the site and
+# row grid, and the strip (4 lanes, 2 channels, the shared column and the
+# edges) is built around the die that the margins give.
 set margin_x [expr {round($::env(RFI_LANE_MARGIN) / $site_width) * $site_width}]
 set margin_y [expr {round($::env(RFI_LANE_MARGIN) / $row_height) * $row_height}]
-set aspect   $::env(RFI_STRIP_ASPECT)
+set core_width  $::env(RFI_LANE_CORE_WIDTH)
+set core_height $::env(RFI_LANE_CORE_HEIGHT)
+set sites [expr {$core_width / $site_width}]
+set rows  [expr {$core_height / $row_height}]
+if {abs($sites - round($sites)) > 1e-6 || abs($rows - round($rows)) > 1e-6} {
+  utl::error FLW 903 "core of $core_width x $core_height um is off the site and row grid"
+}
+set die_width  [expr {$core_width + 2 * $margin_x}]
+set die_height [expr {$core_height + 2 * $margin_y}]
+set core_area  [expr {$core_width * $core_height}]
 set fixed_x  [expr {2 * $::env(RFI_STRIP_CHANNEL) + $::env(RFI_SHARED_COLUMN) + 2 * $::env(RFI_STRIP_EDGE)}]
 set fixed_y  [expr {$::env(RFI_SOUTH_BAND) + $::env(RFI_STRIP_EDGE)}]
-
-# (a H + b - 2 mx) (H - 2 my) = core area, with W = a H + b
-set a [expr {$aspect / 4.0}]
-set b [expr {($aspect * $fixed_y - $fixed_x) / 4.0}]
-set p [expr {$b - 2 * $margin_x - 2 * $margin_y * $a}]
-set q [expr {-2 * $margin_y * ($b - 2 * $margin_x) - $core_area}]
-set die_height [expr {(-$p + sqrt($p * $p - 4 * $a * $q)) / (2 * $a)}]
-
-set rows        [expr {round(($die_height - 2 * $margin_y) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set die_height  [expr {$core_height + 2 * $margin_y}]
-set sites       [expr {round(($a * $die_height + $b - 2 * $margin_x) / $site_width)}]
-set core_width  [expr {$sites * $site_width}]
-set die_width   [expr {$core_width + 2 * $margin_x}]
 
 # The macro column and its pin bands must fit
 set sram_master [$db findMaster $::env(SRAM_NAME)]
@@ -87,9 +81,10 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
 puts "Lane outline"
 puts [format "  %-36s %10.0f um2" "cells, buffers aside" $cell_area]
 puts [format "  %-36s %10.0f um2" "scan flip-flop increase" $scan_area]
-puts [format "  %-36s %10.0f um2" "placed estimate (+[expr {round(100 * $::env(RFI_CELL_ALLOWANCE))}]% tree, repair)" $placed_area]
 puts [format "  %-36s %10.0f um2" "macros" $macro_area]
-puts [format "  %-36s %10.0f um2" "core at $::env(RFI_UTILIZATION)" $core_area]
+puts [format "  %-36s %10.0f um2" "core, fixed" $core_area]
+puts [format "  %-36s %10.1f %%" "netlist over the core, before the tree" \
+  [expr {100.0 * ($macro_area + $placed_area) / $core_area}]]
 puts [format "  %-36s %10.2f x %.2f um" "core" $core_width $core_height]
 puts [format "  %-36s %10.2f x %.2f um" "die" $die_width $die_height]
 puts [format "  %-36s %10.1f um" "pin band height" $band]

@@ -3,10 +3,11 @@
 # ----------------------------------------------------------------------------
 
 # Deliberate test input: the lane may not route on TopMetal1 and its
-# utilization target is 52%, so the floorplan check must refuse both.
+# outline is fixed at RTL freeze, so the floorplan check must refuse both.
 
 export DESIGN_NAME        = rfi_lane
-export RFI_UTILIZATION    = 0.70
+export RFI_LANE_CORE_WIDTH  = 1200.00
+export RFI_LANE_CORE_HEIGHT = 1103.76
 export RFI_MACRO_HALO     = 10.0
 export RFI_SCAN_CHAINS    = 0
 export MIN_ROUTING_LAYER  = Metal2

@@ -7,7 +7,8 @@
 # lane's own.
 
 export DESIGN_NAME        = rfi_lane
-export RFI_UTILIZATION    = 0.52
+export RFI_LANE_CORE_WIDTH  = 1416.96
+export RFI_LANE_CORE_HEIGHT = 1103.76
 export RFI_MACRO_HALO     = 10.0
 export RFI_SCAN_CHAINS    = 9
 export MIN_ROUTING_LAYER  = Metal2
