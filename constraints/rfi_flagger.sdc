@@ -59,19 +59,24 @@ set_output_delay {*}$register_clock -min 0.0  $register_outputs
 # ----------------------------------------------------------------------------
 
 # scan_en is left free here, so that shift paths are timed at the functional
-# period and receive hold repair. The sign-off modes hold it by case analysis.
-set_input_delay  {*}$main_clock -max 4.235 [get_ports {scan_en scan_in[*]}]
+# period and receive hold repair. scan_en is held at 0 in functional
+# operation and switches only between shift and capture, on the 40 ns test
+# clock, where the shift mode of sign-off times every one of its paths at
+# that period with 20 ns outside. Its route across the strip and the lanes'
+# trees do not fit one functional period, so its paths get three periods
+# here and 5.41 ns outside: 3 x 8.47 - 5.41 = 20.0 ns, the same as in shift.
+set_input_delay  {*}$main_clock -max 5.41  [get_ports scan_en]
+set_input_delay  {*}$main_clock -max 4.235 [get_ports {scan_in[*]}]
 set_input_delay  {*}$main_clock -min 0.0   [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$main_clock -max 4.235 [get_ports {scan_out[*]}]
 set_output_delay {*}$main_clock -min 0.0   [get_ports {scan_out[*]}]
+set_multicycle_path -setup 3 -from [get_ports scan_en]
+# Hold stays on the launching edge, as in shift.
+set_multicycle_path -hold  2 -from [get_ports scan_en]
 
-# scan_en changes only between shift and capture, at the 40 ns shift clock,
-# so its paths get four clk periods for setup.
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-# Hold stays on the launching edge.
-set_multicycle_path -hold  3 -from [get_ports scan_en]
-# Into the reg_clk domain the crossing bound would take over, so setup from
-# scan_en there is left to the shift mode, where both clocks run at 40 ns.
+# scan_en is launched against clk, and into the reg_clk domain the crossing
+# bound would take over, so setup from scan_en there is left to the shift
+# mode, where both clocks run at 40 ns and scan_en is timed into both.
 set_false_path -setup -from [get_ports scan_en] -to [get_clocks reg_clk]
 
 # ----------------------------------------------------------------------------

@@ -19,9 +19,11 @@ set_timing_derate -late  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift: every scan flip-flop takes its chain input, the clock gates are
-# open and the synchronized resets are held released.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift and the capture edges between shifts share the 40 ns test
+# clock on clk and reg_clk. scan_en is not held by case analysis: it is timed
+# as a port, within its budget of half the shift period, through the strip to
+# every lane, the top's scan flip-flops and the reset gating of both
+# synchronizers, for setup and hold at the shift-to-capture edges.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads
@@ -66,10 +68,11 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 # Functional crossings from reg_clk
 # ----------------------------------------------------------------------------
 
-# In shift the counters and the configuration registers of the clk domain
-# take their scan inputs, and the request synchronizer's first stage holds a
-# value that capture never reads, so their D inputs from reg_clk carry
-# nothing in this mode. Those paths see the clk tree's 3.6 ns of extra
+# The counters and the configuration registers of the clk domain take their
+# D inputs from reg_clk only in capture, where those paths are the
+# configuration crossings that the functional mode bounds, with stable data
+# for two periods and no hold relation. In shift they take their scan inputs.
+# With both clocks at 40 ns these paths would see the clk tree's extra
 # insertion (balanced to the lanes) as a hold miss. The chains' own crossing
 # through the lockup latch ends on a scan input and stays timed.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_counters.*/D u_config_sync*/D}]

@@ -53,17 +53,15 @@ set_input_delay {*}$outside -min 0.20 [get_ports rst_n]
 # ----------------------------------------------------------------------------
 
 # scan_en is left free here, so that shift paths are timed at the functional
-# period and receive hold repair. The sign-off modes hold it by case analysis.
-set_input_delay  {*}$outside -max 4.235 [get_ports {scan_en scan_in[*]}]
+# period and receive hold repair. It is timed within one functional period
+# with no exception, and 1.0 ns outside, which is stricter than its budget in
+# shift (20 ns of the 40 ns shift period, where sign-off times it) and leaves
+# room for its tree to the clock gates, whose clock arrives early.
+set_input_delay  {*}$outside -max 1.0   [get_ports scan_en]
+set_input_delay  {*}$outside -max 4.235 [get_ports {scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0   [get_ports {scan_en scan_in[*]}]
 # Budget set v2: the far lanes' scan outputs cross the strip to the west
 # scan pins through eleven repeaters (1.93 ns at slow in flat-1), so the
 # lane keeps 2.47 ns for them in place of half the period (v1, 4.235 ns).
 set_output_delay {*}$outside -max 6.0   [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0   [get_ports {scan_out[*]}]
-
-# scan_en changes only between shift and capture, at the 40 ns shift clock,
-# so its paths get four clk periods for setup.
-set_multicycle_path -setup 4 -from [get_ports scan_en]
-# Hold stays on the launching edge.
-set_multicycle_path -hold  3 -from [get_ports scan_en]

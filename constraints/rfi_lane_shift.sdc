@@ -18,9 +18,11 @@ set_timing_derate -late  1.05
 # Mode
 # ----------------------------------------------------------------------------
 
-# Scan shift: every scan flip-flop takes its chain input, every clock gate is
-# open and the memories are disabled.
-set_case_analysis 1 [get_ports scan_en]
+# Scan shift and the capture edges between shifts share the 40 ns test
+# clock. scan_en is not held by case analysis: it is timed as a port, within
+# its budget of half the shift period, to every scan flip-flop's scan
+# enable, every clock gate's test enable and the memory enables, for setup
+# and hold at the shift-to-capture edges.
 
 # ----------------------------------------------------------------------------
 # Drivers and loads

@@ -5,6 +5,7 @@
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
 .PHONY: clock-report clock-report-lane clock-report-top clock-report-bad
 .PHONY: check-floorplan-scan check-floorplan-scan-lane check-floorplan-scan-top check-floorplan-scan-bad lane-memory-hold
+.PHONY: scan-en-report scan-en-report-bad
 
 # These targets read the results as they stand and never start a flow stage.
 # A missing result stops the script that needs it.
@@ -133,3 +134,32 @@ lane-memory-hold:
 	  RFI_MEMORY_HOLD_RESULTS=$(LANE_FINAL_RESULTS) RFI_MEMORY_HOLD_REPORT=$(FLOW_ROOT)/build/memory_hold/rfi_lane.rpt \
 	  RUN_SCRIPT=$(FLOW_ROOT)/flow/memory_hold.tcl RUN_LOG_NAME_STEM=memory_hold run
 	@grep -q "^memory inputs timed" build/memory_hold/rfi_lane.rpt || { echo "lane-memory-hold: no summary"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# scan_en paths in shift
+# ----------------------------------------------------------------------------
+
+SCAN_EN_WORK    := $(FLOW_ROOT)/build/scan_en
+SCAN_EN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+SCAN_EN_REPORT   = RFI_SIGNOFF_RUN=$(FLOW_ROOT)/build/signoff/$(1) RFI_CORNER=$(2) RFI_SHIFT_SDC=$(3) \
+	RFI_REPORT=$(SCAN_EN_WORK)/$(1)_$(2).rpt openroad -no_splash -no_init -threads 2 -exit \
+	-log $(SCAN_EN_WORK)/$(1)_$(2).log scripts/scan_en_report.tcl </dev/null
+
+# Setup and hold from scan_en by endpoint kind, on sign-off's layout and
+# parasitics of each level
+scan-en-report:
+	@mkdir -p $(SCAN_EN_WORK)
+	@for level in rfi_lane rfi_flagger; do for corner in $(SCAN_EN_CORNERS); do \
+	  $(call SCAN_EN_REPORT,$${level},$${corner},constraints/$${level}_shift.sdc) > /dev/null || exit 1; \
+	  cat $(SCAN_EN_WORK)/$${level}_$${corner}.rpt; \
+	done; done
+
+# With scan_en held by case analysis again, no path may be found
+scan-en-report-bad:
+	@mkdir -p $(SCAN_EN_WORK)
+	{ cat constraints/rfi_lane_shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } > $(SCAN_EN_WORK)/held.sdc
+	@if $(call SCAN_EN_REPORT,rfi_lane,slow_1p08V_125C,$(SCAN_EN_WORK)/held.sdc) > $(SCAN_EN_WORK)/bad.out 2>&1; then \
+	  echo "scan-en-report-bad: a held scan_en was reported"; exit 1; fi
+	@grep -q "no timed path from scan_en" $(SCAN_EN_WORK)/rfi_lane_slow_1p08V_125C.log || \
+	  { cat $(SCAN_EN_WORK)/bad.out; echo "scan-en-report-bad: failed for another reason"; exit 1; }
+	@echo "scan-en-report-bad: held scan_en refused as expected"
