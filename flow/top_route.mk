@@ -2,7 +2,7 @@
 # top_route.mk    Top strip targets from clock tree to GDS
 # ----------------------------------------------------------------------------
 
-.PHONY: top-cts top-route top-gds top-picture
+.PHONY: top-cts top-route top-gds top-picture top-power-sources
 
 # ----------------------------------------------------------------------------
 # Top, clock tree to GDS
@@ -11,7 +11,8 @@
 # The strip merges the routed lane, whatever views its placement read
 TOP_LANE_GDS     := $(LANE_FINAL_RESULTS)/6_final.gds
 
-TOP_CTS_INPUTS   := $(TOP_STAMPS)/place.sha flow/rfi_flagger/cts_pre.tcl flow/rfi_flagger/cts_post.tcl flow/stage_timing.tcl
+TOP_CTS_INPUTS   := $(TOP_STAMPS)/place.sha flow/rfi_flagger/cts_pre.tcl flow/rfi_flagger/cts_trunk.tcl \
+	flow/rfi_flagger/cts_post.tcl flow/stage_timing.tcl
 TOP_ROUTE_INPUTS := $(TOP_STAMPS)/cts.sha flow/rfi_flagger/route_pre.tcl flow/rfi_flagger/route_post.tcl
 TOP_GDS_INPUTS   := $(TOP_STAMPS)/route.sha flow/rfi_flagger/final_post.tcl $(TOP_LANE_GDS)
 
@@ -46,3 +47,8 @@ top-gds:   $(TOP_STAMPS)/gds.done
 top-picture: $(TOP_STAMPS)/eco.done
 	QT_QPA_PLATFORM=offscreen klayout -zz -rd gds=$(TOP_FINAL_RESULTS)/6_final.gds \
 	  -rd png=doc/top_routed.png -rd width=1400 -rd height=300 -r flow/routed_picture.py
+
+# Feed points of the strip's sign-off, read from its routed grid
+top-power-sources: $(TOP_STAMPS)/eco.done
+	openroad -python -no_splash -no_init -threads 1 -exit scripts/power_sources.py \
+	  --odb $(TOP_FINAL_RESULTS)/6_final.odb --toml signoff/rfi_flagger.toml

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------------
-# clock_report.py    Clock insertion delay and skew at port registers
+# clock_report.py    Clock latency, skew and slew at the sinks
 # ----------------------------------------------------------------------------
 
 import argparse
@@ -23,6 +23,7 @@ CLOCKS = {"rfi_lane": ("clk",), "rfi_flagger": ("clk", "reg_clk")}
 
 CORNERS = {
     "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C"),
+    "typ":  ("sg13g2_stdcell_typ_1p20V_25C.lib", "typ_1p20V_25C"),
     "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C"),
 }
 
@@ -240,6 +241,28 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $partition} { emit lane [$inst getName] $inst clk }
 }
 
+# Worst slew at the clock pin of every register and macro. Clock gates are
+# not sinks of the tree and are left out.
+set worst_slew -1.0
+set worst_pin ""
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} continue
+  set names [expr {[[$inst getMaster] isBlock] ? {A_CLK clk} : {CLK GATE_N}}]
+  foreach name $names {
+    set iterm [$inst findITerm $name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    set pin [get_pins "[$inst getName]/$name"]
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_pin "[$inst getName]/$name"
+    }
+  }
+}
+if {$worst_pin ne ""} {
+  puts $rows [format "slew sink - 0 %s %s %s" $worst_slew $worst_slew $worst_pin]
+}
+
 puts $rows "end"
 close $rows
 """
@@ -304,7 +327,7 @@ def read_annotation(path, log):
     return driving, floating_count
 
 
-ROW_RE = re.compile(r"^(port|memory|band|lane) (\S+) (\S+) (\d+) (-?[\d.eE+-]+) (-?[\d.eE+-]+) (\S+)$")
+ROW_RE = re.compile(r"^(port|memory|band|lane|slew) (\S+) (\S+) (\d+) (-?[\d.eE+-]+) (-?[\d.eE+-]+) (\S+)$")
 
 
 def read_rows(path, log):
@@ -373,6 +396,15 @@ def detail(level, corners):
             for row in (row for row in rows if row["kind"] == "lane"):
                 lines.append(lane_table.format(row["name"], corner, f"{row['late']:.3f}",
                                                f"{row['late'] - mean:+.3f}"))
+        for corner, rows in corners.items():
+            pins = [row["late"] for row in rows if row["kind"] == "lane"]
+            lines.append(f"  spread between the lane pins at {corner}: {max(pins) - min(pins):.3f}")
+    lines.append("")
+
+    lines.append("Worst slew at a register or macro clock pin, clock gates aside (ps)")
+    for corner, rows in corners.items():
+        for row in (row for row in rows if row["kind"] == "slew"):
+            lines.append(f"  {corner:<6} {1000 * row['late']:7.1f}  {row['name']}")
     lines.append("")
     return lines
 
@@ -418,6 +450,8 @@ def judge(level, corners):
                     fail(f"no band register found for band {band}")
         elif len([row for row in rows if row["kind"] == "lane"]) != 4:
             fail("4 lane clock pins expected at the top")
+        if len([row for row in rows if row["kind"] == "slew"]) != 1:
+            fail(f"no clock pin slew at the {corner} corner")
 
 
 # ----------------------------------------------------------------------------

@@ -33,8 +33,12 @@ endif
 # Floorplan
 # ----------------------------------------------------------------------------
 
+# Strip outline at 5:1 around the lane outline, fixed at RTL freeze
+# (doc/physical.rst section 2.1)
+export RFI_STRIP_WIDTH    = 6106.24
+export RFI_STRIP_HEIGHT   = 1221.32
+export RFI_SHARED_COLUMN  = 300.0
 export RFI_MACRO_HALO     = 10.0
-export RFI_STRIP_ASPECT   = 5.0
 export RFI_STRIP_CHANNEL  = 40.0
 export RFI_SOUTH_BAND     = 100.0
 export RFI_STRIP_EDGE     = 10.0
@@ -59,9 +63,15 @@ export PLACE_DENSITY      = 0.55
 
 export PRE_CTS_TCL               = $(RFI_FLOW)/rfi_flagger/cts_pre.tcl
 export POST_CTS_TCL              = $(RFI_FLOW)/rfi_flagger/cts_post.tcl
-export RFI_LANE_CLOCK_BUFFER     = sg13g2_buf_8
-export RFI_LANE_CLOCK_TOLERANCE  = 0.10
-export RFI_LANE_TAP_REACH        = 200.0
+# The clk trunk runs from the west pin along the south band, RFI_TRUNK_HEIGHT
+# above the core edge, as an H tree to the four lane pins and the shared
+# column (flow/rfi_flagger/cts_trunk.tcl). The tree builder grows only the
+# register taps, which are then delayed to the lanes' registers.
+export RFI_TRUNK_BUFFER          = sg13g2_buf_8
+export RFI_TRUNK_STEP            = 300.0
+export RFI_TRUNK_HEIGHT          = 40.0
+export RFI_TAP_DELAY_BUFFER      = sg13g2_buf_2
+export RFI_TAP_DELAY_LIMIT       = 60
 export RFI_PORT_REPEATER         = sg13g2_buf_8
 export RFI_PORT_REPEATER_STEP    = 400.0
 export SETUP_SLACK_MARGIN        = 0.20

@@ -11,141 +11,106 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
-# Lane clock taps
+# Register tap delays
 # ----------------------------------------------------------------------------
 
-# The tree builder delays the register tree by the lanes' insertion delay,
-# but its macro tree clocks the near lanes about 0.5 ns before the far ones.
-# A lane pin that is off is moved to a buffer on the tap of the clk tree
-# nearby that brings it closest. The lane's latest register, at the pin plus
-# the view's max_clock_tree_path, is aimed at the mean of the top's.
-proc center {box} {
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
+# The trunk clocks the four lane pins together. Each register tap is then
+# delayed by a chain of buffers, so that its registers' mean arrival at the
+# slow corner meets the lanes' latest register (pin plus the view's
+# max_clock_tree_path).
 proc slow_arrival {pin_name} {
   set vertex [lindex [[get_pins $pin_name] vertices] 0]
   expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e9}
 }
 
-# Buffers left without a load once their lane is moved
-proc prune_branch {block net} {
-  while {$net ne "NULL"} {
-    set driver ""
-    foreach pin [$net getITerms] {
-      if {[$pin isInputSignal]} { return }
-      if {[$pin isOutputSignal]} { set driver [$pin getInst] }
-    }
-    if {$driver eq "" || ![regexp {^sg13g2_buf_} [[$driver getMaster] getName]]} { return }
-    set upstream "NULL"
-    foreach pin [$driver getITerms] {
-      if {[$pin isInputSignal]} { set upstream [$pin getNet] }
-    }
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $net
-    set net $upstream
-  }
+proc mean {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set dbu        [$block getDbUnitsPerMicron]
-set tap_master [[ord::get_db] findMaster $::env(RFI_LANE_CLOCK_BUFFER)]
-set reach      [expr {round($::env(RFI_LANE_TAP_REACH) * $dbu)}]
-set tolerance  $::env(RFI_LANE_CLOCK_TOLERANCE)
-
-sta::worst_slack_cmd max
-lassign [::clock_arrival::measure clk] - - register_means
-set register_slow [expr {[dict get $register_means slow] * 1e9}]
-set target [expr {$register_slow - [dict get $::lane_insertion slow max]}]
-
-# Taps: outputs of the clk tree's buffers
-set taps {}
-set frontier [list [[$block findBTerm clk] getNet]]
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach net $frontier {
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        lappend taps [list [$inst getName] [$output getNet] {*}[center [$inst getBBox]]]
-        lappend next [$output getNet]
+# Sink pins below a net, through the tree's buffers and inverters
+proc tree_sinks {net} {
+  set sinks {}
+  set frontier [list $net]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [$net getITerms] {
+        if {![$pin isInputSignal]} continue
+        set inst [$pin getInst]
+        if {[regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+          # The tree's dummy loads drive nothing
+          set output [[$inst findITerm [expr {[$inst findITerm X] ne "NULL" ? "X" : "Y"}]] getNet]
+          if {$output ne "NULL"} { lappend next $output }
+        } else {
+          lappend sinks [$inst getName]/[[$pin getMTerm] getName]
+        }
       }
     }
+    set frontier $next
   }
-  set frontier $next
+  return $sinks
 }
 
-set trims {}
-foreach lane [$block getInsts] {
-  if {[[$lane getMaster] getName] ne $::env(RFI_PARTITION)} continue
-  set name [$lane getName]
-  set clock_pin [$lane findITerm clk]
-  set before [slow_arrival $name/clk]
-  if {abs($target - $before) <= $tolerance} {
-    dict set trims $name [list $before $before "tree"]
-    continue
-  }
+proc tap_mean {sinks} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  mean [lmap pin $sinks { slow_arrival $pin }]
+}
 
-  # Candidates near the pin that arrive within 1 ns before the target, the
-  # latest first
-  lassign [center [$clock_pin getBBox]] pin_x pin_y
-  set candidates {}
-  foreach tap $taps {
-    lassign $tap tap_name tap_net tap_x tap_y
-    if {abs($tap_x - $pin_x) + abs($tap_y - $pin_y) > $reach} continue
-    set arrival [slow_arrival $tap_name/X]
-    if {$arrival >= $target || $arrival < $target - 1.0} continue
-    lappend candidates [list $arrival $tap_name $tap_net]
+# A buffer between the chain's end and the tree; returns the tree's new net
+proc delay_stage {net name x y} {
+  set inserted [insert_buffer -buffer_cell $::env(RFI_TAP_DELAY_BUFFER) -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+  set inserted [[ord::get_db_block] findInst [get_full_name $inserted]]
+  if {$inserted eq "NULL"} {
+    utl::error FLW 986 "delay buffer $name not found after insertion"
   }
-  set candidates [lrange [lsort -real -decreasing -index 0 $candidates] 0 7]
+  [$inserted findITerm X] getNet
+}
 
-  set old_net [$clock_pin getNet]
-  set buffer [odb::dbInst_create $block $tap_master "lane_clock_$name"]
-  set branch [odb::dbNet_create $block "clk_lane_$name"]
-  $branch setSigType CLOCK
-  $buffer setLocation $pin_x [expr {[[$lane getBBox] yMin] - round(($::env(RFI_MACRO_HALO) + 4.0) * $dbu)}]
-  $buffer setPlacementStatus PLACED
-  set input ""
-  foreach pin [$buffer getITerms] {
-    if {[$pin isOutputSignal]} { $pin connect $branch }
-    if {[$pin isInputSignal] && [$pin getSigType] eq "SIGNAL"} { set input $pin }
-  }
-  $clock_pin disconnect
-  $clock_pin connect $branch
+set dbu [$block getDbUnitsPerMicron]
+sta::worst_slack_cmd max
+set lane_names {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(RFI_PARTITION)} { lappend lane_names [$inst getName] }
+}
+set lane_names [lsort -dictionary $lane_names]
+set lane_pin_mean [mean [lmap lane $lane_names { slow_arrival $lane/clk }]]
+set target [expr {$lane_pin_mean + [dict get $::lane_insertion slow max]}]
 
-  set best ""
-  set best_cost [expr {abs($target - $before)}]
-  foreach candidate $candidates {
-    lassign $candidate - tap_name tap_net
-    $input connect $tap_net
-    estimate_parasitics -placement
-    sta::worst_slack_cmd max
-    set arrival [slow_arrival $name/clk]
-    if {abs($target - $arrival) < $best_cost} {
-      set best_cost [expr {abs($target - $arrival)}]
-      set best [list $tap_name $tap_net $arrival]
+set tap_delays {}
+dict for {node entry} $::rfi_register_taps {
+  lassign $entry buffer_name net_name
+  set buffer [$block findInst $buffer_name]
+  set net [$block findNet $net_name]
+  set sinks [tree_sinks $net]
+  set x [expr {[[$buffer getBBox] xMin] / double($dbu)}]
+  set y [expr {[[$buffer getBBox] yMin] / double($dbu)}]
+  set before [tap_mean $sinks]
+  set arrival $before
+  set stages 0
+
+  # One stage gives its delay, the rest are added at once, then one at a
+  # time while still more than half a stage early
+  if {$target - $arrival > 0.0} {
+    set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y]
+    set arrival [tap_mean $sinks]
+    set stage_delay [expr {max($arrival - $before, 0.01)}]
+    set more [expr {min(int(round(($target - $arrival) / $stage_delay)), $::env(RFI_TAP_DELAY_LIMIT) - 1)}]
+    for {set index 0} {$index < $more} {incr index} {
+      set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y]
     }
-    $input disconnect
+    set arrival [tap_mean $sinks]
+    while {$target - $arrival > $stage_delay / 2.0 && $stages < $::env(RFI_TAP_DELAY_LIMIT)} {
+      set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y]
+      set arrival [tap_mean $sinks]
+    }
   }
-
-  # Left on the tree when no tap comes closer
-  if {$best eq ""} {
-    $clock_pin disconnect
-    $clock_pin connect $old_net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $branch
-    utl::warn FLW 978 [format "%s: no tap within reach comes closer to %.3f ns than %.3f ns" $name $target $before]
-    dict set trims $name [list $before $before "tree"]
-    continue
-  }
-  lassign $best tap_name tap_net arrival
-  $input connect $tap_net
-  prune_branch $block $old_net
-  dict set trims $name [list $before $arrival $tap_name]
+  dict set tap_delays $node [list [llength $sinks] $before $stages $arrival]
+  utl::info FLW 987 [format "Register tap %s: %d sinks, %.3f ns, %d delay stages, %.3f ns against %.3f ns." \
+    $node [llength $sinks] $before $stages $arrival $target]
 }
-global_connect
+detailed_placement
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -165,9 +130,6 @@ proc is_register {inst} {
   expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}
 }
 
-proc mean {values} {
-  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
-}
 
 # {clock {corner ns}} at a pin, midway between early and late
 proc arrivals_at {pin_name} {
@@ -243,7 +205,7 @@ foreach clock $clock_ports {
   }
 }
 
-# Every register of clk, the basis of the port budgets and of the lane taps
+# Every register of clk, the basis of the port budgets
 lassign [::clock_arrival::measure clk] - register_pins register_means
 foreach corner {slow fast} {
   set values {}
@@ -278,16 +240,18 @@ foreach lane [lsort -dictionary $lane_pins] {
       [expr {$tree_max - [dict get $register_means $corner] * 1e9}]]
   }
 }
-puts $report ""
-puts $report [format "  %-10s %16s %16s  %s" lane "before (ns)" "after (ns)" [format "tap (slow, target %.3f ns)" $target]]
-dict for {lane entry} $trims {
-  lassign $entry before after tap
-  puts $report [format "  %-10s %16.3f %16.3f  %s" $lane $before $after $tap]
-}
 foreach corner {slow fast} {
   set values [dict get $spread $corner]
   puts $report [format "  %-19s %10.3f skew between the lane pins, %s" "" \
     [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}] $corner]
+}
+puts $report ""
+puts $report [format "Register taps (slow, target %.3f ns: lane pins %.3f ns plus the lanes' latest register)" \
+  $target $lane_pin_mean]
+puts $report [format "  %-10s %8s %14s %8s %14s" tap sinks "before (ns)" stages "after (ns)"]
+dict for {node entry} $tap_delays {
+  lassign $entry sinks before stages after
+  puts $report [format "  %-10s %8d %14.3f %8d %14.3f" $node $sinks $before $stages $after]
 }
 puts $report ""
 

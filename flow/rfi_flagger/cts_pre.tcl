@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_pre.tcl    Lane clock sinks and their insertion delay
+# cts_pre.tcl    Lane insertion, port repeaters and the clock trunk
 # ----------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -149,4 +149,10 @@ foreach port [$block getBTerms] {
   incr repeated_ports
 }
 utl::info FLW 979 "Port buffers moved to their pins: $repeated_ports, repeaters added: $repeaters."
+
+# ----------------------------------------------------------------------------
+# Clock trunk
+# ----------------------------------------------------------------------------
+
+source $::env(RFI_FLOW)/rfi_flagger/cts_trunk.tcl
 detailed_placement
