@@ -117,11 +117,14 @@ pictures: lane-place top-place
 # Both levels to GDS with their ECOs, the command on each level (the lane
 # first, since the top's levels check reads its run), then the project's own
 # checks. Every step runs, and the target fails if any of them failed or a
-# level's run ends in anything but SIGNOFF PASS.
+# level's run ends in anything but SIGNOFF PASS. The hand-off views come
+# last, from the databases that passed.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad reset-xsim reset-xsim-bad flat-timing \
-	check-floorplan check-floorplan-top check-floorplan-scan clock-report lane-memory-hold
+	check-floorplan check-floorplan-routed check-floorplan-top check-floorplan-scan clock-report lane-memory-hold \
+	scan-en-report scan-en-report-bad handoff handoff-bad
+SIGNOFF_RUN    ?= make-signoff
 
-signoff: lane-views top-eco
+signoff: lane-views top-eco top-power-sources
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(LEVELS); do \
@@ -131,7 +134,7 @@ signoff: lane-views top-eco
 	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check > build/signoff/$$check.log 2>&1 \
+	  $(MAKE) --no-print-directory $$check LANE_RUN=$(SIGNOFF_RUN) TOP_RUN=$(SIGNOFF_RUN) > build/signoff/$$check.log 2>&1 \
 	    && echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/$$check.log)"; status=1; }; \
 	done; \
 	exit $$status
@@ -145,7 +148,7 @@ ci:
 	$(MAKE) --no-print-directory ci-checks TOP_VIEWS=placed
 
 ci-checks: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
-    top-place check-floorplan-top flat-timing-bad lane-early
+    top-place check-floorplan-top flat-timing-bad lane-early top-early
 
 clean:
 	rm -rf build/*

@@ -9,7 +9,7 @@ ORFS_PLATFORM = ihp-sg13g2
 
 .PHONY: lane-synth lane-floorplan lane-place lane-abstract lane-early
 .PHONY: lane-cts lane-route lane-gds lane-views lane-picture
-.PHONY: top-synth top-place top-early signoff-early check-floorplan check-floorplan-top check-floorplan-bad check-flow-bad
+.PHONY: top-synth top-place top-early signoff-early check-floorplan check-floorplan-routed check-floorplan-top check-floorplan-bad check-flow-bad
 .PHONY: flow-force
 
 flow-force:
@@ -244,9 +244,10 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/synth.done $(TOP
 top-synth: $(TOP_STAMPS)/synth.done
 top-place: $(TOP_STAMPS)/place.done
 
-# The lane's [[macro]] entry names the final views, so they must exist
-top-early: $(TOP_STAMPS)/synth.done $(LANE_STAMPS)/final_views.done
-	signoff run signoff/rfi_flagger.toml --early $(TOP_RESULTS)/1_2_yosys.v --out build/signoff/rfi_flagger.early
+# On the placed strip, with the lane views that its placement read
+top-early: $(TOP_STAMPS)/place.done
+	signoff run signoff/rfi_flagger.toml --early $(TOP_RESULTS)/3_place.odb -D lane_views=$(patsubst $(FLOW_ROOT)/%,%,$(TOP_LANE_VIEWS)) \
+	  --out build/signoff/rfi_flagger.early
 
 signoff-early: lane-early top-early
 
@@ -258,6 +259,12 @@ FLOORPLAN_CHECK = openroad -python -no_splash -no_init -threads 1 -exit scripts/
 
 check-floorplan: $(LANE_STAMPS)/place.done
 	$(FLOORPLAN_CHECK) --level rfi_lane --odb $(LANE_RESULTS)/3_place.odb \
+	  --settings flow/rfi_lane/config.mk flow/common.mk
+
+# The routed lane, after its ECO, against the utilization target
+check-floorplan-routed: $(LANE_STAMPS)/eco.done
+	$(FLOORPLAN_CHECK) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
+	  --chains $(subst /results/,/reports/,$(LANE_RESULTS))/scan_chains.txt \
 	  --settings flow/rfi_lane/config.mk flow/common.mk
 
 check-floorplan-top: $(TOP_STAMPS)/place.done
@@ -276,7 +283,7 @@ check-floorplan-bad: $(LANE_STAMPS)/place.done
 	    --settings tests/cases/rfi_lane_bad.mk flow/common.mk > build/flow/check_bad.log 2>&1; then \
 	  cat build/flow/check_bad.log; echo "check-floorplan-bad: the bad settings were accepted"; exit 1; fi
 	@grep -q "FAIL routing" build/flow/check_bad.log || { cat build/flow/check_bad.log; echo "check-floorplan-bad: routing miss not reported"; exit 1; }
-	@grep -q "FAIL utilization" build/flow/check_bad.log || { cat build/flow/check_bad.log; echo "check-floorplan-bad: utilization miss not reported"; exit 1; }
+	@grep -q "FAIL outline" build/flow/check_bad.log || { cat build/flow/check_bad.log; echo "check-floorplan-bad: outline miss not reported"; exit 1; }
 	@echo "check-floorplan-bad: bad settings refused as expected"
 
-include flow/eco.mk flow/top_route.mk
+include flow/eco.mk flow/top_route.mk flow/handoff.mk
