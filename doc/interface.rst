@@ -407,22 +407,32 @@ resource is given in the table below.
        host access as for an access during reset (a read returns 0 for
        counters), and marks the copy stale
    * - ``reg_rst_n`` asserted while a transfer is in flight
-     - the request is withdrawn by the reset. The ``clk`` side keeps its copy
-       and its counters. The access in progress is abandoned. If the host
-       still holds ``reg_req`` high when the reset ends, the access is
-       served once, as in the next row
-   * - ``reg_req`` held high across ``reg_rst_n``
-     - after the reset ends, the access is served once, after the transfer
-       of the default copy
+     - the reset withdraws the request and ends the access without
+       ``reg_ack``. The ``clk`` side has taken either the whole transfer or
+       none of it, so a clear that it carried may or may not have been
+       applied, and it runs on with the copy it holds until the reset values
+       are pushed. A request that is still high when the reset ends is
+       served as in the next row
+   * - ``reg_req`` high when ``reg_rst_n`` ends
+     - the access is served once, as a new access, after the transfer of the
+       reset values (while the ``clk`` domain is in reset, as an access during
+       that reset). This holds whatever the reset met, a transfer in flight
+       or an access already acknowledged included. A write therefore takes
+       effect over the reset values, and a read of a counter or ``STATUS``
+       returns a snapshot taken after the reset
    * - ``bf_sof`` at an unexpected beat
      - see section 4.2
    * - two accesses
      - cannot meet, because the handshake orders them
 
 ``STATUS.pending`` is 1 while the ``clk`` copy is stale, while the ``clk``
-domain is in reset, or while a push is in flight. The transfer of the
-``STATUS`` read itself does not count, so a read with nothing pending
-returns 0. ``STATUS.main_reset`` is 1 from the moment ``rst_n`` falls until the
+domain is in reset, or while a push is in flight. A ``STATUS`` read that is
+served by a transfer takes its value when that transfer is acknowledged. By
+then any push that the read waited for is complete, and the read's own
+transfer has carried the whole master copy, so ``pending`` reads 0 in it.
+``pending`` therefore reads 1 only together with ``main_reset``, in a
+read that is served with no transfer or that ``rst_n`` cuts short.
+``STATUS.main_reset`` is 1 from the moment ``rst_n`` falls until the
 register file has seen the release of ``rst_n`` through its own two-stage
 synchronizer.
 

@@ -343,7 +343,10 @@ window length chosen and the cell counts that decided it are recorded in
 the runs.
 
 The lane synthesized to 7,207 cells at L = 16, buffers and ties aside,
-against an estimate of 16,000 (run lane-place-2), so L stays at 16.
+against an estimate of 16,000 (run lane-place-2), so L stays at 16. That
+estimate of about 16,000 cells per lane was made with ``WINDOW_LENGTH`` at
+16, the top of its range, and the built lane has 7,303 cells, buffers and
+ties aside (run lane-route-11), with nothing padded or cut.
 
 8. Floorplan, power and clocking
 ================================

@@ -52,8 +52,9 @@ specification (section 3.1). It changes its inputs 10 ns after the rising
 edge of ``reg_clk``, inside the input window of 20 ns, and waits 16 idle
 cycles of ``clk`` before every access, so the counters are exact when read.
 After ``reg_ack`` it keeps ``reg_req`` high for zero to two more periods,
-chosen at random. An access that has no ``reg_ack`` within 100 periods of
-``reg_clk`` fails.
+chosen at random. A ``reg_rst_n`` that meets an access does not lower
+``reg_req``, and the host waits for the ``reg_ack`` that follows the reset.
+An access that has no ``reg_ack`` within 100 periods of ``reg_clk`` fails.
 Outside an access ``reg_write``, ``reg_addr`` and ``reg_wdata`` carry random
 values.
 
@@ -208,11 +209,17 @@ synchronizers in scan) are closed outside the bench.
      -
    * - ``test=reg_after_reset``
      - a ``CONTROL`` write of 0 in each of the first eight cycles of
-       ``reg_clk`` after ``rst_n`` alone and after ``reg_rst_n`` alone, and
-       one request held high across ``reg_rst_n``. Every access must
-       complete, the written values read back, and a stream with ``bf_sof``
-       must then give no output, which shows that the ``clk`` side took
-       ``enable`` = 0 and not an older or default copy
+       ``reg_clk`` after ``rst_n`` alone and after ``reg_rst_n`` alone. Every
+       access must complete, the written values read back, and a stream with
+       ``bf_sof`` must then give no output, which shows that the ``clk`` side
+       took ``enable`` = 0 and not an older or default copy. Then a
+       ``CONTROL`` write of 0, a ``FRAME_ERRORS`` read and a ``STATUS`` read,
+       each with ``reg_req`` held high through a ``reg_rst_n`` asserted 5 ns
+       after the request rises or 5 ns after each ``reg_clk`` edge of its
+       transfer in flight, up to the edge before ``reg_ack``. Each access must
+       be acknowledged once, after the reset. The write must take effect over
+       the reset values as above, ``FRAME_ERRORS`` must return the count from
+       before the reset, and ``STATUS`` exactly ``synced``
      - R3
    * - ``test=reset_sweep``
      - ``rst_n`` asserted in each ``clk`` cycle of a ``FRAME_ERRORS`` read,
@@ -232,7 +239,12 @@ synchronizers in scan) are closed outside the bench.
      - a register access in the first ``reg_clk`` cycle after each reset, a
        stream running through ``reg_rst_n``, and beats with ``bf_sof`` in
        the first five ``clk`` cycles after ``rst_n`` and after both resets,
-       which must be discarded together with the rest of their frame
+       which must be discarded together with the rest of their frame. A
+       ``STATUS`` read raised in each of the first eight ``reg_clk`` cycles
+       after ``reg_rst_n``, the early ones while the push of the reset values
+       is pending, must return exactly ``synced``. After ``rst_n`` the read
+       of the first cycle must return exactly ``main_reset`` and ``pending``,
+       those from the fourth cycle on exactly 0, and those between either
      - R8
    * - ``test=flags``
      - a constant power on every channel, with at most one impulse in any
@@ -260,13 +272,21 @@ specification (section 3.4) and are listed in the table below.
      - the read completes before the reset ends and returns N or 0, and N
        if ``reg_ack`` was seen before the reset
    * - ``reg_rst_n`` during a write with clear
-     - the counter reads 0 if ``reg_ack`` was seen, else its old value or 0.
-       The registers read their reset values, and synchronization is kept
+     - the write completes, after the reset unless ``reg_ack`` was seen
+       before it, and the counter reads 0. The registers read their reset
+       values, and synchronization is kept
    * - ``rst_n`` during a ``CONTROL`` write
      - the write completes, and the written value reaches the ``clk`` side
        when it leaves reset
+   * - ``reg_rst_n`` or both resets during a ``CONTROL`` write
+     - the write completes after the reset and its value reaches the ``clk``
+       side, with the other registers at their reset values. If ``reg_ack``
+       was seen before the reset, every register reads its reset value
    * - read of ``STATUS`` while ``main_reset`` is 1
      - exactly ``main_reset`` and ``pending`` set
+   * - read of ``STATUS`` served by a transfer
+     - ``pending`` and ``main_reset`` at 0, also when the read waited for a
+       push
    * - access in the first ``reg_clk`` cycle after ``reg_rst_n``
      - served after the push of the reset values, counters kept
 
@@ -330,14 +350,11 @@ The bench does not cover the following.
 * The flagging function with a MAD above 0, and so ``K_SAMPLE``, is judged
   only through the case files, and so only as far as the model's cases
   reach. The other directed runs judge pass-through in warm-up.
-* ``STATUS.pending`` in a read served by a transfer, because the
-  specification does not fix whether that transfer still counts as in
-  flight. It is judged during ``main_reset`` and in the case files.
-* A request held high through a ``reg_rst_n`` that meets a transfer in
-  flight. The rows of the interface specification (section 3.4) for a reset
-  during a transfer and for a request held across a reset give different
-  outcomes for it, so the bench host lowers ``reg_req`` when ``reg_rst_n``
-  meets its access.
+* A request lowered during a ``reg_rst_n`` that meets its transfer, and a
+  request still high after ``reg_ack`` when ``reg_rst_n`` ends. The host
+  keeps ``reg_req`` high through every reset until the ``reg_ack`` that
+  follows it, and lowers it within two periods of ``reg_ack``, which is
+  shorter than any reset.
 * Window lengths other than the one built, scan shift and capture, and
   ``scan_out``, which is not judged in functional runs.
 * The port latencies of the lane (3 and 7 cycles), which are not visible at

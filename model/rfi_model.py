@@ -200,6 +200,8 @@ class Flagger:
         if address == ADDR_K_CHANNEL:
             return self.k_channel
         if address == ADDR_STATUS:
+            # Reads come only with the clock domain out of reset, each served
+            # by its own transfer, so main_reset and pending read 0.
             status = STATUS_SYNCED if self.synced else 0
             if self.warm:
                 status |= STATUS_WARM

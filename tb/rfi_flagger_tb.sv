@@ -49,7 +49,7 @@ module rfi_flagger_tb;
   localparam logic [31:0] WARM              = 32'h0000_0002;
   localparam logic [31:0] MAIN_RESET        = 32'h0000_0004;
   localparam logic [31:0] PENDING           = 32'h0000_0008;
-  localparam logic [31:0] STATE_BITS        = SYNCED | WARM | MAIN_RESET;
+  localparam logic [31:0] STATUS_BITS       = SYNCED | WARM | MAIN_RESET | PENDING;
 
   // ==========================================================================
   // Device under test
@@ -325,6 +325,10 @@ module rfi_flagger_tb;
     if ($realtime + SETTLE_NS > quiet_time) quiet_time = $realtime + SETTLE_NS;
   endtask
 
+  function automatic string reset_name(input int which);
+    return which == MAIN ? "rst_n" : which == REG ? "reg_rst_n" : "both resets";
+  endfunction
+
   // returns at the release
   task automatic pulse_reset(input int which, input real length_ns);
     assert_reset(which);
@@ -340,8 +344,7 @@ module rfi_flagger_tb;
   // request is raised at once, so that the next rising edge already sees it.
   task automatic host_access(input bit write, input logic [7:0] address,
                              input logic [31:0] value, input bit start_now,
-                             input bit drop_on_reset, output logic [31:0] data,
-                             output bit done);
+                             output logic [31:0] data, output bit done);
     int waited;
     data = '0;
     done = 1'b0;
@@ -350,19 +353,15 @@ module rfi_flagger_tb;
       #(HOST_DELAY_NS);
     end
 
-    // request phase
+    // request phase, held through reg_rst_n
     reg_write = write;
     reg_addr  = address;
     reg_wdata = write ? value : $urandom;
     reg_req   = 1'b1;
     waited    = 0;
     while (!reg_ack) begin
-      @(posedge reg_clk or negedge reg_rst_n);
-      if (reg_rst_n) #(HOST_DELAY_NS);
-      if (drop_on_reset && !reg_rst_n) begin
-        reg_req = 1'b0;
-        return;
-      end
+      @(posedge reg_clk);
+      #(HOST_DELAY_NS);
       if (++waited > ACCESS_LIMIT) begin
         fail($sformatf("no reg_ack for the %s of 0x%02h", write ? "write" : "read", address));
         reg_req = 1'b0;
@@ -405,14 +404,14 @@ module rfi_flagger_tb;
     logic [31:0] unused;
     bit          done;
     prepare_access();
-    host_access(1'b1, address, value, 1'b0, 1'b0, unused, done);
+    host_access(1'b1, address, value, 1'b0, unused, done);
     @(negedge clk);
   endtask
 
   task automatic reg_read_word(input logic [7:0] address, output logic [31:0] value);
     bit done;
     prepare_access();
-    host_access(1'b0, address, '0, 1'b0, 1'b0, value, done);
+    host_access(1'b0, address, '0, 1'b0, value, done);
     @(negedge clk);
   endtask
 
@@ -454,7 +453,7 @@ module rfi_flagger_tb;
     longint      start;
     prepare_access();
     fork
-      host_access(write, address, value, 1'b0, 1'b0, data, done);
+      host_access(write, address, value, 1'b0, data, done);
       begin
         wait (reg_req === 1'b1);
         start = cycle;
@@ -641,7 +640,7 @@ module rfi_flagger_tb;
     bit          done;
     prepare_access();
     host_access(command.kind == CMD_WRITE, command.address, command.value,
-                1'b0, 1'b0, data, done);
+                1'b0, data, done);
     if (done && command.kind == CMD_READ && data !== command.value)
       fail($sformatf("line %0d: read of 0x%02h gave %08h, expected %08h",
                      command.line, command.address, data, command.value));
@@ -687,22 +686,22 @@ module rfi_flagger_tb;
   // After a reset of the clk domain the first access that finds main_reset
   // low pushes the whole copy, so beats that follow it are judged.
   task automatic recover_main();
-    reg_expect(ADDR_STATUS, '0, STATE_BITS);
+    reg_expect(ADDR_STATUS, '0, STATUS_BITS);
     reg_expect(ADDR_FRAME_ERRORS, '0);
   endtask
 
   // The STATUS read ahead of the stream waits for the push of the copy, so
   // the beats meet the written enable and not a copy still in transfer.
   task automatic expect_disabled();
-    reg_expect(ADDR_STATUS, '0, STATE_BITS);
+    reg_expect(ADDR_STATUS, '0, STATUS_BITS);
     stream(48, 1'b1, 1'b0);
-    reg_expect(ADDR_STATUS, '0, STATE_BITS);
+    reg_expect(ADDR_STATUS, '0, STATUS_BITS);
   endtask
 
   task automatic enable_and_sync();
     reg_write_word(ADDR_CONTROL, ENABLE);
     stream(32, 1'b1, 1'b1);
-    reg_expect(ADDR_STATUS, SYNCED, STATE_BITS);
+    reg_expect(ADDR_STATUS, SYNCED, STATUS_BITS);
   endtask
 
   task automatic write_in_cycle(input int delay_cycles, input logic [7:0] address,
@@ -713,9 +712,68 @@ module rfi_flagger_tb;
       repeat (delay_cycles) @(posedge reg_clk);
       #(HOST_DELAY_NS);
     end
-    host_access(1'b1, address, value, 1'b1, 1'b0, unused, done);
+    host_access(1'b1, address, value, 1'b1, unused, done);
     if (!done) fail($sformatf("write %0d reg_clk cycles after the reset was lost", delay_cycles));
     @(negedge clk);
+  endtask
+
+  task automatic read_in_cycle(input int delay_cycles, input logic [7:0] address,
+                               output logic [31:0] data);
+    bit done;
+    if (delay_cycles > 0) begin
+      repeat (delay_cycles) @(posedge reg_clk);
+      #(HOST_DELAY_NS);
+    end
+    host_access(1'b0, address, '0, 1'b1, data, done);
+    if (!done) fail($sformatf("read %0d reg_clk cycles after the reset was lost", delay_cycles));
+    @(negedge clk);
+  endtask
+
+  // reg_clk edges from the request to reg_ack
+  task automatic measure_edges(input bit write, input logic [7:0] address,
+                               input logic [31:0] value, output int edges);
+    logic [31:0] data;
+    bit          done;
+    real         request_time;
+    real         ack_rise_time;
+    prepare_access();
+    fork
+      host_access(write, address, value, 1'b0, data, done);
+      begin
+        wait (reg_req === 1'b1);
+        request_time = $realtime;
+        wait (reg_ack === 1'b1);
+        ack_rise_time = $realtime;
+      end
+    join
+    @(negedge clk);
+    edges = $rtoi($ceil((ack_rise_time - request_time) / REG_PERIOD_NS));
+  endtask
+
+  // The request rises 10 ns after an edge of reg_clk and reg_rst_n falls 5 ns
+  // after the given number of further edges. From one edge on, the access has
+  // its transfer in flight when the reset meets it.
+  task automatic hold_through_reset(input bit write, input logic [7:0] address,
+                                    input logic [31:0] value, input int edges,
+                                    output logic [31:0] data);
+    bit  done;
+    real release_time;
+    prepare_access();
+    @(posedge reg_clk);
+    #(HOST_DELAY_NS);
+    fork
+      host_access(write, address, value, 1'b1, data, done);
+      begin
+        repeat (edges) @(posedge reg_clk);
+        #(5.0);
+        pulse_reset(REG, RESET_NS);
+        release_time = $realtime;
+      end
+    join
+    @(negedge clk);
+    if (!done || ack_time < release_time)
+      fail($sformatf("%s of 0x%02h held through reg_rst_n at edge %0d was not served after the reset",
+                     write ? "write" : "read", address, edges));
   endtask
 
   // --------------------------------------------------------------------------
@@ -723,9 +781,8 @@ module rfi_flagger_tb;
   // --------------------------------------------------------------------------
 
   task automatic test_reg_after_reset();
-    logic [31:0] unused;
-    bit          done;
-    real         release_time;
+    logic [31:0] data;
+    int          write_edges;
 
     recover_main();
     reg_write_word(ADDR_K_SAMPLE, 32'h33);
@@ -746,25 +803,26 @@ module rfi_flagger_tb;
       end
     end
 
-    // request held across reg_rst_n
-    prepare_access();
-    @(posedge reg_clk);
-    #(HOST_DELAY_NS);
-    fork
-      host_access(1'b1, ADDR_CONTROL, 32'h0, 1'b1, 1'b0, unused, done);
-      begin
-        #(5.0);
-        pulse_reset(REG, RESET_NS);
-        release_time = $realtime;
-      end
-    join
-    @(negedge clk);
-    if (!done || ack_time < release_time)
-      fail("a request held across reg_rst_n was not served after the reset");
-    expect_disabled();
-    reg_expect(ADDR_CONTROL, 32'h0);
-    reg_expect(ADDR_K_SAMPLE, K_SAMPLE_RESET);
-    enable_and_sync();
+    // requests held through reg_rst_n, up to the edge before reg_ack
+    measure_edges(1'b1, ADDR_CONTROL, ENABLE | CLEAR, write_edges);
+    for (int edges = 0; edges < write_edges; edges++) begin
+      reg_write_word(ADDR_K_SAMPLE, 32'h33);
+      hold_through_reset(1'b1, ADDR_CONTROL, 32'h0, edges, data);
+      expect_disabled();
+      reg_expect(ADDR_CONTROL, 32'h0);
+      reg_expect(ADDR_K_SAMPLE, K_SAMPLE_RESET);
+      enable_and_sync();
+
+      make_frame_errors(1);
+      hold_through_reset(1'b0, ADDR_FRAME_ERRORS, '0, edges, data);
+      if (data != edges + 1)
+        fail($sformatf("FRAME_ERRORS held through reg_rst_n at edge %0d reads %08h, expected %08h",
+                       edges, data, edges + 1));
+      hold_through_reset(1'b0, ADDR_STATUS, '0, edges, data);
+      if (data != SYNCED)
+        fail($sformatf("STATUS held through reg_rst_n at edge %0d reads %08h, expected %08h",
+                       edges, data, SYNCED));
+    end
   endtask
 
   // --------------------------------------------------------------------------
@@ -777,7 +835,6 @@ module rfi_flagger_tb;
     int          read_cycles;
     int          write_cycles;
     int          count;
-    int          frame_errors;
 
     recover_main();
     reg_write_word(ADDR_K_SAMPLE, 32'h44);
@@ -797,7 +854,7 @@ module rfi_flagger_tb;
         prepare_access();
         repeat (phase) @(posedge reg_clk);
         fork
-          host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b0, 1'b0, data, done);
+          host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b0, data, done);
           begin
             wait (reg_req === 1'b1);
             repeat (offset) @(negedge clk);
@@ -822,17 +879,15 @@ module rfi_flagger_tb;
 
     // reg_rst_n across a clearing write
     stream(4, 1'b1, 1'b1);
-    frame_errors = 0;
     measure_access(1'b1, ADDR_CONTROL, ENABLE, write_cycles);
     for (int phase = 0; phase < 3; phase++) begin
       for (int offset = 0; offset <= write_cycles + 1; offset++) begin
         count = 1 + (offset + phase) % 3;
         make_frame_errors(count);
-        frame_errors += count;
         prepare_access();
         repeat (phase) @(posedge reg_clk);
         fork
-          host_access(1'b1, ADDR_CONTROL, ENABLE | CLEAR, 1'b0, 1'b1, data, done);
+          host_access(1'b1, ADDR_CONTROL, ENABLE | CLEAR, 1'b0, data, done);
           begin
             wait (reg_req === 1'b1);
             repeat (offset) @(negedge clk);
@@ -841,16 +896,11 @@ module rfi_flagger_tb;
           end
         join
         @(negedge clk);
-        reg_read_word(ADDR_FRAME_ERRORS, data);
-        if (done && data != 0)
-          fail($sformatf("clear acknowledged before reg_rst_n at cycle %0d, counter %08h",
-                         offset, data));
-        else if (data != frame_errors && data != 0)
-          fail($sformatf("write with reg_rst_n at cycle %0d left counter %08h, allowed %08h or 0",
-                         offset, data, frame_errors));
-        frame_errors = data;
+        if (!done)
+          fail($sformatf("clearing write with reg_rst_n at cycle %0d never completed", offset));
+        reg_expect(ADDR_FRAME_ERRORS, '0);
         check_defaults();
-        reg_expect(ADDR_STATUS, SYNCED, STATE_BITS);
+        reg_expect(ADDR_STATUS, SYNCED, STATUS_BITS);
         stream(16, 1'b0, 1'b1);
       end
     end
@@ -860,7 +910,7 @@ module rfi_flagger_tb;
     reg_write_word(ADDR_K_CHANNEL, 32'h1F);
     reg_expect(ADDR_K_CHANNEL, 32'h1F);
     make_frame_errors(3);
-    reg_expect(ADDR_FRAME_ERRORS, frame_errors + 3);
+    reg_expect(ADDR_FRAME_ERRORS, 32'd3);
   endtask
 
   // --------------------------------------------------------------------------
@@ -872,6 +922,7 @@ module rfi_flagger_tb;
     bit          done;
     int          write_cycles;
     int          frame_errors;
+    bit          lost;
 
     // start reset, both at 160 ns
     recover_main();
@@ -896,7 +947,7 @@ module rfi_flagger_tb;
     reg_expect(ADDR_K_CHANNEL, 32'h11);
     stream(48, 1'b1, 1'b1);
     make_frame_errors(2);
-    reg_expect(ADDR_STATUS, SYNCED, STATE_BITS);
+    reg_expect(ADDR_STATUS, SYNCED, STATUS_BITS);
 
     // reg_rst_n alone, stream running
     fork
@@ -908,7 +959,7 @@ module rfi_flagger_tb;
     join
     check_defaults();
     reg_expect(ADDR_FRAME_ERRORS, 32'd2);
-    reg_expect(ADDR_STATUS, SYNCED, STATE_BITS);
+    reg_expect(ADDR_STATUS, SYNCED, STATUS_BITS);
 
     // both
     pulse_reset(BOTH, MIN_RESET_NS);
@@ -924,7 +975,7 @@ module rfi_flagger_tb;
         if (which == MAIN) reg_write_word(ADDR_K_SAMPLE, 32'h3C);
         prepare_access();
         fork
-          host_access(1'b1, ADDR_CONTROL, 32'h0, 1'b0, which != MAIN, unused, done);
+          host_access(1'b1, ADDR_CONTROL, 32'h0, 1'b0, unused, done);
           begin
             wait (reg_req === 1'b1);
             repeat (offset) @(negedge clk);
@@ -933,18 +984,21 @@ module rfi_flagger_tb;
           end
         join
         @(negedge clk);
-        if (which == MAIN) begin
-          if (!done) fail($sformatf("write with rst_n at cycle %0d never completed", offset));
-          recover_main();
-          expect_disabled();
-          reg_expect(ADDR_CONTROL, 32'h0);
-          reg_expect(ADDR_K_SAMPLE, 32'h3C);
-          enable_and_sync();
-        end else begin
-          reg_expect(ADDR_STATUS, '0, which == BOTH ? STATE_BITS : WARM | MAIN_RESET);
+        if (!done)
+          fail($sformatf("write with %s at cycle %0d never completed", reset_name(which), offset));
+        // A write acknowledged before reg_rst_n is undone by that reset.
+        lost = which != MAIN && ack_time < reset_time;
+        if (which != REG) recover_main();
+        if (lost) begin
+          reg_expect(ADDR_STATUS, '0, STATUS_BITS);
           check_defaults();
           stream(32, 1'b1, 1'b1);
-          reg_expect(ADDR_STATUS, SYNCED, STATE_BITS);
+          reg_expect(ADDR_STATUS, SYNCED, STATUS_BITS);
+        end else begin
+          expect_disabled();
+          reg_expect(ADDR_CONTROL, 32'h0);
+          reg_expect(ADDR_K_SAMPLE, which == MAIN ? 32'h3C : K_SAMPLE_RESET);
+          enable_and_sync();
         end
       end
     end
@@ -978,7 +1032,7 @@ module rfi_flagger_tb;
       begin
         repeat (20) @(negedge clk);
         pulse_reset(REG, RESET_NS);
-        host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b1, 1'b0, data, done);
+        host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b1, data, done);
         if (!done || data != 32'd3)
           fail($sformatf("first read after reg_rst_n: done %0d, counter %08h, expected 3", done, data));
       end
@@ -995,19 +1049,33 @@ module rfi_flagger_tb;
 
     // ID read after reg_rst_n
     pulse_reset(REG, RESET_NS);
-    host_access(1'b0, ADDR_ID, '0, 1'b1, 1'b0, data, done);
+    host_access(1'b0, ADDR_ID, '0, 1'b1, data, done);
     @(negedge clk);
     if (!done) fail("ID read after reg_rst_n never completed");
     check_id(data);
 
-    // STATUS read after rst_n
-    pulse_reset(MAIN, RESET_NS);
-    host_access(1'b0, ADDR_STATUS, '0, 1'b1, 1'b0, data, done);
-    @(negedge clk);
-    if (!done)
-      fail("STATUS read after rst_n never completed");
-    else if ((data & MAIN_RESET) != 0 ? data != (MAIN_RESET | PENDING) : (data & STATE_BITS) != 0)
-      fail($sformatf("STATUS read after rst_n gave %08h", data));
+    // STATUS in each of the first eight cycles after reg_rst_n, push in flight
+    for (int delay_cycles = 0; delay_cycles < 8; delay_cycles++) begin
+      pulse_reset(REG, RESET_NS);
+      read_in_cycle(delay_cycles, ADDR_STATUS, data);
+      if (data != SYNCED)
+        fail($sformatf("STATUS read %0d cycles after reg_rst_n gave %08h, expected %08h",
+                       delay_cycles, data, SYNCED));
+    end
+
+    // STATUS in each of the first eight cycles after rst_n
+    // A read raised at the release still meets main_reset. One raised three
+    // edges later or more waits for the push and is served by its own transfer.
+    for (int delay_cycles = 0; delay_cycles < 8; delay_cycles++) begin
+      pulse_reset(MAIN, RESET_NS);
+      read_in_cycle(delay_cycles, ADDR_STATUS, data);
+      if (data != (MAIN_RESET | PENDING) && data != '0)
+        fail($sformatf("STATUS read %0d cycles after rst_n gave %08h", delay_cycles, data));
+      else if (delay_cycles == 0 && data != (MAIN_RESET | PENDING))
+        fail($sformatf("STATUS read in the first cycle after rst_n gave %08h", data));
+      else if (delay_cycles > 2 && data != '0)
+        fail($sformatf("STATUS read %0d cycles after rst_n gave %08h, expected 0", delay_cycles, data));
+    end
 
     // reads while rst_n is held, reg_clk domain running
     recover_main();
@@ -1017,10 +1085,10 @@ module rfi_flagger_tb;
     idle(DRAIN_CYCLES);
     assert_reset(MAIN);
     repeat (40) @(negedge clk);
-    host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b0, 1'b0, data, done);
+    host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b0, data, done);
     if (!done || data != 0)
       fail($sformatf("counter read during rst_n: done %0d, counter %08h", done, data));
-    host_access(1'b0, ADDR_STATUS, '0, 1'b0, 1'b0, data, done);
+    host_access(1'b0, ADDR_STATUS, '0, 1'b0, data, done);
     if (!done || data != (MAIN_RESET | PENDING))
       fail($sformatf("STATUS read during rst_n: done %0d, STATUS %08h", done, data));
     release_reset(MAIN);
@@ -1031,7 +1099,7 @@ module rfi_flagger_tb;
     #(RESET_NS);
     release_reset(REG);
     repeat (12) @(posedge reg_clk);
-    host_access(1'b0, ADDR_FLAGGED0, '0, 1'b0, 1'b0, data, done);
+    host_access(1'b0, ADDR_FLAGGED0, '0, 1'b0, data, done);
     if (!done || data != 0)
       fail($sformatf("counter read before rst_n release: done %0d, counter %08h", done, data));
     release_reset(MAIN);
@@ -1043,7 +1111,7 @@ module rfi_flagger_tb;
     make_frame_errors(2);
     reg_expect(ADDR_FRAME_ERRORS, 32'd2);
     pulse_reset(MAIN, RESET_NS);
-    host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b1, 1'b0, data, done);
+    host_access(1'b0, ADDR_FRAME_ERRORS, '0, 1'b1, data, done);
     @(negedge clk);
     if (!done || data != 0)
       fail($sformatf("counter read after rst_n: done %0d, counter %08h", done, data));
@@ -1067,7 +1135,7 @@ module rfi_flagger_tb;
       stream(100, 1'b0, 1'b0);
       recover_main();
       stream(32, 1'b1, 1'b1);
-      reg_expect(ADDR_STATUS, SYNCED, STATE_BITS);
+      reg_expect(ADDR_STATUS, SYNCED, STATUS_BITS);
     end
 
     // write after both resets
@@ -1183,7 +1251,7 @@ module rfi_flagger_tb;
     // length of a STATUS read in reg_clk edges
     prepare_access();
     fork
-      host_access(1'b0, ADDR_STATUS, '0, 1'b0, 1'b0, data, done);
+      host_access(1'b0, ADDR_STATUS, '0, 1'b0, data, done);
       begin
         wait (reg_req === 1'b1);
         request_time = $realtime;
@@ -1193,13 +1261,13 @@ module rfi_flagger_tb;
     join
     @(negedge clk);
     edges = $rtoi($ceil((ack_rise_time - request_time) / REG_PERIOD_NS));
-    if ((data & STATE_BITS) != SYNCED)
+    if ((data & STATUS_BITS) != SYNCED)
       fail($sformatf("STATUS reads %08h one beat before the end of warm-up", data));
 
     // last beat one reg_clk period ahead of the expected acknowledge
     prepare_access();
     fork
-      host_access(1'b0, ADDR_STATUS, '0, 1'b0, 1'b0, data, done);
+      host_access(1'b0, ADDR_STATUS, '0, 1'b0, data, done);
       begin
         wait (reg_req === 1'b1);
         wait (reg_ack === 1'b1);
@@ -1223,7 +1291,7 @@ module rfi_flagger_tb;
     else if (beat_time >= ack_rise_time || beat_time <= ack_rise_time - 2.0 * REG_PERIOD_NS)
       fail($sformatf("last warm-up beat at %0.3f ns missed the STATUS read acknowledged at %0.3f ns",
                      beat_time, ack_rise_time));
-    else if ((data & STATE_BITS) != SYNCED)
+    else if ((data & STATUS_BITS) != SYNCED)
       fail($sformatf("STATUS reads %08h, but warm-up ended %0.3f ns before reg_ack rose",
                      data, ack_rise_time - beat_time));
   endtask
@@ -1260,7 +1328,7 @@ module rfi_flagger_tb;
 
     // two frames of warm-up
     finish_warm_up_in_read();
-    reg_expect(ADDR_STATUS, SYNCED | WARM, STATE_BITS);
+    reg_expect(ADDR_STATUS, SYNCED | WARM, STATUS_BITS);
     check_counters();
 
     // the channel rule at several thresholds, every k_channel bit used
@@ -1281,7 +1349,7 @@ module rfi_flagger_tb;
     set_channel_rule(8'h93, 1'b0);
     flag_groups(GROUPS / 2, 1'b0);
     check_counters();
-    reg_expect(ADDR_STATUS, SYNCED | WARM, STATE_BITS);
+    reg_expect(ADDR_STATUS, SYNCED | WARM, STATUS_BITS);
   endtask
 
   // ==========================================================================
