@@ -87,7 +87,9 @@ each. Bench runs are named by their plusargs, as in the verification plan.
      - hold reports on every memory input pin at the slow and fast corners
        after the clock tree, with the count of hold cells in the pin bands
        (run lane-route-1: advance 0.77 to 0.87 ns at slow, 210 and 37 hold
-       cells in bands A and B; open until sign-off hold passes)
+       cells in bands A and B). Closed by the sign-off of lane-route-11, whose
+       hold passed at every corner with 0.077 ns at slow and 0.050 ns at fast
+       on every memory input.
    * - R7
      - Scanned reset synchronizers can reset the design during capture. A
        pattern that leaves 0 in the last stage of the ``rst_n`` synchronizer
@@ -99,8 +101,9 @@ each. Bench runs are named by their plusargs, as in the verification plan.
        and ``reg_rst_n`` are held high during scan test, so their outputs
        stay inactive through capture (interface specification, section 4.4).
      - scan-flop swap that leaves the synchronizer wrappers out, held by the
-       floorplan and scan check; scan shift simulation (open until the
-       chains are stitched)
+       floorplan and scan check; scan shift simulation. Closed by the scan
+       shift simulations of lane-route-11 and top-route-3, which passed on
+       all eight chains of each level with both synchronizers outside them.
    * - R8
      - A counter read while the main domain is in reset could return power-up
        values from a snapshot that was never taken, or a count that never
@@ -112,3 +115,87 @@ each. Bench runs are named by their plusargs, as in the verification plan.
        ``main_reset`` indication is set asynchronously by ``rst_n`` at the
        same instant as the ``clk`` domain is reset.
      - ``test=reset_sweep``, ``test=first_access``
+
+3. Findings on the implementation
+=================================
+
+After both levels had first passed sign-off (lane-route-11, top-route-3),
+the implementation was checked against the plan in the same way. The
+findings are listed in the table below, with the run or test that closes
+each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R9
+     - The routed lane stood at 54.8% on a core of 1,379.04 x 1,073.52 um
+       against 52%, because the floorplan derived the outline from each
+       synthesis with a 15% allowance, so the outline moved with every
+       netlist.
+     - medium
+     - The outline is fixed at RTL freeze from lane-route-11's routed area
+       (physical implementation plan, section 2.1), and the floorplan
+       check measures the routed lane.
+     - die area goals of both levels; ``make check-floorplan-routed``,
+       which fails on lane-route-11's database (54.8%) and passes on
+       lane-route-13's (52.3%)
+   * - R10
+     - Both sign-off modes held ``scan_en`` by case analysis, so no mode
+       timed its tree to the scan enables, the clock gates' test enables,
+       the reset gating and the memory enables. A late ``scan_en`` tree or a
+       hold race at the shift-to-capture edge would have passed. The flow
+       constraints carried a multicycle of 4 from ``scan_en`` with no proof.
+     - high
+     - ``shift`` times ``scan_en`` as a port within its 20 ns. The lane's
+       flow times it in one period, and the strip's in three periods with
+       5.41 ns outside, which is exactly the shift budget.
+     - sign-off timing in ``shift`` (lane-route-13, top-route-5);
+       ``make scan-en-report`` lists the paths by endpoint kind
+   * - R11
+     - The strip's clock balance had no margin: 149.1 ps of clock slew
+       against 150 ps, the far lanes' pins 0.19 ns after the near ones, and
+       0.465 ns of skew at the port registers (top-route-3).
+     - medium
+     - The ``clk`` distribution is an H tree built by script before the
+       tree builder, with register taps delayed to the lanes' registers
+       (physical implementation plan, section 5).
+     - ``make clock-report-top`` on every strip run (top-route-5: 0.114 ns
+       between the lane pins, 0.234 ns at the port registers, 87.9 ps at
+       typical)
+   * - R12
+     - CI ran the early sign-off on the lane only, since the strip's early
+       run needed the routed lane's views.
+     - low
+     - The strip's sign-off names the lane views through a variable, and CI
+       runs its early sign-off on the strip it places on the placed lane's
+       views.
+     - ``make top-early`` in ``make ci``
+   * - R13
+     - The interface specification gave two outcomes for a request held
+       through a ``reg_rst_n`` that meets a transfer, and left
+       ``STATUS.pending`` open in a read served by a transfer, so the bench
+       steered its host around both.
+     - medium
+     - The specification states one outcome for each (interface
+       specification, section 3.4), and the host no longer lowers
+       ``reg_req`` at a reset.
+     - ``test=reg_after_reset``, ``test=first_access``
+   * - R14
+     - Rows R6 and R7 still read as open after the runs that closed them.
+     - low
+     - Each names its closing run.
+     - rows R6 and R7
+   * - R15
+     - The size target of about 16,000 cells per lane stood beside 7,303
+       built cells without saying how the estimate was made.
+     - low
+     - The plan and the README state that the estimate was made with
+       ``WINDOW_LENGTH`` at 16, the top of its range, and that nothing is
+       padded or cut.
+     - plan, section 7

@@ -30,35 +30,15 @@ of each level, which prints every term of the derivation.
 2.1 Outline
 -----------
 
-The lane core is sized for a utilization of 52%, counted over cells and
-macros:
+The lane outline is fixed at RTL freeze for a utilization of 52%, counted
+over cells and macros on the routed lane:
 
-    core = (macro area + placed cell area) / 0.52
+    core = (routed cell area + macro area) / 0.52
 
-The placed cell area is estimated from the netlist before it is placed. The
-synthesized cells are counted without the buffers that synthesis inserts,
-which the floorplan removes. Every flip-flop then grows to its scan twin, and
-15% is added for the clock tree and timing repair. The terms at the current
-netlist are listed in the table below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 55 45
-
-   * - term
-     - value
-   * - synthesized cells, buffers aside
-     - 123,648 um2
-   * - scan flip-flops (1,541 x 14.5 um2)
-     - 22,368 um2
-   * - allowance for tree and repair, 15%
-     - 21,902 um2
-   * - placed cell estimate
-     - 167,918 um2
-   * - macros
-     - 600,410 um2
-   * - core area at 52%
-     - 1,477,553 um2
+The routed lane of lane-route-11, the last one on the netlist that was
+frozen, holds 211,450 um2 of cells (clock tree, hold cells and ECO included)
+and 600,410 um2 of memories, 811,860 um2 in all, which needs a core of
+1,561,269 um2.
 
 The area leaves the lane's aspect free, and the strip fixes it (section 3.1).
 With a lane die of width W and height H, four lanes, two 40 um channels, a
@@ -70,7 +50,8 @@ strip height of H + 110 um. A strip of 5:1 therefore needs
 
 and the core, inset by one site row (3.78 um) at the top and bottom and ten
 sites (4.8 um) at the sides, must hold the area above. Rounded to whole rows
-and sites, this gives the outline in the table below.
+and sites, this gives the outline in the table below, which the lane's flow
+settings hold as fixed numbers.
 
 .. list-table::
    :header-rows: 1
@@ -80,23 +61,24 @@ and sites, this gives the outline in the table below.
      - width (um)
      - height (um)
    * - lane die
-     - 1,388.64
-     - 1,081.08
+     - 1,426.56
+     - 1,111.32
    * - lane core
-     - 1,379.04
-     - 1,073.52
+     - 1,416.96
+     - 1,103.76
    * - rows
-     - 2,873 sites
-     - 284 rows
+     - 2,952 sites
+     - 292 rows
 
-The placed lane of lane-route-11 stands at 52.3%, and the floorplan check
-accepts 52% within 2 points. Routed, with its clock tree, hold cells and
-ECO, the lane holds 211,450 um2 of cells, which is 54.8% of the core. The
-outline derivation above, fed with that area, gives a core of
-1,416.96 x 1,103.76 um (292 rows of 2,952 sites) and a die of
-1,426.56 x 1,111.32 um, which would bring the routed lane to 52% with the
-strip at 6,106.24 x 1,221.32 um (runs/lane_route_9.rst). That is the
-figure from which the outline can be fixed as a goal; it is not applied.
+The core of 1,563,994 um2 puts the routed cells of lane-route-11 at 51.9%.
+The floorplan check holds the routed lane to 52% within one point. One point
+is 15,640 um2, about 7% of the routed cell area, which covers what hold
+repair and the ECO add or take away between runs of the same netlist. A
+change beyond it comes from the netlist or the flow, and then the outline
+must be derived again. On a placed lane, before the tree and repair, the
+check only asks for at most 53%. Routed on this outline, lane-route-13
+holds 217,122 um2 of cells, which is 52.3%, and was 49.5% when placed. The
+strip outline that follows is 6,106.24 x 1,221.32 um (section 3.1).
 
 2.2 Memory column and pin bands
 -------------------------------
@@ -113,7 +95,7 @@ markers in the run of top-route-2. Memories 0 and 3 are flush with the
 core's north and south edges, and the two bands share the rest of the
 column height:
 
-    band = (1,073.52 um - 4 x 191.34 um - 2 um) / 2 = 153.1 um
+    band = (1,103.76 um - 4 x 191.34 um - 2 um) / 2 = 168.2 um
 
 The placement is listed in the table below, north to south. Memories are
 found by their master and taken in the order of their instance names.
@@ -128,15 +110,15 @@ found by their master and taken in the order of their instance names.
      - pins
    * - 0
      - R0
-     - 885.96
+     - 916.20
      - down, into band A
    * - 1
      - MX
-     - 541.54
+     - 556.66
      - up, into band A
    * - 2
      - R0
-     - 348.20
+     - 363.32
      - down, into band B, back to back with memory 1
    * - 3
      - MX
@@ -194,10 +176,11 @@ west to east in the order of the table below.
 3.1 Outline
 -----------
 
-The strip takes the lane's die height plus the south band and a north edge,
-and five times that as its width. The shared column takes the width that the
-four lanes and the two channels leave. The resulting sizes are listed in the
-table below.
+The strip outline is fixed with the lane's. Four lane dies, two 40 um
+channels, the 300 um shared column and two 10 um edges give its width, and
+the lane die with the 100 um south band and a 10 um north edge its height.
+The floorplan stops when the lane abstract does not fill that outline as
+planned. The sizes are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -206,13 +189,13 @@ table below.
    * - item
      - value
    * - strip die
-     - 5,959.04 x 1,191.80 um (5.00:1)
+     - 6,106.24 x 1,221.32 um (5.00:1)
    * - strip core
-     - 5,938.56 x 1,168.02 um
+     - 6,086.24 x 1,201.32 um
    * - shared column
-     - 304.0 um
+     - 300.0 um
    * - south band, below the lanes
-     - 96.9 um
+     - 100.0 um
    * - channels u_lane0/u_lane1 and u_lane2/u_lane3
      - 40.0 um each
 
@@ -340,14 +323,14 @@ TopMetal2 straps.
 
 A lane draws 27 mW at the typical corner with an input activity of 0.2 and
 no clock tree (placement estimate), and 35 mW is taken with the tree. The
-routed lane drew 18.2 mW on the sustained workload at sign-off, with a drop
-of 0.14% (lane-route-11), and the strip 92.7 mW with a drop of 0.61%
-(top-route-3). With
+routed lane drew 18.6 mW on the sustained workload at sign-off, with a drop
+of 0.15% (lane-route-13), and the strip 94.7 mW with a drop of 0.62%
+(top-route-5). With
 30 mW for the top's own logic, the strip draws about 170 mW, or 142 mA. A
-TopMetal2 strap of 10 um (0.0145 ohm/square) across 5,959 um has 8.6 ohm,
+TopMetal2 strap of 10 um (0.0145 ohm/square) across 6,106 um has 8.9 ohm,
 and fed at both ends under an even load it drops I R / 8 at its middle. With
-19 straps a net, each carries 7.5 mA and drops 8.1 mV, which is 0.7% against
-the 1.5% allowed. The straps therefore serve up to about 380 mW.
+20 straps a net, each carries 7.1 mA and drops 7.9 mV, which is 0.7% against
+the 1.5% allowed. The straps therefore serve up to about 390 mW.
 
 Inside the lane a Metal1 rail runs at most 37.8 um from a via stack of its
 own net. At the lane's power density a rail segment carries a few
@@ -357,10 +340,61 @@ microamperes, so the lane's own drop is well under 0.1%.
 ===========
 
 ``clk`` and ``reg_clk`` enter on the west edge within the south band. The
-``clk`` trunk runs east along the band, with repeaters, to the shared column
-and to a tap under each lane's ``clk`` pin in the middle of its pin row. The
-top's tree is balanced to the lanes' insertion delay as their timing views
-state it. ``reg_clk`` serves only the register file and its synchronizers.
+``clk`` distribution of the strip is built by script before clock tree
+synthesis, as an H tree of ``sg13g2_buf_8`` repeaters 40 um above the core's
+south edge. A root segment runs from the pin to the centre of the shared
+column. From there two equal branches reach the midpoints of the west and
+east lane pairs, and four equal branches the points under the lanes'
+``clk`` pins. Repeaters stand at most 300 um apart, and branches of equal
+length get the same count, so the mirrored halves match by construction.
+Each lane pin has a buffer of its own just below it.
+
+The top's registers hang on five taps, at the centre and at the four lane
+points, each register on the tap nearest along the strip. The tree builder
+grows a tree below each tap and leaves the trunk alone. Each tap is then
+delayed by a chain of ``sg13g2_buf_2`` until the mean arrival of its
+registers at the slow corner meets the lanes' latest register, which is the
+lane pin plus the ``max_clock_tree_path`` of the lane's view. ``reg_clk``
+serves only the register file and its synchronizers, with a tree of its own.
+
+The clock report of top-route-5 (``make clock-report-top``) gives the
+figures of the table below, at the lane pins and at the strip's port
+registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - slow
+     - typical
+     - fast
+   * - ``clk`` at the lane pins, arrival
+     - 3.122 to 3.236 ns
+     - 2.003 to 2.073 ns
+     - 1.372 to 1.414 ns
+   * - spread between the lane pins
+     - 0.114 ns
+     - 0.070 ns
+     - 0.043 ns
+   * - ``clk`` at the port registers, mean
+     - 5.572 ns
+     - 3.544 ns
+     - 2.430 ns
+   * - skew at the port registers
+     - 0.234 ns
+     - 0.146 ns
+     - 0.104 ns
+   * - worst slew at a register or lane clock pin
+     - 129.5 ps
+     - 87.9 ps
+     - 66.0 ps
+
+Before the trunk (top-route-3) the far lanes' pins arrived 0.19 ns after the
+near ones, the port registers saw 0.465 ns of skew and the worst clock slew
+was 149.1 ps at typical. The placement estimate of the clock tree stage put
+the lane pins within 0.030 ns. Routing loses the rest of the symmetry,
+because the root segment and the west branches share the band.
 
 The memory read path sets the lane's clock structure. ``A_DOUT`` settles
 6.42 to 6.66 ns after ``A_CLK`` at the slow corner, and the capture flip-flop
@@ -392,9 +426,11 @@ The memory clock pins are taken off the register tree before clock tree
 synthesis and joined again after it at a tap whose arrival is 0.9 ns earlier
 than the mean of the band registers. The register tree uses clusters of at
 most 8 sinks, the Liberty fanout limit of the kit, and a buffer distance of
-100 um. In the routed lane of lane-route-11 the memory clocks lead their
-band registers by 0.82 ns (band A) and 0.88 ns (band B) at slow
-(``make clock-report-lane``).
+100 um. In the routed lane of lane-route-13 the memory clocks lead their
+band registers by 0.955 ns (band A) and 0.598 ns (band B) at slow
+(``make clock-report-lane``). Band B falls short of the 0.9 ns planned, so
+its inputs take 253 hold cells (band A 274), and hold at every memory input
+is 0.309 ns at slow and 0.036 ns at fast (``make lane-memory-hold``).
 
 The tree builder hangs a few registers straight on upper-level nets of the
 gated trees, whose buffer can stand across a memory from them; in
@@ -402,7 +438,7 @@ lane-route-8 five prefetch registers saw 378.8 ps of clock slew at the
 typical corner against 150 ps. After the tree is built, a register whose
 clock pin stands more than 200 um from its tree buffer, or above 0.14 ns of
 slew at slow on the placement estimate, gets a buffer of its own at its
-clock pin (13 in lane-route-11). Clock gates are left as they are.
+clock pin (11 in lane-route-13). Clock gates are left as they are.
 
 6. Timing budgets
 =================
@@ -470,16 +506,53 @@ shift they are driven and loaded by the same registers over the same routes.
 With 0, lane-route-9 missed hold in shift by 0.045 ns from ``in_first``,
 while flat-1 gave those ports at least 0.079 ns of hold slack in shift.
 Every other row is as in the first set; the maxima in shift stay at 20 ns.
+Both sets are kept as files (constraints/budgets), and the v2 file is
+checked against the lane's sign-off configuration (``make check-budgets``).
+
+The worst port slack of each instance under each set, over both modes at
+the slow and fast corners, is listed in the table below as setup / hold
+(ns). The first set was measured by flat-1 on lane-route-8 and top-route-2,
+the second by flat-3 on lane-route-13 and top-route-5, at the fixed
+outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - instance
+     - v1 (flat-1)
+     - v2 (flat-3)
+   * - ``u_lane0``
+     - 0.567 / 0.079
+     - 0.520 / 0.110
+   * - ``u_lane1``
+     - 0.964 / 0.346
+     - 1.411 / 0.072
+   * - ``u_lane2``
+     - 0.359 / 0.159
+     - 0.473 / 0.096
+   * - ``u_lane3``
+     - -0.253 / 0.297
+     - 0.083 / 0.124
 
 6.3 Constraint modes
 --------------------
 
 The implementation flow uses one constraint file a level, in which
 ``scan_en`` is left free so that shift paths are timed at the functional
-period and receive hold repair. Its setup paths get four periods, because it
-changes only at the 40 ns shift clock. The sign-off modes hold ``scan_en`` at
-0 (``func``) or 1 (``shift``) by case analysis. In ``shift`` both clocks run
-at 40 ns and every port has 20 ns.
+period and receive hold repair. ``scan_en`` is timed there within one
+functional period with 1.0 ns outside, and no multicycle path. That is
+stricter than its budget in ``shift`` and leaves room for its tree, whose
+clock gates see the clock early. Into the ``reg_clk`` domain its setup is
+left to ``shift``.
+
+The sign-off mode ``func`` holds ``scan_en`` at 0 by case analysis. In
+``shift`` both clocks run at 40 ns, every port has 20 ns, and ``scan_en`` is
+not held: it is timed as a port within its 20 ns, for setup and hold, to
+every scan enable, clock gate test enable, memory enable and reset gate. The
+shift and capture edges of a scan test are therefore both timed, and
+``make scan-en-report`` lists those paths by endpoint kind from sign-off's
+layout and parasitics.
 
 At the top, ``clk`` and ``reg_clk`` meet only in the configuration
 handshake. Each crossing is bounded to one ``clk`` period by

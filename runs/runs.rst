@@ -297,3 +297,53 @@ that measures them has run.
      - 0
      - 211,450 (lane)
      - make_signoff_1.rst
+   * - lane-route-12
+     - lane
+     - global route failed (GRT-0116 after repair)
+     - -1.252 (tree)
+     -
+     -
+     - congestion
+     -
+     -
+     - fixed_outline.rst
+   * - lane-route-13
+     - lane
+     - GDS, two-pass ECO, SIGNOFF PASS, fixed outline
+     - +0.216
+     - 0.000
+     - +0.067
+     - 0
+     - 0
+     - 217,122
+     - fixed_outline.rst
+   * - top-route-4
+     - top
+     - clock tree, stopped at global route
+     - -1.118 (tree)
+     - -3.744
+     - +0.050
+     -
+     -
+     -
+     - fixed_outline.rst
+   * - top-route-5
+     - top
+     - GDS, two-pass ECO, SIGNOFF PASS, clk trunk
+     - +0.409
+     - 0.000
+     - +0.029
+     - 0
+     - 0 (lanes taken as signed off)
+     - 209,404
+     - fixed_outline.rst
+   * - flat-3
+     - both
+     - flat timing, v2, fixed outline
+     - +0.083
+     -
+     - +0.029
+     -
+     -
+     -
+     - fixed_outline.rst
