@@ -540,11 +540,21 @@ outline.
 
 The implementation flow uses one constraint file a level, in which
 ``scan_en`` is left free so that shift paths are timed at the functional
-period and receive hold repair. ``scan_en`` is timed there within one
-functional period with 1.0 ns outside, and no multicycle path. That is
-stricter than its budget in ``shift`` and leaves room for its tree, whose
-clock gates see the clock early. Into the ``reg_clk`` domain its setup is
-left to ``shift``.
+period and receive hold repair. In the lane's file ``scan_en`` is timed
+within one functional period with 1.0 ns outside and no exception, which
+is stricter than its budget in ``shift`` and leaves room for its tree, whose
+clock gates see the clock early. At the strip the route from the west pin
+to the far lanes and the lanes' trees do not fit one period (top-route-4
+missed by 1.118 ns at ``u_lane3/scan_en``), so the strip's file gives
+``scan_en`` a multicycle path of three periods with 5.41 ns outside:
+
+    3 x 8.47 ns - 5.41 ns = 20.0 ns
+
+which is exactly what ``shift`` leaves inside. The multicycle holds because
+``scan_en`` is 0 in functional operation (the ``func`` mode holds it so, and
+the chip must) and switches only between shift and capture on the 40 ns
+test clock, and ``shift`` times every one of its paths at that period with
+no exception. Into the ``reg_clk`` domain its setup is left to ``shift``.
 
 The sign-off mode ``func`` holds ``scan_en`` at 0 by case analysis. In
 ``shift`` both clocks run at 40 ns, every port has 20 ns, and ``scan_en`` is

@@ -358,6 +358,6 @@ derived, in the Dragonera-RFI physical implementation plan.
 Static IR drop is judged with the supply fed where the chip feeds it. The
 lane is fed at its TopMetal1 supply pins, which the strip's TopMetal2 straps
 reach through vias. The strip is fed at the west and east ends of every
-TopMetal2 strap, 2 um inside the die edge, which gives 38 points for VDD
-and 40 for VSS on the 5,959.04 x 1,191.80 um strip (19 and 20 straps at a
+TopMetal2 strap, 2 um inside the die edge, which gives 40 points for each
+of VDD and VSS on the 6,106.24 x 1,221.32 um strip (20 straps a net at a
 60 um pitch).

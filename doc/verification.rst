@@ -320,8 +320,12 @@ The runs reach 100% of the lines and branches of both levels. The one
 exclusion is the default item of the register file's access state, whose
 fourth code no reset or transition writes. The mutant bars pass at both
 levels (30 of 30 and 16 of 20 in control logic for the lane, 29 of 30 and
-18 of 20 for the top), and the mutants that survive are listed in the table
-below with the reason that no bench run can catch them.
+19 of 20 for the top, in the sign-off runs of lane-route-13 and
+top-route-5), and the mutants that survive are listed in the table below
+with the reason that no bench run can catch them. In top-route-5 the
+sign-off set the ``median_read`` mutant of lane 2 aside by its own rule, as
+a change of an unused read, and drew another in its place, so the top's
+control score rose from 18 to 19 of 20 with the same bench.
 
 .. list-table::
    :header-rows: 1
