@@ -347,3 +347,13 @@ that measures them has run.
      -
      -
      - fixed_outline.rst
+   * - make-signoff-2
+     - both
+     - clean checkout of 6157fad to GDS, SIGNOFF PASS on both, own checks and hand-off pass
+     - +0.409 (top), +0.216 (lane)
+     - 0.000
+     - +0.067 (lane), +0.029 (top)
+     - 0
+     - 0
+     - 217,122 (lane)
+     - make_signoff_2.rst

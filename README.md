@@ -25,17 +25,17 @@ is listed under Open items.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. `make signoff` on a clean
-checkout of it rebuilds both levels, ends in SIGNOFF PASS at both and
-passes every project check (run make-signoff-2, runs/make_signoff_2.rst).
-Every figure in the table below was measured on the layouts of that
-commit: the development runs lane-route-13, top-route-5 and flat-3 were
-made from the same files, and make-signoff-2 repeated them. `make handoff`
-builds the views that chip integration receives (doc/integration.rst).
-Signed off are both levels, in both modes at every corner, with DRC, LVS,
-antennas, IR drop and the record, and the project checks listed under
-Building and testing. What is open is listed under Open items, none of it
-failing a check.
+Release 1.0 is tagged `v1.0`. `make signoff` on a clean checkout of
+commit 6157fad rebuilt both levels in 87 minutes, ended in SIGNOFF PASS at
+both and passed every project check and the hand-off (run make-signoff-2,
+runs/make_signoff_2.rst). Every figure in the table below was measured on
+the layouts of that commit: the runs lane-route-13, top-route-5 and flat-3
+were made from the same flow inputs, and make-signoff-2 repeated each of
+their figures exactly. The tagged commit adds only that run's record and
+this paragraph to 6157fad. Both levels also pass the release bars
+(`--release`). `make handoff` builds the views that chip integration
+receives (doc/integration.rst). What is open is listed under Open items,
+none of it failing a check.
 
 ## Targets and results
 
