@@ -59,6 +59,7 @@ reset-xsim-bad:
 
 -include flow/flow.mk
 -include flow/checks.mk
+-include flow/power.mk
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -80,7 +81,7 @@ flat-timing-placed: flat-standin
 
 # On the sign-off outputs of both levels
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --threads 4 --out build/flat/run
+	$(PYTHON) scripts/flat_timing.py --threads 4 --corners slow,typ,fast --out build/flat/run
 
 # A truncated SPEF and a missing lane instance must both fail
 flat-timing-bad: flat-standin
@@ -120,7 +121,8 @@ pictures: lane-place top-place
 # level's run ends in anything but SIGNOFF PASS. The hand-off views come
 # last, from the databases that passed.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad reset-xsim reset-xsim-bad flat-timing \
-	check-floorplan check-floorplan-routed check-floorplan-top check-floorplan-scan clock-report lane-memory-hold \
+	check-floorplan check-floorplan-routed check-floorplan-top check-floorplan-scan \
+	clock-report clock-report-bad lane-memory-hold lane-memory-hold-bad power-split power-split-bad \
 	scan-en-report scan-en-report-bad handoff handoff-bad
 SIGNOFF_RUN    ?= make-signoff
 

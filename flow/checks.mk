@@ -3,8 +3,8 @@
 # ----------------------------------------------------------------------------
 
 .PHONY: scan-shift scan-shift-lane scan-shift-top scan-shift-bad
-.PHONY: clock-report clock-report-lane clock-report-top clock-report-bad
-.PHONY: check-floorplan-scan check-floorplan-scan-lane check-floorplan-scan-top check-floorplan-scan-bad lane-memory-hold
+.PHONY: clock-report clock-report-lane clock-report-top clock-report-bad clock-report-bad-spef clock-report-bad-gate
+.PHONY: check-floorplan-scan check-floorplan-scan-lane check-floorplan-scan-top check-floorplan-scan-bad lane-memory-hold lane-memory-hold-bad
 .PHONY: scan-en-report scan-en-report-bad
 
 # These targets read the results as they stand and never start a flow stage.
@@ -49,40 +49,66 @@ scan-shift-bad:
 	@echo "scan-shift-bad: broken chain refused as expected"
 
 # ----------------------------------------------------------------------------
-# Clock insertion delay and skew
+# Clock insertion delay, skew and clock-pin slew
 # ----------------------------------------------------------------------------
 
-CLOCK_REPORT = $(PYTHON) scripts/clock_report.py
+# Both reports read sign-off's parasitics of each corner beside the routed
+# databases, with the mode constraints
+SIGNOFF_OUT     ?= $(FLOW_ROOT)/build/signoff
+SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --constraints $(FLOW_ROOT)/constraints \
+	--lane-views $(LANE_FINAL_VIEWS)
 
 clock-report-lane:
 	$(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
-	  --spef $(LANE_FINAL_RESULTS)/6_final.spef --sdc $(LANE_FINAL_RESULTS)/6_final.sdc \
-	  --work $(CLOCK_WORK)/rfi_lane
+	  --signoff $(SIGNOFF_OUT)/rfi_lane --work $(CLOCK_WORK)/rfi_lane
 
 # The lanes are timed by the routed lane's views
 clock-report-top:
 	$(CLOCK_REPORT) --level rfi_flagger --odb $(TOP_FINAL_RESULTS)/6_final.odb \
-	  --spef $(TOP_FINAL_RESULTS)/6_final.spef --sdc $(TOP_FINAL_RESULTS)/6_final.sdc \
-	  --lane-views $(LANE_FINAL_VIEWS) --work $(CLOCK_WORK)/rfi_flagger
+	  --signoff $(SIGNOFF_OUT)/rfi_flagger --work $(CLOCK_WORK)/rfi_flagger
 
 clock-report: clock-report-lane clock-report-top
 
-# The lane's SPEF cut after half of its nets must be refused for the drivers
-# that it leaves without parasitics
-clock-report-bad:
-	@mkdir -p $(CLOCK_WORK)/rfi_lane_bad
-	@test -s $(LANE_FINAL_RESULTS)/6_final.spef || { echo "missing result: $(LANE_FINAL_RESULTS)/6_final.spef"; exit 1; }
-	awk -v nets=$$(grep -c '^\*D_NET' $(LANE_FINAL_RESULTS)/6_final.spef) \
-	  '/^\*D_NET/ && ++seen > nets / 2 { exit } { print }' \
-	  $(LANE_FINAL_RESULTS)/6_final.spef > $(CLOCK_WORK)/rfi_lane_bad/half.spef
+# Each corner's SPEF cut after half of its nets must be refused for the
+# drivers that it leaves without parasitics
+CLOCK_BAD_SPEF := $(CLOCK_WORK)/rfi_lane_bad_spef
+
+clock-report-bad-spef:
+	@mkdir -p $(CLOCK_BAD_SPEF)/signoff/parasitics
+	@for corner in $(SIGNOFF_CORNERS); do \
+	  spef=$(SIGNOFF_OUT)/rfi_lane/parasitics/$$corner.spef; \
+	  test -s $$spef || { echo "missing result: $$spef"; exit 1; }; \
+	  awk -v nets=$$(grep -c '^\*D_NET' $$spef) '/^\*D_NET/ && ++seen > nets / 2 { exit } { print }' \
+	    $$spef > $(CLOCK_BAD_SPEF)/signoff/parasitics/$$corner.spef || exit 1; \
+	done
 	@if $(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
-	    --spef $(CLOCK_WORK)/rfi_lane_bad/half.spef --sdc $(LANE_FINAL_RESULTS)/6_final.sdc \
-	    --work $(CLOCK_WORK)/rfi_lane_bad > $(CLOCK_WORK)/rfi_lane_bad.log 2>&1; then \
-	  cat $(CLOCK_WORK)/rfi_lane_bad.log; echo "clock-report-bad: the cut SPEF was accepted"; exit 1; fi
-	@grep -q "drivers unannotated" $(CLOCK_WORK)/rfi_lane_bad.log || \
-	  { cat $(CLOCK_WORK)/rfi_lane_bad.log; echo "clock-report-bad: failed for another reason"; exit 1; }
-	@cat $(CLOCK_WORK)/rfi_lane_bad.log
+	    --signoff $(CLOCK_BAD_SPEF)/signoff --work $(CLOCK_BAD_SPEF) > $(CLOCK_BAD_SPEF).log 2>&1; then \
+	  cat $(CLOCK_BAD_SPEF).log; echo "clock-report-bad: the cut SPEF was accepted"; exit 1; fi
+	@grep -q "^clock_report: FAIL (the sign-off SPEF leaves [0-9]* loaded drivers unannotated" $(CLOCK_BAD_SPEF).log || \
+	  { cat $(CLOCK_BAD_SPEF).log; echo "clock-report-bad: the cut SPEF failed for another reason"; exit 1; }
+	@tail -n 1 $(CLOCK_BAD_SPEF).log
 	@echo "clock-report-bad: cut SPEF refused as expected"
+
+# The first clock gate's clock pin moved onto the clk port's net must fail
+# the slew limit at that pin. The SPEF has no route for the moved pin, so
+# this case runs on placement estimates throughout.
+CLOCK_BAD_GATE := $(CLOCK_WORK)/rfi_lane_bad_gate
+
+clock-report-bad-gate:
+	@mkdir -p $(CLOCK_BAD_GATE)
+	@if $(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb --estimate --break gate \
+	    --work $(CLOCK_BAD_GATE) > $(CLOCK_BAD_GATE).log 2>&1; then \
+	  cat $(CLOCK_BAD_GATE).log; echo "clock-report-bad: the broken clock gate passed"; exit 1; fi
+	@gate=$$(sed -n 's/^break: \(.*\) on net .*/\1/p' $(CLOCK_BAD_GATE).log); \
+	  test -n "$$gate" && grep "^clock_report: FAIL (clock pin slew above 150 ps at typ " $(CLOCK_BAD_GATE).log | \
+	    grep -qF "at clock gate CLK $$gate in " || \
+	  { cat $(CLOCK_BAD_GATE).log; echo "clock-report-bad: the broken clock gate failed for another reason"; exit 1; }
+	@grep "^break:\|^clock_report:" $(CLOCK_BAD_GATE).log
+	@echo "clock-report-bad: broken clock gate refused as expected"
+
+clock-report-bad: clock-report-bad-spef clock-report-bad-gate
 
 # ----------------------------------------------------------------------------
 # Scan targets of the floorplan check
@@ -128,12 +154,31 @@ check-floorplan-scan-bad:
 # Memory input hold of the final lane
 # ----------------------------------------------------------------------------
 
+MEMORY_HOLD      = $(PYTHON) scripts/memory_hold.py --odb $(LANE_FINAL_RESULTS)/6_final.odb \
+	--constraints $(FLOW_ROOT)/constraints
+MEMORY_HOLD_WORK := $(FLOW_ROOT)/build/memory_hold
+
 lane-memory-hold:
-	@mkdir -p $(FLOW_ROOT)/build/memory_hold
-	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) FLOW_VARIANT=$(ECO_VARIANT) \
-	  RFI_MEMORY_HOLD_RESULTS=$(LANE_FINAL_RESULTS) RFI_MEMORY_HOLD_REPORT=$(FLOW_ROOT)/build/memory_hold/rfi_lane.rpt \
-	  RUN_SCRIPT=$(FLOW_ROOT)/flow/memory_hold.tcl RUN_LOG_NAME_STEM=memory_hold run
-	@grep -q "^memory inputs timed" build/memory_hold/rfi_lane.rpt || { echo "lane-memory-hold: no summary"; exit 1; }
+	$(MEMORY_HOLD) --signoff $(SIGNOFF_OUT)/rfi_lane --work $(MEMORY_HOLD_WORK)
+
+# The slow and fast SPEFs cut after half of their nets must be refused for
+# the drivers that they leave without parasitics
+MEMORY_HOLD_BAD := $(MEMORY_HOLD_WORK)/rfi_lane_bad
+
+lane-memory-hold-bad:
+	@mkdir -p $(MEMORY_HOLD_BAD)/signoff/parasitics
+	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  spef=$(SIGNOFF_OUT)/rfi_lane/parasitics/$$corner.spef; \
+	  test -s $$spef || { echo "missing result: $$spef"; exit 1; }; \
+	  awk -v nets=$$(grep -c '^\*D_NET' $$spef) '/^\*D_NET/ && ++seen > nets / 2 { exit } { print }' \
+	    $$spef > $(MEMORY_HOLD_BAD)/signoff/parasitics/$$corner.spef || exit 1; \
+	done
+	@if $(MEMORY_HOLD) --signoff $(MEMORY_HOLD_BAD)/signoff --work $(MEMORY_HOLD_BAD) > $(MEMORY_HOLD_BAD).log 2>&1; then \
+	  cat $(MEMORY_HOLD_BAD).log; echo "lane-memory-hold-bad: the cut SPEF was accepted"; exit 1; fi
+	@grep -q "^memory_hold: FAIL (the sign-off SPEF leaves [0-9]* loaded drivers unannotated" $(MEMORY_HOLD_BAD).log || \
+	  { cat $(MEMORY_HOLD_BAD).log; echo "lane-memory-hold-bad: the cut SPEF failed for another reason"; exit 1; }
+	@tail -n 1 $(MEMORY_HOLD_BAD).log
+	@echo "lane-memory-hold-bad: cut SPEF refused as expected"
 
 # ----------------------------------------------------------------------------
 # scan_en paths in shift

@@ -1,87 +1,270 @@
 # ----------------------------------------------------------------------------
-# memory_hold.tcl    Memory input hold and band hold cells, final lane
+# memory_hold.tcl    Memory input hold and band hold cells, one corner
 # ----------------------------------------------------------------------------
 
-source $::env(SCRIPTS_DIR)/load.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
+# Run by scripts/memory_hold.py, which sets the inputs of one corner
 
-set results $::env(RFI_MEMORY_HOLD_RESULTS)
-foreach file {6_final.odb 6_final.sdc 6_final.spef} {
-  if {![file exists $results/$file]} {
-    utl::error FLW 930 "memory hold: $results/$file not found"
-  }
-}
-read_db   $results/6_final.odb
-read_sdc  $results/6_final.sdc
-set_propagated_clock [all_clocks]
-read_spef $results/6_final.spef
+foreach library $libraries { read_liberty $library }
+read_db $database
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set rows  [open $rows_file w]
+
+# ----------------------------------------------------------------------------
+# Cell kinds
+# ----------------------------------------------------------------------------
+
+proc is_register {inst} {
+  expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}
+}
+
+proc is_gate {inst} {
+  regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]
+}
+
+proc is_repeater {inst} {
+  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
+}
+
+proc is_hold_cell {inst} {
+  set name [$inst getName]
+  expr {[string match hold* $name] || [string match eco_hold* $name]
+        || [string match sg13g2_dlygate* [[$inst getMaster] getName]]}
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics and annotation
+# ----------------------------------------------------------------------------
+
+proc read_parasitics {name} {
+  global parasitics divider
+  sta::set_path_divider $divider
+  if {$name eq ""} {
+    read_spef $parasitics
+  } else {
+    read_spef -name $name $parasitics
+  }
+  sta::set_path_divider /
+}
+
+proc clock_periods {mode} {
+  global rows
+  foreach clock [all_clocks] { puts $rows "clock $mode [get_name $clock] [get_property $clock period]" }
+}
+
+# Every unannotated driver is listed with the count of pins that it drives
+proc annotation {mode name} {
+  global rows
+  sta::redirect_string_begin
+  if {$name eq ""} {
+    report_parasitic_annotation -report_unannotated
+  } else {
+    report_parasitic_annotation -name $name -report_unannotated
+  }
+  set text [sta::redirect_string_end]
+  foreach line [split $text "\n"] {
+    set pin [string trim $line]
+    if {$pin eq ""} continue
+    if {[string match "Found *" $pin]} {
+      puts $rows "annotation $mode $pin"
+      continue
+    }
+    set net [get_nets -quiet -of_objects [get_pins $pin]]
+    set loads 0
+    if {$net ne ""} {
+      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+                       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    puts $rows "driver $mode $pin $loads"
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Memories and bands
+# ----------------------------------------------------------------------------
+
+# Memories 0 and 1 face band A, memories 2 and 3 band B
 set names {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} { lappend names [$inst getName] }
+  if {[[$inst getMaster] getName] eq $macro} { lappend names [$inst getName] }
 }
-set memories [lmap name [lsort $names] { $block findInst $name }]
+set memories [lmap name [lsort -dictionary $names] { $block findInst $name }]
 if {[llength $memories] != 4} {
-  utl::error FLW 931 "memory hold: expected 4 memories, found [llength $memories]"
+  error "expected 4 memories of $macro, found [llength $memories]"
+}
+set bands [dict create A [lrange $memories 0 1] B [lrange $memories 2 3]]
+dict for {band pair} $bands {
+  foreach memory $pair { dict set band_of $memory $band }
+}
+
+# A band is the gap between its two memories, out to 20 um east of them
+proc band_at {inst} {
+  global bands dbu
+  set box [$inst getBBox]
+  dict for {band pair} $bands {
+    lassign $pair first second
+    set low  [expr {min([[$first getBBox] yMax], [[$second getBBox] yMax])}]
+    set high [expr {max([[$first getBBox] yMin], [[$second getBBox] yMin])}]
+    set east [expr {max([[$first getBBox] xMax], [[$second getBBox] xMax]) + 20 * $dbu}]
+    if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMin] <= $east} { return $band }
+  }
+  return outside
+}
+
+# ----------------------------------------------------------------------------
+# Memory-side registers
+# ----------------------------------------------------------------------------
+
+# Registers that drive a memory input or take a memory output through
+# repeaters and hold cells only
+set memory_side [dict create]
+foreach memory $memories {
+  foreach pin [$memory getITerms] {
+    if {[$pin getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL" || [[$pin getMTerm] getName] eq "A_CLK"} continue
+    set upstream [expr {[$pin getIoType] eq "INPUT"}]
+    set frontier [list [$pin getNet]]
+    for {set depth 0} {$depth < 16 && [llength $frontier]} {incr depth} {
+      set next {}
+      foreach net $frontier {
+        foreach other [$net getITerms] {
+          set inst [$other getInst]
+          if {$inst eq $memory} continue
+          if {$upstream && [$other getIoType] ne "OUTPUT"} continue
+          if {!$upstream && [$other getIoType] ne "INPUT"} continue
+          if {[is_register $inst]} {
+            dict set memory_side [$inst getName] 1
+          } elseif {[is_repeater $inst]} {
+            foreach far [$inst getITerms] {
+              if {$far eq $other || [$far getNet] eq "NULL" || [$far getSigType] ne "SIGNAL"} continue
+              if {$upstream && [$far getIoType] eq "INPUT"} { lappend next [$far getNet] }
+              if {!$upstream && [$far getIoType] eq "OUTPUT"} { lappend next [$far getNet] }
+            }
+          }
+        }
+      }
+      set frontier $next
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Hold cells by the endpoints that they reach
+# ----------------------------------------------------------------------------
+
+# The fanout of the cell's output is followed through combinational cells to
+# the first memory, register, clock gate or output port.
+proc endpoint_kinds {cell} {
+  global macro memory_side
+  set frontier {}
+  foreach pin [$cell getITerms] {
+    if {[$pin getIoType] eq "OUTPUT" && [$pin getNet] ne "NULL"} { lappend frontier [$pin getNet] }
+  }
+  set kinds [dict create]
+  set visited [dict create]
+  for {set depth 0} {$depth < 32 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      if {[dict exists $visited [$net getName]]} continue
+      dict set visited [$net getName] 1
+      foreach port [$net getBTerms] {
+        if {[$port getIoType] eq "OUTPUT"} { dict set kinds port 1 }
+      }
+      foreach pin [$net getITerms] {
+        if {[$pin getIoType] ne "INPUT" || [$pin getSigType] ne "SIGNAL"} continue
+        set inst [$pin getInst]
+        set master [[$inst getMaster] getName]
+        if {$master eq $macro} {
+          dict set kinds memory 1
+        } elseif {[is_gate $inst]} {
+          dict set kinds gate 1
+        } elseif {[is_register $inst]} {
+          dict set kinds [expr {[dict exists $memory_side [$inst getName]] ? "memory_side" : "register"}] 1
+        } elseif {![[$inst getMaster] isBlock] && ![regexp {^sg13g2_antenna} $master]} {
+          foreach far [$inst getITerms] {
+            if {[$far getIoType] eq "OUTPUT" && [$far getNet] ne "NULL"} { lappend next [$far getNet] }
+          }
+        }
+      }
+    }
+    set frontier $next
+  }
+  return [dict keys $kinds]
+}
+
+foreach inst [$block getInsts] {
+  if {![is_hold_cell $inst]} continue
+  set kinds [endpoint_kinds $inst]
+  puts $rows [format "cell %s %s %s %s" [band_at $inst] [$inst getName] [[$inst getMaster] getName] \
+    [expr {[llength $kinds] ? [join [lsort $kinds] ,] : "none"}]]
 }
 
 # ----------------------------------------------------------------------------
 # Hold at every memory input
 # ----------------------------------------------------------------------------
 
-set report [open $::env(RFI_MEMORY_HOLD_REPORT) w]
-puts $report "Memory input hold of [$block getName], $results, extracted parasitics"
-puts $report ""
-puts $report [format "%-56s %10s %10s" "memory input" "slow (ns)" "fast (ns)"]
-set worst [dict create slow 1e9 fast 1e9]
-set timed 0
-foreach memory $memories {
-  foreach pin [$memory getITerms] {
-    if {![$pin isInputSignal] || [$pin getNet] eq "NULL" || [[$pin getMTerm] getName] eq "A_CLK"} continue
-    set sta_pin [get_pins [$memory getName]/[[$pin getMTerm] getName]]
-    set slacks {}
-    foreach corner {slow fast} {
-      set path [find_timing_paths -to $sta_pin -path_delay min -corner $corner]
-      if {[llength $path] == 0} break
-      set slack [get_property $path slack]
-      lappend slacks $slack
-      if {$slack < [dict get $worst $corner]} { dict set worst $corner $slack }
-    }
-    if {[llength $slacks] != 2} continue
-    incr timed
-    puts $report [format "%-56s %10.3f %10.3f" [get_full_name $sta_pin] {*}$slacks]
+proc is_tied {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin getIoType] eq "OUTPUT"} { return [regexp {^sg13g2_tie} [[[$pin getInst] getMaster] getName]] }
   }
-}
-if {$timed == 0} {
-  utl::error FLW 932 "memory hold: no memory input is timed"
+  return 0
 }
 
-# ----------------------------------------------------------------------------
-# Hold cells in the pin bands
-# ----------------------------------------------------------------------------
-
-# Memories 0 and 1 face band A, memories 2 and 3 band B. Repair names its
-# hold buffers hold*, and the ECO's delay cells are eco_hold*.
-set counts [dict create A 0 B 0]
-foreach {band first second} [list A {*}[lrange $memories 0 1] B {*}[lrange $memories 2 3]] {
-  set low  [expr {min([[$first getBBox] yMax], [[$second getBBox] yMax])}]
-  set high [expr {max([[$first getBBox] yMin], [[$second getBBox] yMin])}]
-  set east [expr {[[$first getBBox] xMax] + 20 * $dbu}]
-  foreach inst [$block getInsts] {
-    if {![string match hold* [$inst getName]] && ![string match eco_hold* [$inst getName]]} continue
-    set box [$inst getBBox]
-    if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMin] <= $east} {
-      dict incr counts $band
+proc memory_hold {mode} {
+  global rows memories band_of
+  foreach memory $memories {
+    foreach pin [$memory getITerms] {
+      if {[$pin getIoType] ne "INPUT" || [$pin getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL"} continue
+      set name [[$pin getMTerm] getName]
+      if {$name eq "A_CLK"} continue
+      set sta_pin [get_pins [$memory getName]/$name]
+      set path [find_timing_paths -to $sta_pin -path_delay min]
+      if {[llength $path]} {
+        set slack [get_property $path slack]
+      } else {
+        set slack "none [expr {[is_tied [$pin getNet]] ? "tied" : "driven"}]"
+      }
+      puts $rows [format "hold %s %s %s/%s %s" $mode [dict get $band_of $memory] [$memory getName] $name $slack]
     }
   }
 }
 
-set summary [format "memory inputs timed %d, worst hold slow %.3f ns, fast %.3f ns; hold cells in band A %d, band B %d" \
-  $timed [dict get $worst slow] [dict get $worst fast] [dict get $counts A] [dict get $counts B]]
-puts $report ""
-puts $report $summary
-close $report
-utl::info FLW 933 $summary
+# ----------------------------------------------------------------------------
+# Functional mode
+# ----------------------------------------------------------------------------
+
+# The constraints measure the built tree for their port budgets, as in
+# sign-off, and the parasitics go first for that reason.
+set ::clock_tree_built 1
+read_parasitics ""
+read_sdc $func_sdc
+set_propagated_clock [all_clocks]
+worst_slack -min
+
+annotation func ""
+clock_periods func
+memory_hold func
+
+# ----------------------------------------------------------------------------
+# Shift mode
+# ----------------------------------------------------------------------------
+
+# Shift gets a scene of its own once func is done, because with both modes
+# defined ahead of the constraints the shift SDC took over the func clock
+# (OpenROAD 26Q2). The new mode replaces the default one. The sign-off SDC
+# helper's record of referenced input delays belongs to the old mode and is
+# cleared, or it would refuse every port delay of the new one.
+read_parasitics shift
+set_mode shift
+define_scene shift -mode shift -liberty $libraries -spef shift
+set ::clock_arrival::referenced {}
+read_sdc $shift_sdc
+set_propagated_clock [all_clocks]
+worst_slack -min
+
+annotation shift shift
+clock_periods shift
+memory_hold shift
+
+puts $rows "end"
+close $rows

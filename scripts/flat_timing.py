@@ -16,7 +16,7 @@ SESSION = ROOT / "scripts" / "flat_timing.tcl"
 
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
 GROUPS = ["in_*", "cfg_*", "out_*", "rst_n", "scan_*"]
-CORNERS = {"slow": "slow_1p08V_125C", "fast": "fast_1p32V_m40C"}
+CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 MODES = ["func", "shift"]
 
 # Groups that the mode's case analysis leaves without a path. In func the

@@ -13,6 +13,7 @@ set kit    $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set memory $::env(FLAT_MEMORY_VIEWS)/RM_IHPSG13_1P_512x64_c2_bm_bist
 set libraries [dict create \
   slow [list $kit/sg13g2_stdcell_slow_1p08V_125C.lib ${memory}_slow_1p08V_125C.lib] \
+  typ  [list $kit/sg13g2_stdcell_typ_1p20V_25C.lib ${memory}_typ_1p20V_25C.lib] \
   fast [list $kit/sg13g2_stdcell_fast_1p32V_m40C.lib ${memory}_fast_1p32V_m55C.lib]]
 if {![dict exists $libraries $corner]} {
   error "FLAT-ERROR unknown corner $corner"
