@@ -8,7 +8,7 @@
 # of the SDC's 1.05, for the gap between the flow's extraction and sign-off's.
 # A driver above 85% of its capacitance limit is buffered: sign-off's slow
 # extraction reads up to 11% more.
-ECO_SETTINGS := RFI_ECO_SETUP_MARGIN=0.10 RFI_ECO_LATE_DERATE=1.11 RFI_ECO_SDC_LATE_DERATE=1.05 \
+ECO_SETTINGS := RFI_ECO_SETUP_MARGIN=0.20 RFI_ECO_LATE_DERATE=1.11 RFI_ECO_SDC_LATE_DERATE=1.05 \
 	RFI_ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 RFI_ECO_LOAD_BUFFER=sg13g2_buf_8 RFI_ECO_CAP_RESERVE=0.85
 
 # The repair pass buffers and resizes from the routed database into its own
@@ -37,7 +37,8 @@ endef
 # Lane
 # ----------------------------------------------------------------------------
 
-LANE_ECO_INPUTS := $(LANE_STAMPS)/gds.sha flow/eco.mk flow/eco.tcl flow/stage_timing.tcl flow/rfi_lane/config.mk
+LANE_ECO_INPUTS := $(LANE_STAMPS)/gds.sha flow/eco.mk flow/eco.tcl flow/stage_timing.tcl flow/rfi_lane/config.mk \
+	flow/rfi_lane/eco_memory_clock.tcl
 
 $(LANE_STAMPS)/eco.sha: $(LANE_STAMPS)/gds.sha flow-force
 	$(call refresh_hash,$@,$(LANE_ECO_INPUTS))

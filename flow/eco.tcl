@@ -129,6 +129,17 @@ set instances_before [instance_table $block]
 set nets_before      [net_table $block]
 
 # ----------------------------------------------------------------------------
+# Clock edits of the level
+# ----------------------------------------------------------------------------
+
+# The repair pass of a level may edit its own clock nets here, before they
+# are held. Those nets are then the only clock nets whose pins may change.
+set ::rfi_edited_clock_nets {}
+if {$pass eq "repair" && [env_var_exists_and_non_empty RFI_ECO_CLOCK_TCL]} {
+  source $::env(RFI_ECO_CLOCK_TCL)
+}
+
+# ----------------------------------------------------------------------------
 # Clock trees held
 # ----------------------------------------------------------------------------
 
@@ -347,7 +358,7 @@ dict for {name pins} $nets_after {
 
 set clock_changed {}
 foreach name $clock_nets {
-  if {[dict exists $touched $name]} { lappend clock_changed $name }
+  if {[dict exists $touched $name] && $name ni $::rfi_edited_clock_nets} { lappend clock_changed $name }
 }
 if {[llength $clock_changed] > 0} {
   utl::error FLW 968 "ECO changed the pins of clock nets: [lrange $clock_changed 0 9]"

@@ -75,7 +75,8 @@ define run_stage
 endef
 
 # Scripts of the clock tree stage and after are inputs of those stages alone
-LANE_ROUTE_SCRIPTS := flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl \
+LANE_ROUTE_SCRIPTS := flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl flow/rfi_lane/spares.tcl \
+	flow/rfi_lane/eco_memory_clock.tcl \
 	flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl flow/rfi_lane/final_post.tcl \
 	flow/stage_timing.tcl flow/write_views.tcl
 
@@ -148,7 +149,8 @@ $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/place.done flow/mark_estimate.py
 # Lane, clock tree to GDS
 # ----------------------------------------------------------------------------
 
-LANE_CTS_INPUTS   := $(LANE_STAMPS)/place.sha flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl flow/stage_timing.tcl
+LANE_CTS_INPUTS   := $(LANE_STAMPS)/place.sha flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl \
+	flow/rfi_lane/spares.tcl flow/stage_timing.tcl
 LANE_ROUTE_INPUTS := $(LANE_STAMPS)/cts.sha flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl
 LANE_GDS_INPUTS   := $(LANE_STAMPS)/route.sha flow/rfi_lane/final_post.tcl
 LANE_VIEW_INPUTS  := $(LANE_STAMPS)/eco.sha flow/write_views.tcl constraints/rfi_lane.sdc

@@ -71,6 +71,13 @@ export RFI_TRUNK_BUFFER          = sg13g2_buf_8
 export RFI_TRUNK_STEP            = 300.0
 export RFI_TRUNK_HEIGHT          = 40.0
 export RFI_TAP_DELAY_BUFFER      = sg13g2_buf_2
+# Tap trees sized from their sinks as in the lane
+export RFI_CTS_BUFFERS           = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export RFI_CTS_ROOT_BUFFER       = sg13g2_buf_8
+export RFI_CTS_TREE_BUFFER       = sg13g2_buf_4
+export RFI_CTS_LEAF_BUFFER       = sg13g2_buf_4
+export CTS_CLUSTER_DIAMETER      = 100
+export CTS_BUF_DISTANCE          = 300
 export RFI_TAP_DELAY_LIMIT       = 60
 export RFI_PORT_REPEATER         = sg13g2_buf_8
 export RFI_PORT_REPEATER_STEP    = 400.0

@@ -155,11 +155,18 @@ if {[llength [$port_net getITerms]] != 1} {
 # ----------------------------------------------------------------------------
 
 # With -clk_nets the tree builder grows trees below the taps alone and
-# leaves the trunk as built. reg_clk keeps a tree of its own.
+# leaves the trunk as built. reg_clk keeps a tree of its own. The buffers
+# are sized as in the lane (doc/physical.rst section 5.2).
 set clock_nets [lmap {node entry} $::rfi_register_taps { lindex $entry 1 }]
 lappend clock_nets [[[$block findBTerm reg_clk] getNet] getName]
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -buf_list $::env(RFI_CTS_BUFFERS) \
+  -root_buf $::env(RFI_CTS_ROOT_BUFFER) \
+  -tree_buf $::env(RFI_CTS_TREE_BUFFER) \
+  -sink_clustering_buffer $::env(RFI_CTS_LEAF_BUFFER) \
+  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER) \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) \
-  -sink_clustering_size $::env(CTS_CLUSTER_SIZE) -clk_nets $clock_nets]
+  -dont_use_dummy_load -clk_nets $clock_nets]
 utl::info FLW 985 [format "Clock trunk: %d buffers, centre at x = %.1f um, y = %.1f um." \
   [llength $::rfi_trunk_buffers] $centre_x $trunk_y]

@@ -66,8 +66,29 @@ export RFI_BAND_REACH     = 80.0
 
 export PRE_CTS_TCL              = $(RFI_FLOW)/rfi_lane/cts_pre.tcl
 export POST_CTS_TCL             = $(RFI_FLOW)/rfi_lane/cts_post.tcl
-export RFI_MEMORY_CLOCK_ADVANCE = 0.9
-export RFI_MEMORY_CLOCK_BUFFER  = sg13g2_buf_8
+
+# Tree built from the sinks (doc/physical.rst section 5.2)
+export RFI_CTS_BUFFERS          = sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+export RFI_CTS_ROOT_BUFFER      = sg13g2_buf_8
+export RFI_CTS_TREE_BUFFER      = sg13g2_buf_4
+export RFI_CTS_LEAF_BUFFER      = sg13g2_buf_4
+export CTS_CLUSTER_DIAMETER     = 100
+export CTS_BUF_DISTANCE         = 200
+export RFI_CTS_GATE_CLUSTER_SIZE     = 2
+export RFI_CTS_GATE_CLUSTER_DIAMETER = 40
+
+# Memory clocks: repeaters from the clk port to each band, then small delay
+# stages and one small stage for each memory pin
+export RFI_MEMORY_CLOCK_ADVANCE  = 0.9
+export RFI_MEMORY_CLOCK_REPEATER = sg13g2_buf_8
+export RFI_MEMORY_CLOCK_STEP     = 500
+export RFI_MEMORY_CLOCK_BUFFER   = sg13g2_buf_2
+export RFI_MEMORY_CLOCK_PIN_BUFFERS = sg13g2_buf_1 sg13g2_buf_4
+# The ECO's repair pass delays the band that leads more, once routed, until
+# the bands lead within RFI_MEMORY_CLOCK_BALANCE of each other
+export RFI_ECO_CLOCK_TCL        = $(RFI_FLOW)/rfi_lane/eco_memory_clock.tcl
+export RFI_MEMORY_CLOCK_BALANCE = 0.05
+export RFI_MEMORY_CLOCK_LIMIT   = 12
 # A register clock pin more than RFI_CLOCK_SINK_REACH um from its tree
 # buffer, or above RFI_CLOCK_SINK_SLEW ns of slew at the slow corner on the
 # placement estimate, gets a buffer of its own (the clock slew limit is 150 ps
@@ -79,8 +100,19 @@ export RFI_CLOCK_SINK_SLEW      = 0.14
 # Sign-off reads the slow corner with 12% more wire capacitance than the
 # flow's extraction, so repair keeps that much in reserve.
 export SETUP_SLACK_MARGIN       = 0.30
+# Sign-off's fast corner read 7 ps less hold than the flow's repair left
+export HOLD_SLACK_MARGIN        = 0.08
 export CAP_MARGIN               = 20
 export SLEW_MARGIN              = 20
+
+# Spare gates for metal-only changes, one set every RFI_SPARE_PITCH um
+export RFI_SPARE_PITCH          = 100
+export RFI_SPARE_CELLS          = sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_a21oi_1 \
+                                  sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4 \
+                                  sg13g2_nand2_2 sg13g2_nor2_2 sg13g2_inv_4 sg13g2_a21oi_1 \
+                                  sg13g2_o21ai_1 sg13g2_mux2_1 sg13g2_xor2_1 sg13g2_buf_4
+export RFI_SPARE_TIE            = sg13g2_tielo
+export RFI_SPARE_TIE_LOADS      = 7
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -92,7 +124,7 @@ export RFI_EDGE_DIODE           = sg13g2_antennanp
 export RFI_GRT_SETUP_LIMIT      = 0.10
 # Hold misses up to 0.10 ns at global route are left to the repair after it
 export RFI_GRT_HOLD_LIMIT       = 0.10
-export RFI_GRT_HOLD_MARGIN      = 0.05
+export RFI_GRT_HOLD_MARGIN      = 0.08
 
 # ----------------------------------------------------------------------------
 # Finish

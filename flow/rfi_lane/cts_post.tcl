@@ -81,96 +81,14 @@ if {[llength $memories] != 4} {
 set bands [dict create A [lrange $memories 0 1] B [lrange $memories 2 3]]
 
 # ----------------------------------------------------------------------------
-# Memory clock taps
-# ----------------------------------------------------------------------------
-
-set advance    $::env(RFI_MEMORY_CLOCK_ADVANCE)
-set tap_master [[ord::get_db] findMaster $::env(RFI_MEMORY_CLOCK_BUFFER)]
-
-# Taps: the clock port and the buffers of its own tree. Buffers behind a
-# clock gate carry a gated clock, so the search stops at every other cell.
-set taps {}
-set clock_port [$block findBTerm clk]
-set frontier [list [$clock_port getNet]]
-lappend taps [list "" [lindex $frontier 0] 0.0 {*}[center [$clock_port getBBox]]]
-while {[llength $frontier] > 0} {
-  set next {}
-  foreach net $frontier {
-    foreach pin [$net getITerms] {
-      if {![$pin isInputSignal]} continue
-      set inst [$pin getInst]
-      if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-      foreach output [$inst getITerms] {
-        if {![$output isOutputSignal] || [$output getNet] eq "NULL"} continue
-        set arrival [get_property [get_pins [$inst getName]/[[$output getMTerm] getName]] arrival_max_rise]
-        lappend taps [list [$inst getName] [$output getNet] $arrival {*}[center [$inst getBBox]]]
-        lappend next [$output getNet]
-      }
-    }
-  }
-  set frontier $next
-}
-
-set tap_report {}
-dict for {band pair} $bands {
-  set registers {}
-  foreach memory $pair { lappend registers {*}[band_registers $memory] }
-  if {[llength $registers] == 0} {
-    utl::error FLW 944 "band $band: no registers found at the memory pins"
-  }
-  set band_mean [mean [lmap inst $registers { clock_arrival $inst }]]
-  set target [expr {$band_mean - $advance}]
-
-  # Tap location: midway between the two clock pins across the band
-  set xs {}
-  set ys {}
-  foreach memory $pair {
-    lassign [center [[$memory findITerm A_CLK] getBBox]] pin_x pin_y
-    lappend xs $pin_x
-    lappend ys $pin_y
-  }
-  set x [expr {round([mean $xs])}]
-  set y [expr {round([mean $ys])}]
-
-  # Buffer and wire are taken as 0.15 ns and 0.1 ns a millimetre
-  set best ""
-  set best_cost 1e9
-  foreach tap $taps {
-    lassign $tap name net arrival tap_x tap_y
-    set distance [expr {(abs($tap_x - $x) + abs($tap_y - $y)) / double($dbu) / 1000.0}]
-    set predicted [expr {$arrival + 0.15 + 0.1 * $distance}]
-    set cost [expr {abs($predicted - $target)}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $tap
-    }
-  }
-  lassign $best tap_name tap_net tap_arrival
-
-  set buffer [odb::dbInst_create $block $tap_master "memory_clock_$band"]
-  set branch [odb::dbNet_create $block "clk_memory_$band"]
-  $branch setSigType CLOCK
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  foreach pin [$buffer getITerms] {
-    if {[$pin isInputSignal]} { $pin connect $tap_net }
-    if {[$pin isOutputSignal]} { $pin connect $branch }
-  }
-  foreach memory $pair { [$memory findITerm A_CLK] connect $branch }
-  dict set tap_report $band [list [llength $registers] $band_mean $target \
-    [expr {$tap_name eq "" ? "clk (port)" : $tap_name}] $tap_arrival $pair]
-}
-global_connect
-
-# ----------------------------------------------------------------------------
 # Clock sinks far from their tree buffer
 # ----------------------------------------------------------------------------
 
 # The tree builder hangs a few registers straight on an upper-level net,
 # whose buffer can stand across a memory from them (the prefetch tree has
-# upper nets of 600 um). Such a register gets a buffer of its own at its
-# clock pin. A clock gate is left as it is, since a buffer there would move
-# its whole tree.
+# upper nets of 600 um). Such a register or clock gate gets a buffer of its
+# own at its clock pin. For a gate this delays its whole tree by one stage,
+# which the repair below absorbs.
 estimate_parasitics -placement
 set sink_master [[ord::get_db] findMaster $::env(RFI_CLOCK_SINK_BUFFER)]
 if {$sink_master eq "NULL"} {
@@ -185,7 +103,7 @@ foreach net [$block getNets] {
   lassign [center [[$driver getInst] getBBox]] driver_x driver_y
   foreach pin [$net getITerms] {
     set inst [$pin getInst]
-    if {$pin eq $driver || ![is_register $inst] || [$inst findITerm GATE] ne "NULL"} continue
+    if {$pin eq $driver || ![is_register $inst]} continue
     if {[[$pin getMTerm] getName] ne "CLK"} continue
     lassign [center [$inst getBBox]] x y
     set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
@@ -218,6 +136,176 @@ global_connect
 utl::info FLW 946 "Clock sinks given a buffer of their own: [llength $sinks]."
 
 # ----------------------------------------------------------------------------
+# Memory clocks
+# ----------------------------------------------------------------------------
+
+set advance      $::env(RFI_MEMORY_CLOCK_ADVANCE)
+set ::stage_master [[ord::get_db] findMaster $::env(RFI_MEMORY_CLOCK_BUFFER)]
+set stage_limit  $::env(RFI_MEMORY_CLOCK_LIMIT)
+set repeater_master [[ord::get_db] findMaster $::env(RFI_MEMORY_CLOCK_REPEATER)]
+
+proc slow_arrival {pin_name} {
+  set vertex [lindex [[get_pins $pin_name] vertices] 0]
+  expr {[dict get [::clock_arrival::at_vertex $vertex rise] clk slow] * 1e9}
+}
+
+proc memory_arrival {pair} {
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  mean [lmap memory $pair { slow_arrival [$memory getName]/A_CLK }]
+}
+
+proc memory_stage {name master x y input} {
+  set block [ord::get_db_block]
+  set inst [odb::dbInst_create $block $master $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  $inst setLocation [expr {round($x)}] [expr {round($y)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  return $output
+}
+
+proc middle_stage {net name x y} {
+  set inserted [insert_buffer -buffer_cell $::env(RFI_MEMORY_CLOCK_BUFFER) -net [get_nets [$net getName]] \
+    -location [list $x $y] -buffer_name $name -net_name ${name}_net]
+  set inserted [[ord::get_db_block] findInst [get_full_name $inserted]]
+  if {$inserted eq "NULL"} {
+    utl::error FLW 948 "memory clock stage $name not found after insertion"
+  }
+  [$inserted findITerm X] getNet
+}
+
+# Each band's memories are clocked from the clk port. Repeaters stand at
+# most RFI_MEMORY_CLOCK_STEP apart along the route from the port to the
+# band's centre, north first and then west, so that the path's delay scales
+# with the corner as the tree's does, where one long wire would lose advance
+# at the fast corner. A small stage stands beside each memory clock pin, and
+# small stages are added at the band's centre until the memories' mean
+# arrival at the slow corner is within half a stage of the band registers'
+# mean less the advance.
+set clock_port [$block findBTerm clk]
+set port_net   [$clock_port getNet]
+lassign [center [$clock_port getBBox]] port_x port_y
+set core [$block getCoreArea]
+set port_x [expr {min(max($port_x, [$core xMin] + 2 * $dbu), [$core xMax] - 10 * $dbu)}]
+set port_y [expr {min(max($port_y, [$core yMin] + 2 * $dbu), [$core yMax] - 10 * $dbu)}]
+set step [expr {$::env(RFI_MEMORY_CLOCK_STEP) * $dbu}]
+
+set routes {}
+dict for {band pair} $bands {
+  set registers {}
+  foreach memory $pair { lappend registers {*}[band_registers $memory] }
+  if {[llength $registers] == 0} {
+    utl::error FLW 944 "band $band: no registers found at the memory pins"
+  }
+
+  set xs {}
+  set ys {}
+  foreach memory $pair {
+    lassign [center [[$memory findITerm A_CLK] getBBox]] pin_x pin_y
+    lappend xs $pin_x
+    lappend ys $pin_y
+  }
+  set x [mean $xs]
+  set y [mean $ys]
+
+  set rise [expr {abs($y - $port_y)}]
+  set length [expr {$rise + abs($x - $port_x)}]
+  set count [expr {max(1, int(ceil($length / double($step))))}]
+  set chain $port_net
+  for {set index 0} {$index < $count} {incr index} {
+    set along [expr {$length * $index / double($count)}]
+    if {$along <= $rise} {
+      set stage_x $port_x
+      set stage_y [expr {$port_y + ($y > $port_y ? 1 : -1) * $along}]
+    } else {
+      set stage_x [expr {$port_x + ($x > $port_x ? 1 : -1) * ($along - $rise)}]
+      set stage_y $y
+    }
+    set chain [memory_stage memory_clock_${band}_route$index $repeater_master $stage_x $stage_y $chain]
+  }
+  set index 0
+  foreach memory $pair {
+    set clock_pin [$memory findITerm A_CLK]
+    lassign [center [$clock_pin getBBox]] pin_x pin_y
+    $clock_pin connect [memory_stage memory_clock_${band}_pin$index $::stage_master $pin_x $pin_y $chain]
+    incr index
+  }
+  dict set routes $band [list $registers $chain $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+# The band whose route is longest may not reach the planned advance. Both
+# bands then take the advance that it reaches, so that they lead alike.
+set common $advance
+dict for {band route} $routes {
+  lassign $route registers
+  set pair [dict get $bands $band]
+  set first [memory_arrival $pair]
+  set band_mean [mean [lmap inst $registers { slow_arrival [$inst getName]/CLK }]]
+  dict lappend routes $band $first
+  set common [expr {min($common, $band_mean - $first)}]
+}
+
+set tap_report {}
+dict for {band route} $routes {
+  lassign $route registers chain count middle_x middle_y first
+  set pair [dict get $bands $band]
+  set arrival [memory_arrival $pair]
+  set band_mean [mean [lmap inst $registers { slow_arrival [$inst getName]/CLK }]]
+  set target [expr {$band_mean - $common}]
+  set middle 0
+  if {$target - $arrival > 0.02} {
+    set before $arrival
+    set chain [middle_stage $chain memory_clock_${band}_[incr middle] $middle_x $middle_y]
+    set arrival [memory_arrival $pair]
+    set stage_delay [expr {max($arrival - $before, 0.02)}]
+    set more [expr {min(int(round(($target - $arrival) / $stage_delay)), $stage_limit - $middle)}]
+    for {set count_more 0} {$count_more < $more} {incr count_more} {
+      set chain [middle_stage $chain memory_clock_${band}_[incr middle] $middle_x $middle_y]
+    }
+    set arrival [memory_arrival $pair]
+    while {$target - $arrival > $stage_delay / 2.0 && $middle < $stage_limit} {
+      set chain [middle_stage $chain memory_clock_${band}_[incr middle] $middle_x $middle_y]
+      set arrival [memory_arrival $pair]
+    }
+  }
+
+  # Finer steps come from the size of the pin stages
+  set pin_master $::env(RFI_MEMORY_CLOCK_BUFFER)
+  foreach candidate $::env(RFI_MEMORY_CLOCK_PIN_BUFFERS) {
+    if {abs($arrival - $target) <= 0.02} break
+    set previous [[[$block findInst memory_clock_${band}_pin0] getMaster] getName]
+    foreach index {0 1} {
+      [$block findInst memory_clock_${band}_pin$index] swapMaster [[ord::get_db] findMaster $candidate]
+    }
+    set trial [memory_arrival $pair]
+    if {abs($trial - $target) < abs($arrival - $target)} {
+      set arrival $trial
+      set pin_master $candidate
+    } else {
+      foreach index {0 1} {
+        [$block findInst memory_clock_${band}_pin$index] swapMaster [[ord::get_db] findMaster $previous]
+      }
+      set arrival [memory_arrival $pair]
+    }
+  }
+  utl::info FLW 942 [format "Memory clock of band %s: %d repeaters, %d middle stages, pin stages %s, %.3f ns against %.3f ns." \
+    $band $count $middle $pin_master $arrival $target]
+  dict set tap_report $band [list [llength $registers] $band_mean $target $first [expr {$count + $middle + 1}] $arrival]
+}
+utl::info FLW 949 [format "Memory clock advance of both bands: %.3f ns at the slow corner." $common]
+
+# The ECO balances the bands again on the routed lane
+set band_file [open $::env(RESULTS_DIR)/4_cts_bands.txt w]
+dict for {band route} $routes {
+  puts $band_file "$band [lmap inst [lindex $route 0] { $inst getName }]"
+}
+close $band_file
+global_connect
+
+# ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
@@ -226,6 +314,9 @@ estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
+estimate_parasitics -placement
+
+source $::env(RFI_FLOW)/rfi_lane/spares.tcl
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
@@ -285,10 +376,10 @@ foreach corner {slow fast} {
 }
 puts $report ""
 
-puts $report [format "%-6s %-10s %12s %12s %-28s %10s" band registers "mean (ns)" "target (ns)" tap "tap (ns)"]
+puts $report [format "%-6s %-10s %12s %12s %16s %8s %12s" band registers "mean (ns)" "target (ns)" "route (ns)" stages "memory (ns)"]
 dict for {band entry} $tap_report {
-  lassign $entry count band_mean target tap tap_arrival
-  puts $report [format "%-6s %-10d %12.3f %12.3f %-28s %10.3f" $band $count $band_mean $target $tap $tap_arrival]
+  lassign $entry count band_mean target first stages arrival
+  puts $report [format "%-6s %-10d %12.3f %12.3f %16.3f %8d %12.3f" $band $count $band_mean $target $first $stages $arrival]
 }
 puts $report ""
 
