@@ -54,7 +54,8 @@ lane-eco: $(LANE_STAMPS)/eco.done
 # ----------------------------------------------------------------------------
 
 # The routed database itself stands for the top's route inputs
-TOP_ECO_INPUTS := $(TOP_RESULTS)/6_final.odb flow/eco.mk flow/eco.tcl flow/stage_timing.tcl flow/rfi_flagger/config.mk
+TOP_ECO_INPUTS := $(TOP_RESULTS)/6_final.odb flow/eco.mk flow/eco.tcl flow/stage_timing.tcl flow/rfi_flagger/config.mk \
+	flow/rfi_flagger/eco_lane_pins.tcl
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/gds.done flow-force
 	$(call refresh_hash,$@,$(TOP_ECO_INPUTS))

@@ -220,7 +220,8 @@ lane-early: $(LANE_STAMPS)/place.done
 
 TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) \
 	constraints/rfi_flagger.sdc flow/rfi_flagger/config.mk flow/common.mk flow/synth_report.tcl flow/synth_canonical.tcl
-TOP_ROUTE_SCRIPTS := $(wildcard flow/rfi_flagger/cts_*.tcl flow/rfi_flagger/route_*.tcl flow/rfi_flagger/final_*.tcl)
+TOP_ROUTE_SCRIPTS := $(wildcard flow/rfi_flagger/cts_*.tcl flow/rfi_flagger/route_*.tcl flow/rfi_flagger/final_*.tcl \
+	flow/rfi_flagger/eco_*.tcl)
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/synth.sha $(LANE_STAMPS)/place.sha \
 	$(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/rfi_flagger/*.tcl)) $(FLOW_SCRIPTS) \
 	$(TOP_LANE_VIEWS)/rfi_lane.lef $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/rfi_lane_$(corner).lib)

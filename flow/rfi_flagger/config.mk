@@ -79,9 +79,14 @@ export RFI_CTS_LEAF_BUFFER       = sg13g2_buf_4
 export CTS_CLUSTER_DIAMETER      = 100
 export CTS_BUF_DISTANCE          = 300
 export RFI_TAP_DELAY_LIMIT       = 60
+# The ECO's repair pass resizes the buffers under the early lane pins
+export RFI_ECO_CLOCK_TCL         = $(RFI_FLOW)/rfi_flagger/eco_lane_pins.tcl
+export RFI_LANE_PIN_BUFFERS      = sg13g2_buf_4 sg13g2_buf_2
 export RFI_PORT_REPEATER         = sg13g2_buf_8
 export RFI_PORT_REPEATER_STEP    = 400.0
 export SETUP_SLACK_MARGIN        = 0.20
+# Sign-off's fast corner read 4 ps less hold than the flow's repair left
+export HOLD_SLACK_MARGIN         = 0.08
 export CAP_MARGIN                = 20
 export SLEW_MARGIN               = 20
 
