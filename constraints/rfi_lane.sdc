@@ -63,5 +63,8 @@ set_input_delay  {*}$outside -min 0.0   [get_ports {scan_en scan_in[*]}]
 # Budget set v2: the far lanes' scan outputs cross the strip to the west
 # scan pins through eleven repeaters (1.93 ns at slow in flat-1), so the
 # lane keeps 2.47 ns for them in place of half the period (v1, 4.235 ns).
-set_output_delay {*}$outside -max 6.0   [get_ports {scan_out[*]}]
+# v2 counts from the mean of the lane's registers, and the chain-end
+# registers are clocked up to 0.43 ns after it (flat-5), so the flow keeps
+# 0.4 ns more than v2 gives.
+set_output_delay {*}$outside -max 6.4   [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0   [get_ports {scan_out[*]}]
