@@ -4,35 +4,27 @@
 # ----------------------------------------------------------------------------
 
 import argparse
-import os
 import re
-import shutil
-import subprocess
 import sys
 from pathlib import Path
+
+from signoff_sessions import (CORNERS, MACRO, MODES, NUMBER, CheckError, annotation_result, check_annotated,
+                              check_clocks, check_counts, clean, fail, finish_session, mode_constraints,
+                              parasitics_pattern, platform, read_annotation, report_header, require_file,
+                              require_openroad, session_rows, signoff_parasitics, spef_divider, start_session,
+                              stop_sessions, tree_defaults)
 
 ROOT      = Path(__file__).resolve().parent.parent
 LEVELS    = ("rfi_lane", "rfi_flagger")
 PARTITION = "rfi_lane"
-MACRO     = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-TIMEOUT   = 1800
-THREADS   = 1
 
 # Project target for the slew at every clock pin, typical corner
 SLEW_LIMIT_PS = 150.0
 SLEW_CORNER   = "typ"
 
-MODES = ("func", "shift")
-
 # Clocks whose port registers every level must show
 CLOCKS = {"rfi_lane": ("clk",), "rfi_flagger": ("clk", "reg_clk")}
 
-# Cell Liberty, memory Liberty and sign-off corner of each corner
-CORNERS = {
-    "slow": ("sg13g2_stdcell_slow_1p08V_125C.lib", "slow_1p08V_125C", "slow_1p08V_125C"),
-    "typ":  ("sg13g2_stdcell_typ_1p20V_25C.lib",   "typ_1p20V_25C",   "typ_1p20V_25C"),
-    "fast": ("sg13g2_stdcell_fast_1p32V_m40C.lib", "fast_1p32V_m55C", "fast_1p32V_m40C"),
-}
 ARRIVAL_CORNERS  = ("slow", "fast")
 REGISTER_CORNERS = ("slow", "typ", "fast")
 
@@ -46,21 +38,6 @@ KINDS = {
 }
 
 
-class ClockError(Exception):
-    pass
-
-
-def fail(message):
-    raise ClockError(message)
-
-
-def require_file(path, what):
-    path = Path(path)
-    if not path.is_file() or path.stat().st_size == 0:
-        fail(f"missing {what}: {path}")
-    return path
-
-
 # ----------------------------------------------------------------------------
 # Session script
 # ----------------------------------------------------------------------------
@@ -68,33 +45,15 @@ def require_file(path, what):
 # One session a corner, so that every arrival and slew read from a pin belongs
 # to that corner alone.
 SESSION = r"""
-foreach library $libraries { read_liberty $library }
-read_db $database
-
-set block [ord::get_db_block]
-set rows [open $rows_file w]
-
 # ----------------------------------------------------------------------------
 # Cell kinds
 # ----------------------------------------------------------------------------
-
-proc is_register {inst} {
-  expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}
-}
-
-proc is_gate {inst} {
-  regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]
-}
 
 # Combinational cells: neither register, latch, clock gate nor macro
 proc is_logic {inst} {
   set master [$inst getMaster]
   expr {![$master isBlock] && [$inst findITerm CLK] eq "NULL"
         && ![regexp {^sg13g2_(s?lgcp|dl[lh])} [$master getName]]}
-}
-
-proc is_repeater {inst} {
-  regexp {^sg13g2_(buf|inv|dlygate)} [[$inst getMaster] getName]
 }
 
 proc output_nets {inst} {
@@ -131,57 +90,6 @@ if {$break_gate ne ""} {
   $clock_pin disconnect
   $clock_pin connect $root_net
   puts $rows "break [$gate getName]/CLK [$tree_net getName] [$root_net getName]"
-}
-
-# ----------------------------------------------------------------------------
-# Parasitics and annotation
-# ----------------------------------------------------------------------------
-
-proc read_parasitics {name} {
-  global parasitics divider
-  sta::set_path_divider $divider
-  if {$name eq ""} {
-    read_spef $parasitics
-  } else {
-    read_spef -name $name $parasitics
-  }
-  sta::set_path_divider /
-}
-
-proc clock_periods {mode} {
-  global rows
-  foreach clock [all_clocks] { puts $rows "clock $mode [get_name $clock] [get_property $clock period]" }
-}
-
-# Every unannotated driver is listed with the count of pins that it drives
-proc annotation {mode name} {
-  global rows parasitics
-  if {$parasitics eq "estimate"} {
-    puts $rows "annotation $mode estimate"
-    return
-  }
-  sta::redirect_string_begin
-  if {$name eq ""} {
-    report_parasitic_annotation -report_unannotated
-  } else {
-    report_parasitic_annotation -name $name -report_unannotated
-  }
-  set text [sta::redirect_string_end]
-  foreach line [split $text "\n"] {
-    set pin [string trim $line]
-    if {$pin eq ""} continue
-    if {[string match "Found *" $pin]} {
-      puts $rows "annotation $mode $pin"
-      continue
-    }
-    set net [get_nets -quiet -of_objects [get_pins $pin]]
-    set loads 0
-    if {$net ne ""} {
-      set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
-                       + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
-    }
-    puts $rows "driver $mode $pin $loads"
-  }
 }
 
 # ----------------------------------------------------------------------------
@@ -443,22 +351,11 @@ close $rows
 """
 
 
-def spef_divider(path):
-    with open(path, errors="replace") as spef:
-        for number, line in enumerate(spef):
-            if line.startswith("*DIVIDER"):
-                return line.split()[1]
-            if number > 100:
-                break
-    fail(f"no *DIVIDER line in the header of {path}")
-
-
 def run_corner(openroad, corner, arguments, work):
-    platform = Path(os.environ.get("FLOW_HOME", "/nonexistent")) / "platforms" / "ihp-sg13g2"
-    cells, memory, signoff_corner = CORNERS[corner]
-    libraries = [require_file(platform / "lib" / cells, "cell Liberty")]
+    cells, memory, _ = CORNERS[corner]
+    libraries = [require_file(platform() / "lib" / cells, "cell Liberty")]
     if arguments.level == PARTITION:
-        libraries.append(require_file(platform / "lib" / f"{MACRO}_{memory}.lib", "memory Liberty"))
+        libraries.append(require_file(platform() / "lib" / f"{MACRO}_{memory}.lib", "memory Liberty"))
     else:
         libraries.append(require_file(Path(arguments.lane_views) / f"{PARTITION}_{corner}.lib", "lane view"))
 
@@ -466,8 +363,7 @@ def run_corner(openroad, corner, arguments, work):
         parasitics = "estimate"
         divider = "/"
     else:
-        parasitics = require_file(Path(arguments.signoff) / "parasitics" / f"{signoff_corner}.spef",
-                                  "sign-off parasitics").resolve()
+        parasitics = signoff_parasitics(arguments.signoff, corner)
         divider = spef_divider(parasitics)
 
     rows = work / f"{corner}.rows"
@@ -479,20 +375,14 @@ def run_corner(openroad, corner, arguments, work):
         "shift_sdc": arguments.mode_sdc["shift"],
         "parasitics": parasitics,
         "divider": divider,
-        "rc_settings": platform / "setRC.tcl",
+        "rc_settings": platform() / "setRC.tcl",
         "rows_file": rows,
         "macro": MACRO,
         "partition": PARTITION,
         "clock_ports": " ".join(CLOCKS[arguments.level]),
         "break_gate": (arguments.gate or "first") if arguments.break_input == "gate" else "",
     }
-    script = work / f"{corner}.tcl"
-    script.write_text("# Generated by scripts/clock_report.py\n"
-                      + "".join(f"set {name} {{{value}}}\n" for name, value in settings.items()) + SESSION)
-    log = work / f"{corner}.log"
-    command = [openroad, "-no_splash", "-no_init", "-threads", str(THREADS), "-exit", str(script)]
-    process = subprocess.Popen(command, stdout=log.open("w"), stderr=subprocess.STDOUT,
-                               stdin=subprocess.DEVNULL, cwd=work)
+    process, log = start_session(openroad, corner, settings, SESSION, work, "clock_report.py")
     return process, rows, log
 
 
@@ -500,37 +390,16 @@ def run_corner(openroad, corner, arguments, work):
 # Session rows
 # ----------------------------------------------------------------------------
 
-NUMBER      = r"(-?[\d.]+(?:[eE][-+]?\d+)?)"
 ARRIVAL_RE  = re.compile(rf"^arrival func (port|memory|band|lane|register) (\S+) (\S+) (\d+) {NUMBER} {NUMBER} (\S+)$")
 SLEW_RE     = re.compile(rf"^slew (func|shift) ({'|'.join(kind for kind in KINDS if kind != 'port')}) "
                          rf"{NUMBER} {NUMBER} (\S+)$")
-COUNT_RE    = re.compile(r"^annotation (func|shift) Found (\d+) (unannotated|partially unannotated) drivers\.$")
 ESTIMATE_RE = re.compile(r"^annotation (func|shift) estimate$")
-DRIVER_RE   = re.compile(r"^driver (func|shift) (\S+) (\d+)$")
 BREAK_RE    = re.compile(r"^break (\S+) (\S+) (\S+)$")
-PERIOD_RE   = re.compile(rf"^clock (func|shift) (\S+) {NUMBER}$")
-
-
-def clean(name):
-    return name.replace("\\", "")
 
 
 def read_rows(path, log, estimate):
-    """Arrivals, slews and the annotation of each mode. Loaded drivers that
-    the SPEF leaves without parasitics, whole or in part, fail; drivers
-    without loads (dummy clock loads, unused inputs and lane outputs) have no
-    net to extract and are only counted."""
-    if not path.is_file():
-        fail(f"the session wrote no rows, see {log}")
-    lines = path.read_text().splitlines()
-    if not lines or lines[-1] != "end":
-        fail(f"{path} ends without its end line, see {log}")
-    result = {"arrivals": [], "slews": [], "counts": {}, "loaded": {}, "floating": {}, "estimated": set(),
-              "break": None, "periods": {}}
-    for mode in MODES:
-        result["loaded"][mode] = []
-        result["floating"][mode] = 0
-    for number, line in enumerate(lines[:-1], 1):
+    result = {"arrivals": [], "slews": [], "estimated": set(), "break": None, **annotation_result()}
+    for number, line in enumerate(session_rows(path, log), 1):
         if match := ARRIVAL_RE.match(line):
             kind, group, clock, repeaters, late, early, name = match.groups()
             result["arrivals"].append({"kind": kind, "group": group, "clock": clock, "repeaters": int(repeaters),
@@ -539,21 +408,11 @@ def read_rows(path, log, estimate):
             mode, kind, rise, fall, pin = match.groups()
             result["slews"].append({"mode": mode, "kind": kind, "slew": 1000 * max(float(rise), float(fall)),
                                     "pin": clean(pin)})
-        elif match := COUNT_RE.match(line):
-            result["counts"][(match.group(1), match.group(3))] = int(match.group(2))
         elif match := ESTIMATE_RE.match(line):
             result["estimated"].add(match.group(1))
-        elif match := DRIVER_RE.match(line):
-            mode, pin, loads = match.groups()
-            if int(loads):
-                result["loaded"][mode].append(clean(pin))
-            else:
-                result["floating"][mode] += 1
-        elif match := PERIOD_RE.match(line):
-            result["periods"][(match.group(1), match.group(2))] = float(match.group(3))
         elif match := BREAK_RE.match(line):
             result["break"] = tuple(clean(field) for field in match.groups())
-        else:
+        elif not read_annotation(result, line):
             fail(f"{path}:{number}: unparsed line: {line}")
 
     for mode in MODES:
@@ -561,12 +420,7 @@ def read_rows(path, log, estimate):
             if mode not in result["estimated"]:
                 fail(f"the session did not estimate parasitics in {mode}, see {log}")
             continue
-        kinds = [key[1] for key in result["counts"] if key[0] == mode]
-        if sorted(kinds) != ["partially unannotated", "unannotated"]:
-            fail(f"{path} gives no driver counts for {mode}, see {log}")
-        listed = len(result["loaded"][mode]) + result["floating"][mode]
-        if listed != result["counts"][(mode, "unannotated")] + result["counts"][(mode, "partially unannotated")]:
-            fail(f"{path} lists {listed} drivers in {mode}, its counts say otherwise")
+        check_counts(result, mode, path, log)
     return result
 
 
@@ -795,15 +649,10 @@ def pin_listing(level, corners):
 def judge(level, corners, estimate):
     for corner, result in corners.items():
         for mode in MODES:
-            missing = [clock for clock in CLOCKS[level] if (mode, clock) not in result["periods"]]
-            if missing:
-                fail(f"no clock {', '.join(missing)} in {mode} at the {corner} corner")
+            check_clocks(result, corner, mode, CLOCKS[level])
         if not estimate:
             for mode in MODES:
-                loaded = result["loaded"][mode]
-                if loaded:
-                    fail(f"the sign-off SPEF leaves {len(loaded)} loaded drivers unannotated, in whole or in part, "
-                         f"at the {corner} corner in {mode} (first {loaded[0]})")
+                check_annotated(result, corner, mode)
         ports = arrivals(result, "port")
         for direction in ("input", "output"):
             if not any(row["group"] == direction for row in ports):
@@ -871,10 +720,7 @@ def main():
     arguments = parser.parse_args()
 
     level = arguments.level
-    root = Path(arguments.root).resolve()
-    arguments.odb = arguments.odb or str(root / "build" / level / "results" / "ihp-sg13g2" / level / "eco" / "6_final.odb")
-    arguments.signoff = arguments.signoff or str(root / "build" / "signoff" / level)
-    arguments.constraints = arguments.constraints or str(root / "constraints")
+    root = tree_defaults(arguments, level)
     arguments.lane_views = arguments.lane_views or str(root / "build" / PARTITION / "final_views")
     work = Path(arguments.work or ROOT / "build" / "clock" / level).resolve()
     out = work / f"clock_{level}.txt"
@@ -885,11 +731,8 @@ def main():
             fail("--break gate needs --estimate: the sign-off SPEF has no route for the moved clock pin")
         if arguments.gate and not arguments.break_input:
             fail("--gate is only used with --break gate")
-        openroad = shutil.which("openroad")
-        if openroad is None:
-            fail("missing tool: openroad")
-        arguments.mode_sdc = {mode: require_file(Path(arguments.constraints) / f"{level}_{mode}.sdc",
-                                                 f"{mode} constraints").resolve() for mode in MODES}
+        openroad = require_openroad()
+        arguments.mode_sdc = mode_constraints(arguments.constraints, level)
         views = {}
         if level == PARTITION:
             for corner in CORNERS:
@@ -902,29 +745,15 @@ def main():
         sessions = {corner: run_corner(openroad, corner, arguments, work) for corner in CORNERS}
         corners = {}
         for corner, (process, rows, log) in sessions.items():
-            try:
-                status = process.wait(timeout=TIMEOUT)
-            except subprocess.TimeoutExpired:
-                process.kill()
-                fail(f"the {corner} session did not finish within {TIMEOUT} s")
-            errors = [line for line in log.read_text().splitlines() if line.startswith(("[ERROR", "Error"))]
-            if status != 0 or errors:
-                fail(f"the {corner} session exited with {status}: {errors[0] if errors else 'see ' + str(log)}")
+            finish_session(corner, process, log)
             corners[corner] = read_rows(rows, log, arguments.estimate)
             if arguments.break_input and not corners[corner]["break"]:
                 fail(f"the {corner} session did not break a clock gate, see {log}")
 
         judge(level, corners, arguments.estimate)
-        parasitics = "placement estimate" if arguments.estimate else \
-            Path(arguments.signoff).resolve() / "parasitics" / "CORNER.spef"
-        lines = [f"Clock report of {level}",
-                 f"Database     {Path(arguments.odb).resolve()}",
-                 f"Parasitics   {parasitics}",
-                 f"Constraints  {arguments.mode_sdc['func']} (arrivals and slew)",
-                 f"             {arguments.mode_sdc['shift']} (slew)",
-                 "Clocks       " + ", ".join(f"{clock} {period:.2f} ns in {mode}" for (mode, clock), period
-                                           in corners[SLEW_CORNER]["periods"].items()),
-                 "Generated by scripts/clock_report.py, propagated clocks, derates as in the constraints"]
+        parasitics = "placement estimate" if arguments.estimate else parasitics_pattern(arguments.signoff)
+        lines = report_header(f"Clock report of {level}", arguments, parasitics, corners[SLEW_CORNER]["periods"],
+                              "clock_report.py", (" (arrivals and slew)", " (slew)"))
         if corners[SLEW_CORNER]["break"]:
             pin, tree, root_net = corners[SLEW_CORNER]["break"]
             lines.append(f"Broken on purpose: {pin} moved from net {tree} to net {root_net}")
@@ -941,13 +770,11 @@ def main():
         if corners[SLEW_CORNER]["break"]:
             print(f"break: {corners[SLEW_CORNER]['break'][0]} on net {corners[SLEW_CORNER]['break'][2]}")
         judge_slew(corners)
-    except (ClockError, OSError) as error:
+    except (CheckError, OSError) as error:
         print(f"clock_report: FAIL ({error})")
         return 1
     finally:
-        for process, *_ in sessions.values():
-            if process.poll() is None:
-                process.kill()
+        stop_sessions(sessions)
 
     print(f"clock_report: PASS ({level}, report in {out})")
     return 0
