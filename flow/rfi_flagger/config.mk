@@ -79,6 +79,7 @@ export RFI_CTS_LEAF_BUFFER       = sg13g2_buf_4
 export CTS_CLUSTER_DIAMETER      = 100
 export CTS_BUF_DISTANCE          = 300
 export RFI_TAP_DELAY_LIMIT       = 60
+export RFI_TAP_DELAY_COLUMNS     = 8
 # The ECO's repair pass resizes the buffers under the early lane pins
 export RFI_ECO_CLOCK_TCL         = $(RFI_FLOW)/rfi_flagger/eco_lane_pins.tcl
 export RFI_LANE_PIN_BUFFERS      = sg13g2_buf_4 sg13g2_buf_2

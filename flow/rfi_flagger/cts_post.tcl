@@ -57,8 +57,14 @@ proc tap_mean {sinks} {
   mean [lmap pin $sinks { slow_arrival $pin }]
 }
 
-# A buffer between the chain's end and the tree; returns the tree's new net
-proc delay_stage {net name x y} {
+# A buffer between the chain's end and the tree; returns the tree's new net.
+# Stage n stands in a block of RFI_TAP_DELAY_COLUMNS columns beside the tap:
+# 30 stages at one point overflowed the global route's cell there
+# (make-signoff-4).
+proc delay_stage {net name x y index} {
+  set columns $::env(RFI_TAP_DELAY_COLUMNS)
+  set x [expr {$x + 5.0 * ($index % $columns)}]
+  set y [expr {$y + 3.78 * ($index / $columns)}]
   set inserted [insert_buffer -buffer_cell $::env(RFI_TAP_DELAY_BUFFER) -net [get_nets [$net getName]] \
     -location [list $x $y] -buffer_name $name -net_name ${name}_net]
   set inserted [[ord::get_db_block] findInst [get_full_name $inserted]]
@@ -93,16 +99,16 @@ dict for {node entry} $::rfi_register_taps {
   # One stage gives its delay, the rest are added at once, then one at a
   # time while still more than half a stage early
   if {$target - $arrival > 0.0} {
-    set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y]
+    set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y $stages]
     set arrival [tap_mean $sinks]
     set stage_delay [expr {max($arrival - $before, 0.01)}]
     set more [expr {min(int(round(($target - $arrival) / $stage_delay)), $::env(RFI_TAP_DELAY_LIMIT) - 1)}]
     for {set index 0} {$index < $more} {incr index} {
-      set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y]
+      set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y $stages]
     }
     set arrival [tap_mean $sinks]
     while {$target - $arrival > $stage_delay / 2.0 && $stages < $::env(RFI_TAP_DELAY_LIMIT)} {
-      set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y]
+      set net [delay_stage $net ${buffer_name}_delay_[incr stages] $x $y $stages]
       set arrival [tap_mean $sinks]
     }
   }
