@@ -15,17 +15,33 @@ source $::env(RFI_FLOW)/stage_timing.tcl
 # router's jumpers stops with EST-0104.
 set window $::env(RFI_GRT_PLACE_WINDOW)
 
+# The incremental router stopped with GRT-0116 on this strip where, allowed
+# to finish, its final report showed no overflow (make-signoff-4). It is
+# allowed to finish here, and any overflow in its report still stops the run.
+proc reroute {name} {
+  set report $::env(REPORTS_DIR)/congestion_$name.rpt
+  file delete -force $report
+  global_route -end_incremental -allow_congestion -congestion_report_file $report
+  if {![file exists $report]} return
+  set channel [open $report]
+  set text [read $channel]
+  close $channel
+  if {[string match "*violation type*" $text]} {
+    utl::error FLW 988 "global route overflow after $name, see $report"
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
 detailed_placement -max_displacement $window
-global_route -end_incremental
+reroute repair_design
 
 estimate_parasitics -global_routing
 repair_timing_helper
 global_route -start_incremental
 detailed_placement -max_displacement $window
-global_route -end_incremental
+reroute repair_timing
 
 # Antennas
 repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
@@ -43,7 +59,7 @@ if {[worst_slack -min] < 0} {
   global_route -start_incremental
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   detailed_placement -max_displacement $window
-  global_route -end_incremental
+  reroute hold
   estimate_parasitics -global_routing
 }
 
