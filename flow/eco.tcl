@@ -301,15 +301,6 @@ if {$pass eq "repair" && [env_var_exists_and_non_empty RFI_ECO_CHAIN_LIMIT]} {
       lappend chain_cells {*}$chain
     }
   }
-  # The merged nets are routed anew, since the incremental router cannot
-  # join the old wires of a removed buffer's two nets (GRT-0703)
-  foreach name $chain_cells {
-    foreach pin [[$block findInst $name] getITerms] {
-      set net [$pin getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
   if {[llength $chain_cells] > 0} {
     log_cmd remove_buffers {*}$chain_cells
   }
