@@ -44,7 +44,7 @@ $(LANE_STAMPS)/eco.sha: $(LANE_STAMPS)/gds.sha flow-force
 	$(call refresh_hash,$@,$(LANE_ECO_INPUTS))
 
 $(LANE_STAMPS)/eco.done: $(LANE_STAMPS)/eco.sha $(LANE_STAMPS)/gds.done
-	$(call eco_stage,rfi_lane,$(LANE_WORK),$(LANE_DESIGN),$(LANE_FINAL_RESULTS),$(LANE_STAMPS),RFI_ECO_CHAIN_LIMIT=6)
+	$(call eco_stage,rfi_lane,$(LANE_WORK),$(LANE_DESIGN),$(LANE_FINAL_RESULTS),$(LANE_STAMPS))
 	@touch $@
 
 lane-eco: $(LANE_STAMPS)/eco.done

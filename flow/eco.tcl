@@ -261,53 +261,6 @@ foreach entry $reserved {
 utl::info FLW 976 "Drivers above [expr {round(100 * $reserve_fraction)}]% of their capacitance limit buffered: [llength $reserved]."
 
 # ----------------------------------------------------------------------------
-# Buffer chains
-# ----------------------------------------------------------------------------
-
-# Repair can string rebuffer cells one behind the other, each driving only
-# the next: 14 of them took 1.6 ns on a lane path that sign-off then failed
-# by 0.048 ns (make-signoff-4). In the repair pass, a chain of
-# RFI_ECO_CHAIN_LIMIT or more such cells is removed before setup repair,
-# which buffers the path again. The cells are named, because remove_buffers
-# with no names strips every buffer.
-proc single_load {inst} {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return "NULL" }
-  set loads [lmap pin [[$output getNet] getITerms] { if {![$pin isInputSignal]} continue; set pin }]
-  if {[llength $loads] != 1 || [llength [[$output getNet] getBTerms]] > 0} { return "NULL" }
-  [lindex $loads 0] getInst
-}
-
-proc chain_link {inst} {
-  expr {[string match rebuffer* [$inst getName]] && ![$inst isDoNotTouch]
-        && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}
-}
-
-set chain_cells {}
-if {$pass eq "repair" && [env_var_exists_and_non_empty RFI_ECO_CHAIN_LIMIT]} {
-  foreach inst [$block getInsts] {
-    if {![chain_link $inst]} continue
-    set driver [[[$inst findITerm A] getNet] getFirstOutput]
-    if {$driver ne "NULL" && [chain_link [$driver getInst]] && [single_load [$driver getInst]] eq $inst} continue
-    set chain {}
-    set member $inst
-    while {$member ne "NULL" && [chain_link $member]} {
-      set next [single_load $member]
-      if {$next eq "NULL" || ![chain_link $next]} break
-      lappend chain [$member getName]
-      set member $next
-    }
-    if {[llength $chain] >= $::env(RFI_ECO_CHAIN_LIMIT)} {
-      lappend chain_cells {*}$chain
-    }
-  }
-  if {[llength $chain_cells] > 0} {
-    log_cmd remove_buffers {*}$chain_cells
-  }
-}
-utl::info FLW 958 "Buffer chain cells removed: [llength $chain_cells]."
-
-# ----------------------------------------------------------------------------
 # Setup
 # ----------------------------------------------------------------------------
 
