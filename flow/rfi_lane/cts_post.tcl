@@ -306,50 +306,6 @@ close $band_file
 global_connect
 
 # ----------------------------------------------------------------------------
-# Buffer chains
-# ----------------------------------------------------------------------------
-
-# Repair at placement can string rebuffer cells one behind the other, each
-# driving only the next: 14 of them took 1.6 ns on a lane path that sign-off
-# then failed by 0.048 ns (make-signoff-4). Chains of 6 or more are removed
-# here, where nothing is routed yet, and the repair below buffers the path
-# again. The cells are named, because remove_buffers with no names strips
-# every buffer.
-proc single_load {inst} {
-  set output [$inst findITerm X]
-  if {$output eq "NULL" || [$output getNet] eq "NULL" || [llength [[$output getNet] getBTerms]] > 0} {
-    return "NULL"
-  }
-  set loads [lmap pin [[$output getNet] getITerms] { if {![$pin isInputSignal]} continue; set pin }]
-  if {[llength $loads] != 1} { return "NULL" }
-  [lindex $loads 0] getInst
-}
-
-proc chain_link {inst} {
-  expr {[string match rebuffer* [$inst getName]] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]]}
-}
-
-set chain_cells {}
-foreach inst [$block getInsts] {
-  if {![chain_link $inst]} continue
-  set driver [[[$inst findITerm A] getNet] getFirstOutput]
-  if {$driver ne "NULL" && [chain_link [$driver getInst]] && [single_load [$driver getInst]] eq $inst} continue
-  set chain {}
-  set member $inst
-  while {1} {
-    set next [single_load $member]
-    if {$next eq "NULL" || ![chain_link $next]} break
-    lappend chain [$member getName]
-    set member $next
-  }
-  if {[llength $chain] >= 6} { lappend chain_cells {*}$chain }
-}
-if {[llength $chain_cells] > 0} {
-  remove_buffers {*}$chain_cells
-}
-utl::info FLW 958 "Buffer chain cells removed: [llength $chain_cells]."
-
-# ----------------------------------------------------------------------------
 # Repair at both corners
 # ----------------------------------------------------------------------------
 
