@@ -199,3 +199,124 @@ each.
        ``WINDOW_LENGTH`` at 16, the top of its range, and that nothing is
        padded or cut.
      - plan, section 7
+
+4. Findings on the clock trees
+==============================
+
+After release 1.0 the clock network of both levels was measured against
+the power it drew (runs/power_1_0.rst). Each item of that work and each
+target of release 1.1 is listed in the table below, with its failing case
+at release 1.0 (make-signoff-3, on the layouts of lane-route-13 and
+top-route-5) and the run that closed it. Release 1.1's release run,
+make-signoff-4, has not passed, so the rows name the development runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R16
+     - No record split the power of either level by kind of cell, so the
+       clock network's 8.83 mW of the lane's 18.64 mW, and 10.69 mW of the
+       strip's own 20.12 mW, went unseen.
+     - medium
+     - ``make power-split`` sums sign-off's power of each instance by kind
+       of cell, with the lane counted four times in the strip.
+     - runs/power_1_0.rst (make-signoff-3); ``make power-split-bad``
+   * - R17
+     - The lane's tree held 587 tree buffers, 43 delay buffers and 189 load
+       cells, all ``buf_8`` and ``buf_16``, one for every 2.3 flip-flops:
+       the tree builder had no buffer list, clusters of 50 um split the
+       band registers into threes and fours, and buffers stood every
+       100 um.
+     - high
+     - Buffers sized for their loads, clusters of 8 within 100 um, buffers
+       every 200 um, no dummy loads (physical implementation plan, section
+       5.2).
+     - lane-route-17, 431 tree buffers (264 ``buf_4``, 167 ``buf_8``), 29 delay buffers, no load cells, 2.96 mW
+   * - R18
+     - The prefetch gate's clock pin saw 206.6 ps at typical, on a leaf
+       net that crossed the memory column. Clock gates were left out of
+       the far-sink rule, and no check judged their clock pins.
+     - high
+     - Gates share a leaf with at most one neighbour within 40 um and fall
+       under the far-sink rule. The clock report judges every clock pin by
+       kind at 150 ps.
+     - lane-route-17, 36.0 ps at the worst gate; ``make clock-report-bad`` (a gate moved onto
+       the root net fails at 784.2 ps)
+   * - R19
+     - The memory clocks were taken from the outputs of the tree's
+       ``buf_16`` delay chains, at the tap nearest in predicted arrival.
+     - medium
+     - Repeaters from the ``clk`` port, small delay stages at the band and
+       one small stage a memory pin (section 5.3).
+     - lane-route-17, 17 stages of which 7 ``buf_2`` and 4 pin stages, 0.17 mW
+   * - R20
+     - The strip's register taps held 392 ``buf_16`` tree buffers
+       (9.24 mW) and 99 ``buf_2`` chain stages.
+     - high
+     - The tap trees take the lane's settings, and the chain length
+       follows the new lane views.
+     - top-route-7, 274 tree buffers (4.71 mW of own clock network), 108 chain stages
+   * - R21
+     - The lane views' insertion delay, the lane's mean and the port
+       registers' arrival were not recorded for each lane build, and flat
+       timing ran only at the end. flat-4 and flat-5 then found the scan
+       outputs of ``u_lane3`` 0.106 and 0.028 ns short, because the new
+       tree clocks the port registers up to 0.43 ns after the mean that
+       v2 counts from.
+     - high
+     - Each lane build that goes into the strip is recorded and timed flat
+       at three corners (section 6.2). The lane's flow holds the scan
+       outputs 0.4 ns inside v2, and v2 is unchanged.
+     - flat-4, flat-5, flat-6 (release 1.0 at typical); the lane with the tighter scan outputs has not yet been timed flat, so this row stays open
+   * - R22
+     - The clock report and the memory hold report read the flow's single
+       SPEF with no derates and the stage constraints, so they differed
+       from sign-off's timing.
+     - medium
+     - Both read sign-off's SPEF of each corner and the mode constraints.
+     - ``make clock-report``, ``make lane-memory-hold`` and their bad cases
+   * - R23
+     - Lane power 18.64 mW, of which 8.83 mW in the clock network.
+     - target
+     - R17 to R19
+     - lane-route-17, 12.67 mW and 2.96 mW
+   * - R24
+     - Strip power 94.68 mW, own cells 20.12 mW, own clock network
+       10.69 mW.
+     - target
+     - R17, R20
+     - top-route-7, 14.11 mW own and 4.71 mW own clock; 64.8 mW in all as the sum with four lanes of lane-route-17
+   * - R25
+     - 206.6 ps at a clock gate's clock pin at typical (R18).
+     - target
+     - R18
+     - lane-route-17 (75.0 ps), top-route-7 (117.5 ps)
+   * - R26
+     - Band A led by 1.022 ns and band B by 0.593 ns at slow, with 253
+       hold cells in band B and 0.067 ns of hold at its memory inputs at
+       fast. Routing then moved band A's registers 0.21 ns more than band
+       B's in lane-route-16.
+     - target
+     - The ECO balances the bands on the routed lane (section 5.3).
+     - lane-route-17: 1.109 and 1.017 ns, 0.092 ns apart; 131 hold cells in band B; memory input hold 0.091 ns at fast
+   * - R27
+     - Strip hold 0.029 ns, a removal check in shift at fast; lane pins
+       0.134 ns apart at slow on sign-off's extraction; flat timing not run
+       at the typical corner.
+     - target
+     - Hold repaired to 0.08 ns at both levels; the ECO resizes the buffers
+       under the early lane pins; flat timing at three corners.
+     - open: top-route-7 held +0.047 ns and 0.121 ns between the lane pins before the fixes; flat-5 -0.028 ns
+   * - R28
+     - The smaller tree left the routed lane at 50.4% on its fixed outline
+       (lane-route-14), below the 51% to 53% that it is held to.
+     - target
+     - 82 sets of spare gates for metal-only changes on a 100 um grid
+       (section 5.4).
+     - lane-route-17, 51.8%

@@ -168,9 +168,12 @@ the registers of the strip are balanced to the latest register of the lanes
 register file and its synchronizers. The two clocks are asynchronous and
 meet only in the configuration handshake.
 
-The insertion delay and skew at the pins are listed in the table below,
-from the clock pins of the strip at the slow corner (top-route-5,
-``make clock-report-top``). Arrivals count from the ``clk`` pin.
+The insertion delay and skew at the pins are listed in the table below, at
+the slow corner, from the clock report on sign-off's parasitics of
+top-route-7, derates included (``make clock-report-top``). Arrivals count
+from the ``clk`` pin. top-route-7 was built before the ECO that balances the
+lane pins, which brought them within 0.053 ns of each other on the flow's
+extraction in a trial on the same database.
 
 .. list-table::
    :header-rows: 1
@@ -182,16 +185,23 @@ from the clock pins of the strip at the slow corner (top-route-5,
      - skew (ns)
    * - ``clk``
      - ``clk`` pins of ``u_lane0`` to ``u_lane3``
-     - 3.122 to 3.236
-     - 0.114 between the pins
+     - 3.388 to 3.509
+     - 0.121 between the pins
    * - ``clk``
      - port registers of the strip
-     - 5.572 (mean)
-     - 0.234
+     - 6.131 (mean)
+     - 0.221
    * - ``reg_clk``
      - port registers of the register file
-     - 0.991 (mean)
-     - 0.060
+     - 0.915 (mean)
+     - 0.099
+
+Inside each lane, ``clk`` reaches the registers 2.035 to 2.857 ns after
+the lane's ``clk`` pin at slow in lane-route-17, 2.395 ns on the mean, and the lane's
+port registers 2.322 ns on the mean. The lane's timing views give
+0.927 and 2.365 ns as the minimum and maximum clock tree path. The strip's
+registers are balanced to the latest of them, and the lane's port budgets
+count from the mean (physical implementation plan, section 6.2).
 
 5. Resets
 =========
@@ -412,8 +422,8 @@ estimates in the sense given in the table below.
      - left out
    * - strip setup and hold at sign-off
      - the lanes' timing views
-     - paths inside the lanes, which flat timing covers at the slow and fast
-       corners only
+     - paths inside the lanes, which flat timing covers at the slow,
+       typical and fast corners
    * - strip clock latency and skew at sign-off
      - the registers of the strip itself
      - the lanes' registers, whose insertion delay the views give as clock
@@ -443,19 +453,18 @@ from the routed lane database and gives every pin in R0 and in MY.
 
 The items below are open. None of them fails a check.
 
-* The strip's worst hold is 0.029 ns, a removal check in ``shift`` at the
-  fast corner from the ``reg_rst_n`` synchronizer to the register file
-  (top-route-5).
-* The lane pins arrive within 0.114 ns of each other at slow, against
-  0.030 ns on the placement estimate, because routing breaks part of the
-  trunk's symmetry (top-route-5).
-* The slew at the clock pin of a lane clock gate is judged by no check. A
-  probe by hand read 206.6 ps at typical on the prefetch clock gate of
-  lane-route-13, whose registers see at most 77.1 ps.
-* Band B's memory clocks lead their registers by 0.598 ns at slow, against
-  the 0.9 ns planned, so band B holds 253 hold cells (lane-route-13).
-* Flat timing across the levels has been run at the slow and fast corners,
-  not at the typical one.
+* Release 1.1 is not yet signed off. Its release run (make-signoff-4)
+  missed setup in the lane by 0.048 ns on a path through a chain of 14
+  rebuffer cells, which the flow now removes before the clock tree. The
+  lane and strip built with that change have not yet passed a full run.
+* The strip's hold was +0.047 ns in top-route-7, against the 0.05 ns
+  target, before its repair margin was raised to 0.08 ns.
+* Band A's memory clocks lead by 1.109 ns and band B's by 1.017 ns at slow
+  in lane-route-17, 0.092 ns apart, against at most 0.1 ns.
+* The flat timing script judges the lane ports only. The whole design read
+  -0.079 ns of hold at fast at the strip input ``bf_data[30]`` in flat-5,
+  where the flat session counts the input budget from a clock arrival
+  0.41 ns earlier than the strip's own sign-off does.
 * The memory layout of the kit holds 256 Metal1 pin shapes off the 5 nm
   grid in every memory, which the DRC deck of the kit marks wherever it
   reads the memory whole. The strip DRC of top-route-2 found 16,384 such

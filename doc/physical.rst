@@ -80,6 +80,11 @@ check only asks for at most 53%. Routed on this outline, lane-route-13
 holds 217,122 um2 of cells, which is 52.3%, and was 49.5% when placed. The
 strip outline that follows is 6,106.24 x 1,221.32 um (section 3.1).
 
+The clock tree of release 1.1 (section 5.2) is 29,000 um2 smaller than that
+of release 1.0, which would have put the routed lane at 50.4% (lane-route-14).
+The outline stays fixed, and the area holds spare gates for metal-only
+changes (section 5.4), which bring the routed lane to 51.8% (lane-route-17).
+
 2.2 Memory column and pin bands
 -------------------------------
 
@@ -339,62 +344,100 @@ microamperes, so the lane's own drop is well under 0.1%.
 5. Clocking
 ===========
 
-``clk`` and ``reg_clk`` enter on the west edge within the south band. The
-``clk`` distribution of the strip is built by script before clock tree
-synthesis, as an H tree of ``sg13g2_buf_8`` repeaters 40 um above the core's
-south edge. A root segment runs from the pin to the centre of the shared
-column. From there two equal branches reach the midpoints of the west and
-east lane pairs, and four equal branches the points under the lanes'
-``clk`` pins. Repeaters stand at most 300 um apart, and branches of equal
-length get the same count, so the mirrored halves match by construction.
-Each lane pin has a buffer of its own just below it.
+5.1 Lane clock sinks
+--------------------
 
-The top's registers hang on five taps, at the centre and at the four lane
-points, each register on the tap nearest along the strip. The tree builder
-grows a tree below each tap and leaves the trunk alone. Each tap is then
-delayed by a chain of ``sg13g2_buf_2`` until the mean arrival of its
-registers at the slow corner meets the lanes' latest register, which is the
-lane pin plus the ``max_clock_tree_path`` of the lane's view. ``reg_clk``
-serves only the register file and its synchronizers, with a tree of its own.
-
-The clock report of top-route-5 (``make clock-report-top``) gives the
-figures of the table below, at the lane pins and at the strip's port
-registers.
+``clk`` enters the lane on its south edge. Its sinks in the placed lane are
+listed in the table below. The band registers of each memory (read capture
+and write data) stand in one row along the memory's 785 um edge, about
+11 um apart, and the two window stores spread over the whole lane.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 40 15 45
 
-   * - figure
-     - slow
-     - typical
-     - fast
-   * - ``clk`` at the lane pins, arrival
-     - 3.122 to 3.236 ns
-     - 2.003 to 2.073 ns
-     - 1.372 to 1.414 ns
-   * - spread between the lane pins
-     - 0.114 ns
-     - 0.070 ns
-     - 0.043 ns
-   * - ``clk`` at the port registers, mean
-     - 5.572 ns
-     - 3.544 ns
-     - 2.430 ns
-   * - skew at the port registers
-     - 0.234 ns
-     - 0.146 ns
-     - 0.104 ns
-   * - worst slew at a register or lane clock pin
-     - 129.5 ps
-     - 87.9 ps
-     - 66.0 ps
+   * - sinks
+     - count
+     - placement
+   * - registers on the ungated clock
+     - 493
+     - logic column and bands, 1,100 x 920 um
+   * - read and write registers, 8 gates
+     - 8 x 64
+     - one row a memory edge, 700 um long
+   * - address registers, 4 gates
+     - 4 x 9
+     - beside the gate at the band's centre
+   * - prefetch and window registers, 2 gates
+     - 2 x 256
+     - whole lane
+   * - fetch and current registers, 2 gates
+     - 2 x 12
+     - logic column, 50 um
+   * - clock gates (``sg13g2_slgcp_1``)
+     - 16
+     - bands and logic column
+   * - memory ``A_CLK``
+     - 4
+     - middle of each memory's pin edge
 
-Before the trunk (top-route-3) the far lanes' pins arrived 0.19 ns after the
-near ones, the port registers saw 0.465 ns of skew and the worst clock slew
-was 149.1 ps at typical. The placement estimate of the clock tree stage put
-the lane pins within 0.030 ns. Routing loses the rest of the symmetry,
-because the root segment and the west branches share the band.
+5.2 Lane clock tree
+-------------------
+
+The tree is sized from its loads, since clock power follows the input
+capacitance of every stage and the wire it drives. A flip-flop clock pin
+is 2.9 fF and an ``sg13g2_buf_16`` input 17 fF, so a tree of ``buf_16``
+stages doubles the capacitance that the clock switches. The tree builder's
+settings are listed in the table below with their reason.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - setting
+     - value
+     - reason
+   * - leaf buffer
+     - ``sg13g2_buf_4``
+     - 8 clock pins (23 fF) and up to 150 um of wire (30 fF). A
+       ``buf_2`` leaf left 117 ps at a gate's clock pin on the placement
+       estimate, too close to the 150 ps limit once routed.
+   * - tree buffer
+     - ``sg13g2_buf_4``
+     - one 200 um segment (40 fF) and up to 8 buffer inputs (30 fF)
+   * - root buffer
+     - ``sg13g2_buf_8``
+     - the trunk of each tree, across the lane
+   * - cluster size
+     - 8
+     - the kit's Liberty fanout limit, which binds clock nets too
+   * - cluster diameter
+     - 100 um
+     - 8 band registers span 90 um. The default of 50 um split them into
+       clusters of 3 to 4 and doubled the leaves.
+   * - buffer distance
+     - 200 um
+     - 300 um gave an H tree whose root drove 16 leaves of a band tree,
+       over the fanout limit (sign-off, lane-route-14)
+   * - clock gates
+     - at most 2 a leaf, within 40 um
+     - each gate on a short leaf net of its own or with one neighbour
+   * - dummy loads
+     - none
+     - they balance by adding capacitance
+
+A register or clock gate whose clock pin stands more than 200 um from its
+tree buffer, or above 0.14 ns of slew at slow on the placement estimate,
+then gets a buffer of its own. The clock gates were left out of this rule
+before release 1.1, and the prefetch gate's clock pin saw 206.6 ps at
+typical in lane-route-13 (runs/power_1_0.rst).
+
+The tree of release 1.0 held 587 tree buffers, 43 delay buffers and 189 load
+cells, all of the strongest sizes, and drew 8.83 mW of the lane's
+18.64 mW. The tree of release 1.1 is compared with it in section 5.6.
+
+5.3 Memory clocks
+-----------------
 
 The memory read path sets the lane's clock structure. ``A_DOUT`` settles
 6.42 to 6.66 ns after ``A_CLK`` at the slow corner, and the capture flip-flop
@@ -423,22 +466,198 @@ table below.
      - 0.32 ns
 
 The memory clock pins are taken off the register tree before clock tree
-synthesis and joined again after it at a tap whose arrival is 0.9 ns earlier
-than the mean of the band registers. The register tree uses clusters of at
-most 8 sinks, the Liberty fanout limit of the kit, and a buffer distance of
-100 um. In the routed lane of lane-route-13 the memory clocks lead their
-band registers by 0.955 ns (band A) and 0.598 ns (band B) at slow
-(``make clock-report-lane``). Band B falls short of the 0.9 ns planned, so
-its inputs take 253 hold cells (band A 274), and hold at every memory input
-is 0.309 ns at slow and 0.036 ns at fast (``make lane-memory-hold``).
+synthesis. After it, each band's two memories are clocked from the ``clk``
+port by the chain below, built in ``sg13g2`` buffers.
 
-The tree builder hangs a few registers straight on upper-level nets of the
-gated trees, whose buffer can stand across a memory from them; in
-lane-route-8 five prefetch registers saw 378.8 ps of clock slew at the
-typical corner against 150 ps. After the tree is built, a register whose
-clock pin stands more than 200 um from its tree buffer, or above 0.14 ns of
-slew at slow on the placement estimate, gets a buffer of its own at its
-clock pin (11 in lane-route-13). Clock gates are left as they are.
+1. Repeaters (``buf_8``) at most 500 um apart along the route from the port
+   to the band's centre, north first and then west. A band lies 0.96 mm
+   (B) and 1.5 mm (A) from the port, and an ``sg13g2_buf_2`` chain at
+   250 um spacing took 1.97 ns to band A, against a target near 1.0 ns.
+   Where one long wire carried the clock instead, its delay scaled less with
+   the corner than the tree's, and the advance at fast fell to 0.24 ns.
+2. Small delay stages (``buf_2``) at the band's centre, each driving the next
+   stage or the two pin stages only.
+3. One stage beside each memory's ``A_CLK``, a ``buf_1``, ``buf_2`` or
+   ``buf_4``, sized for one memory pin and chosen for the finest step.
+
+The band whose route is longest sets the advance that both bands can reach
+on the placement estimate, at most the 0.9 ns planned, and delay stages
+are added to each band until its memories' mean arrival at slow is within
+half a stage of the band registers' mean less that advance.
+
+Routing delays the two bands' registers by different amounts: in
+lane-route-16 band A's registers arrived 0.21 ns later than estimated and
+band B's 0.04 ns, so band A led by 0.18 ns more than band B at sign-off. The
+ECO's repair pass therefore measures both bands on the routed extraction
+and adds ``buf_2`` stages at the centre of the band that leads more, until
+the bands lead within 0.05 ns of each other at slow
+(flow/rfi_lane/eco_memory_clock.tcl). The figures are in section 5.6.
+
+5.4 Spare gates
+---------------
+
+The smaller tree freed about 25,000 um2 of the 217,122 um2 of cells of
+release 1.0, which would have left the routed lane at 50.4% on its fixed
+outline (section 2.1). A set of 16 spare gates (two each of ``nand2_2``,
+``nor2_2``, ``inv_4``, ``a21oi_1``, ``o21ai_1``, ``mux2_1``, ``xor2_1`` and
+``buf_4``) with their tie cells now stands on a 100 um grid outside the
+memories, 82 sets in all, for changes in the metal layers alone. Their
+inputs are tied low, so they draw leakage only.
+
+5.5 Strip clock
+---------------
+
+``clk`` and ``reg_clk`` enter the strip on the west edge within the south
+band. The ``clk`` distribution of the strip is built by script before clock
+tree synthesis, as an H tree of ``sg13g2_buf_8`` repeaters 40 um above the
+core's south edge. A root segment runs from the pin to the centre of the
+shared column. From there two equal branches reach the midpoints of the west
+and east lane pairs, and four equal branches the points under the lanes'
+``clk`` pins. Repeaters stand at most 300 um apart, and branches of equal
+length get the same count, so the mirrored halves match by construction.
+Each lane pin has a buffer of its own just below it.
+
+The strip's registers hang on five taps, at the centre and at the four lane
+points, each register on the tap nearest along the strip. The tree builder
+grows a tree below each tap with the settings of section 5.2 and leaves the
+trunk alone. Each tap is then delayed by a chain of ``sg13g2_buf_2`` until
+the mean arrival of its registers at the slow corner meets the lanes' latest
+register, which is the lane pin plus the ``max_clock_tree_path`` of the
+lane's view. A chain stage drives the next one only, so the chain takes a
+small buffer (``buf_2``, 0.085 ns a stage at slow). ``reg_clk`` serves only
+the register file and its synchronizers, with a tree of its own.
+
+Routing breaks part of the trunk's symmetry, because the root segment and
+the west branches share the band. The ECO's repair pass therefore resizes
+the buffer under each early lane pin to the ``buf_4`` or ``buf_2`` that
+brings the pin closest to the latest one (flow/rfi_flagger/eco_lane_pins.tcl).
+
+5.6 Measured
+------------
+
+The clock report (``make clock-report``) and the memory hold report
+(``make lane-memory-hold``) read the routed databases with sign-off's
+parasitics of each corner and the mode constraints, derates included, as
+sign-off times them. Release 1.0's figures come from make-signoff-3, on the
+layouts of lane-route-13 and top-route-5. Release 1.1's come from the
+development runs lane-route-17 and top-route-7, made with 6 flow threads,
+since make-signoff-4 did not pass (section 5.7). The lane's tree is compared
+in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (make-signoff-3)
+     - release 1.1 (lane-route-17)
+   * - power on the workload
+     - 18.64 mW
+     - 12.67 mW
+   * - clock network power
+     - 8.83 mW
+     - 2.96 mW
+   * - tree buffers
+     - 587 ``buf_16``
+     - 264 ``buf_4``, 167 ``buf_8``
+   * - delay buffers of the tree builder
+     - 43 ``buf_16``
+     - 29 ``buf_8``
+   * - load cells
+     - 189
+     - none
+   * - memory clock stages
+     - 2 ``buf_8``
+     - 6 ``buf_8`` repeaters, 7 ``buf_2``, 4 ``buf_4`` pin stages
+   * - register arrival at slow, min / mean / max
+     - 2.163 / 2.422 / 2.711 ns
+     - 2.035 / 2.395 / 2.857 ns
+   * - view's clock tree path at slow, min / max
+     - 1.222 / 2.262 ns
+     - 0.927 / 2.365 ns
+   * - worst clock pin slew at typical: register, clock gate, memory
+     - 77.1 / 206.6 / 49.9 ps
+     - 75.0 / 36.0 / 34.5 ps
+   * - band advance at slow, A / B
+     - 1.022 / 0.593 ns
+     - 1.109 / 1.017 ns
+   * - band advance at fast, A / B
+     - 0.408 / 0.211 ns
+     - 0.454 / 0.439 ns
+   * - hold cells in bands A / B (at memory inputs)
+     - 274 (149) / 253 (199)
+     - 177 (51) / 131 (55)
+   * - worst memory input hold, slow / fast
+     - 0.291 / 0.067 ns
+     - 0.259 / 0.091 ns
+   * - setup / hold at sign-off
+     - +0.216 / +0.067 ns
+     - +0.196 / +0.088 ns
+   * - routed utilization
+     - 52.3%
+     - 51.8%
+
+The strip's tree is compared in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.0 (make-signoff-3)
+     - release 1.1 (top-route-7)
+   * - own cells, power on the workload
+     - 20.12 mW
+     - 14.11 mW
+   * - own clock network
+     - 10.69 mW
+     - 4.71 mW
+   * - tree buffers
+     - 392 ``buf_16``
+     - 164 ``buf_4``, 110 ``buf_8``
+   * - load cells
+     - 107
+     - none
+   * - trunk and register taps
+     - 43 ``buf_8``
+     - 43 ``buf_8``
+   * - tap delay chains
+     - 99 ``buf_2`` (16 to 28 a tap)
+     - 108 ``buf_2`` (17 to 30 a tap)
+   * - worst clock pin slew at typical: register, lane pin
+     - 76.4 / 87.9 ps
+     - 117.5 / 81.2 ps
+   * - lane pins at slow, spread
+     - 0.134 ns
+     - 0.121 ns
+   * - ``clk`` port registers at slow, mean / skew
+     - 5.57 / 0.224 ns
+     - 6.13 / 0.221 ns
+   * - setup / hold at sign-off
+     - +0.409 / +0.029 ns
+     - +0.575 / +0.047 ns
+
+top-route-7 was placed on the views of lane-route-16, whose tree is that of
+lane-route-17, and ran sign-off's layout and timing groups only. Its lane
+pins were balanced on the flow's extraction by the ECO trial of section 5.5
+(0.119 to 0.053 ns), and its hold is the one repaired to 0.05 ns. Neither
+the balance nor the 0.08 ns hold repair has yet passed through a strip run
+of its own (section 5.7).
+
+5.7 Release run
+---------------
+
+make-signoff-4 built both levels from the flow of this section with 8
+threads. Its strip first stopped in global routing twice: 30 tap delay
+stages at one point overflowed their cell, and then the incremental router
+stopped with GRT-0116 where its own final report, allowed to finish, showed
+no overflow. The stages now stand in a block of eight columns, and the
+strip's incremental reroutes finish and read their congestion report. Its
+lane then missed setup by 0.048 ns at the slow corner, on a path through 14
+rebuffer cells in a row that repair at placement had left (1.6 ns), where
+every other check of the lane passed. Such chains are now removed before
+the clock tree. A lane build with that change and a full strip run on it
+are still to come, so release 1.1 is not yet signed off.
 
 6. Timing budgets
 =================
@@ -534,6 +753,54 @@ outline.
    * - ``u_lane3``
      - -0.253 / 0.297
      - 0.083 / 0.124
+
+Budget set v2 counts every port delay from the mean clock arrival over all
+of the lane's registers, while the strip's tap chains count from the lane's
+latest register (the view's ``max_clock_tree_path``). A port register that
+is clocked later than the mean by a time d takes d from the lane's share of
+an output path and gives it to the strip's share of an input path, and the
+reverse for hold. v2 therefore stays valid while each port group's
+registers stand no further from the mean than that group's flat slack
+allows. On lane-route-16 the scan outputs of ``u_lane3`` missed by
+0.028 ns with their registers up to 0.43 ns after the mean, and the data
+outputs kept +0.058 ns of hold at fast. Each lane build that went into the
+strip was measured by the clock report on sign-off's extraction (derates
+included) and by flat timing at all three corners, as listed in the table
+below (times in ns, slow / fast).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 14 16 20 20
+
+   * - lane build
+     - view min to max clock tree path
+     - mean over all registers
+     - port registers, mean to latest
+     - flat worst port slack, setup / hold
+     - flat run
+   * - lane-route-13 (1.0)
+     - 1.222 to 2.262 / 0.633 to 1.269
+     - 2.422 / 1.074
+     - 2.341 to 2.664 / 1.013 to 1.242
+     - +0.083 / +0.072
+     - flat-3 (slow, fast); flat-6 at typical: +1.611 / +0.166
+   * - lane-route-14
+     - 0.703 to 2.024 / 0.316 to 1.067
+     - 2.018 / 0.824
+     - 1.983 to 2.336 / 0.795 to 0.954
+     - -0.106 / +0.058
+     - flat-4
+   * - lane-route-16
+     - 0.927 to 2.365 / 0.404 to 1.102
+     - 2.395 / 0.965
+     - 2.322 to 2.829 / 0.932 to 1.142
+     - -0.028 / +0.058
+     - flat-5
+
+The later the port registers stand after the mean, the less the scan
+outputs of ``u_lane3`` keep. After lane-route-16 the lane's flow holds the
+scan outputs 0.4 ns inside v2, and v2 itself is unchanged. No strip built on
+a lane with that setting has yet been timed flat (section 5.7).
 
 6.3 Constraint modes
 --------------------

@@ -357,3 +357,113 @@ that measures them has run.
      - 0
      - 217,122 (lane)
      - make_signoff_2.rst
+   * - make-signoff-3
+     - both
+     - clean checkout of fcf3d9c (release 1.0) on the present machine, SIGNOFF PASS on both, every figure as in make-signoff-2; power split by kind of cell
+     - +0.409 (top), +0.216 (lane)
+     - 0.000
+     - +0.067 (lane), +0.029 (top)
+     - 0
+     - 0
+     - 217,122 (lane)
+     - power_1_0.rst
+   * - lane-route-14
+     - lane
+     - GDS, sign-off layout and timing groups; buffer list, 300 um spacing; fails fanout (16 at a band tree's root) and 50.4% routed
+     - +0.203
+     - 0.000
+     - +0.042
+     - 0
+     - 0
+     - 187,874
+     - clock_power.rst
+   * - top-route-6
+     - top
+     - GDS on lane-route-14's views, sign-off layout and timing groups
+     - +0.520
+     - 0.000
+     - +0.063
+     - 0
+     - 0
+     - 196,608
+     - clock_power.rst
+   * - flat-4
+     - both
+     - flat timing of lane-route-14 and top-route-6, three corners; ``u_lane3`` ``scan_out`` misses
+     - -0.106
+     -
+     - +0.058
+     -
+     -
+     -
+     - clock_power.rst
+   * - lane-route-15
+     - lane
+     - GDS, sign-off layout, timing and logic groups; 200 um spacing, spare gates; fails grid (spare supplies unconnected)
+     - +0.136
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 209,414
+     - clock_power.rst
+   * - lane-route-16
+     - lane
+     - GDS, full sign-off: every check passes but the run record; bands 0.18 ns apart at slow
+     - +0.205
+     - 0.000
+     - +0.087
+     - 0
+     - 0
+     - 209,487
+     - clock_power.rst
+   * - top-route-7
+     - top
+     - GDS on lane-route-16's views, sign-off layout and timing groups; hold under the 0.05 ns target
+     - +0.575
+     - 0.000
+     - +0.047
+     - 0
+     - 0
+     - 196,846
+     - clock_power.rst
+   * - flat-5
+     - both
+     - flat timing of lane-route-16 and top-route-7, three corners; ``u_lane3`` ``scan_out`` misses
+     - -0.028
+     -
+     - +0.058
+     -
+     -
+     -
+     - clock_power.rst
+   * - flat-6
+     - both
+     - flat timing of release 1.0 (make-signoff-3) at all three corners
+     - +0.083
+     -
+     - +0.072
+     -
+     -
+     -
+     - clock_power.rst
+   * - lane-route-17
+     - lane
+     - GDS with the memory clock balance in the ECO, full sign-off
+     - +0.196
+     - 0.000
+     - +0.088
+     - 0
+     - 0
+     - 209,583
+     - clock_power.rst
+   * - make-signoff-4
+     - both
+     - clean checkout, 8 threads: strip global route overflow at the tap delay stages, then GRT-0116; lane sign-off fails setup on a rebuffer chain
+     - -0.048 (lane)
+     - -0.048
+     - 
+     - 0
+     -
+     -
+     - clock_power.rst

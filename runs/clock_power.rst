@@ -1,0 +1,241 @@
+.. ---------------------------------------------------------------------------
+.. clock_power.rst    Clock trees sized from their sinks
+.. ---------------------------------------------------------------------------
+
+=====================================================================
+lane-route-14 to 17, top-route-6 and 7, flat-4 and 5: clock power
+=====================================================================
+
+1. What started these runs
+==========================
+
+The lane's clock network drew 8.83 mW of its 18.64 mW and the strip's own
+clock network 10.69 mW of its own 20.12 mW (make-signoff-3,
+runs/power_1_0.rst). Every tree buffer was an ``sg13g2_buf_16``, since the
+tree builder had no buffer list. The prefetch gate's clock pin saw 206.6 ps
+at typical, and band B's memory clocks led their registers by 0.43 ns less
+than band A's.
+
+The runs below were made with 6 flow threads, beside other work, to judge
+each change. The figures of release 1.1 come from make-signoff-4, at 8
+threads on a clean checkout, in section 7.
+
+2. lane-route-14 and top-route-6: the buffer list
+=================================================
+
+The tree builder was given ``buf_2``, ``buf_4`` and ``buf_8``, a ``buf_4``
+leaf and tree buffer, a ``buf_8`` root, clusters of 8 within 100 um,
+buffers every 300 um, clock gates at most two to a leaf within 40 um, and no
+dummy loads. Trials of the tree alone on the placed lane, typical corner,
+placement estimate, gave the table below (``Clock`` is the tool's clock
+group, default activity).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - tree
+     - buffers
+     - clock group (mW)
+     - worst register slew (ps)
+   * - release 1.0 settings
+     - 587 ``buf_16``
+     - 9.42
+     - 290
+   * - buffer list only
+     - 587 ``buf_8``
+     - 5.49
+     - 255
+   * - 100 um clusters, 200 um spacing, ``buf_8`` tree
+     - 430
+     - 3.41
+     - 110
+   * - ``buf_4`` tree and leaves, 300 um spacing
+     - 378
+     - 3.02
+     - 150
+   * - as above, gates two to a leaf
+     - 379
+     - 2.85
+     - 150
+   * - ``buf_2`` leaves and tree, 200 um spacing
+     - 430
+     - 2.90
+     - 285
+   * - ``buf_4``, gates two to a leaf, 200 um spacing
+     - 431
+     - 3.06
+     - 149
+
+The ``buf_2`` tree was turned down for its slew, and a ``buf_2`` leaf alone
+left 117 ps at a gate's clock pin. lane-route-14 took the fifth row and
+lane-route-15 on the last. At
+sign-off (layout and timing groups) the lane drew 12.44 mW, with 2.77 mW in
+its clock network, setup +0.203 ns and hold +0.042 ns, but two checks
+failed:
+
+::
+
+    fail fanout/func/slow_1p08V_125C: 7 pins over; worst clkbuf_0_u_store.g_memory[0].u_sram.read_clock/X 16 (at most 8)
+    routed 50.4% (187874 um2 of cells, 600410 um2 of memories over 1563984 um2), target 52 +/- 1
+
+At 300 um the H tree of a band tree (64 registers along 700 um) put all 16
+leaves on its root. At 200 um it gets one more level and no net exceeds 8.
+The smaller tree also freed 29,000 um2, so the routed lane fell below the
+51% that its fixed outline is held to.
+
+top-route-6 placed the strip on lane-route-14's views with the same tree
+settings: 14.13 mW of own cells, 4.70 mW of own clock network, setup
++0.520 ns, hold +0.063 ns, clock slew 116.3 ps. flat-4 on both missed by
+0.106 ns at ``u_lane3`` ``scan_out[3]`` at slow.
+
+3. lane-route-15 and 16: spacing, hold margin, spare gates
+==========================================================
+
+lane-route-15 spaced the tree buffers 200 um apart, repaired hold to
+0.08 ns, and placed 82 sets of spare gates on a 100 um grid (physical
+implementation plan, section 5.4). The routed lane came to 51.8%. The spare
+cells were marked dont_touch before ``global_connect``, which then left their
+supply pins unconnected:
+
+::
+
+    fail pins: 3444 supply pins are on no net of their kind (global_connect ties cells that were added late)
+
+Setup was +0.136 ns, on a path through a chain of 13 ``buf_1`` that repair
+had strung on a side branch. lane-route-16 connected the supplies first and
+gave the ECO's setup repair 0.20 ns of margin in place of 0.10 ns. It
+passed every sign-off check but the run record (setup +0.205 ns, hold
++0.087 ns, 12.67 mW, 2.96 mW of clock network, clock slew 75.2 ps). The
+clock report on sign-off's extraction found the bands apart:
+
+::
+
+    band   corner  registers   reg mean A_CLK mean  advance
+    A      slow          277      2.574      1.374    1.200
+    B      slow          276      2.278      1.262    1.017
+
+Both bands had led by 0.90 ns on the placement estimate. Routing delayed
+band A's registers by 0.21 ns more than the estimate and band B's by
+0.04 ns, while the memory clock chains, built of repeaters and stages that
+stand together, moved by under 0.01 ns.
+
+4. lane-route-17: memory clocks balanced on the routed lane
+===========================================================
+
+The ECO's repair pass now measures both bands on the routed extraction and
+adds ``buf_2`` stages at the centre of the band that leads more
+(flow/rfi_lane/eco_memory_clock.tcl). The first try stopped on the ECO's
+own guard, because ``insert_buffer`` named the new net
+``memory_clock_A_balance1_net3820`` and the script had recorded the old
+one:
+
+::
+
+    [ERROR FLW-0968] ECO changed the pins of clock nets: memory_clock_A_balance1_net3820
+
+With both nets of the new stage recorded, lane-route-17 gave:
+
+::
+
+    [INFO FLW-0994] Memory clock advance before balance: band A 1.146 ns, band B 0.987 ns.
+    [INFO FLW-0997] Memory clock balance: 1 stages on band A, 1.146 ns to 1.030 ns against band B at 0.987 ns.
+
+Its full sign-off passed every check but the run record (setup +0.196 ns,
+hold +0.088 ns, 12.67 mW), the kit's extra DRC rules and LVS included, with
+the spare gates in place. On sign-off's extraction the bands lead by
+1.109 ns (A) and 1.017 ns (B) at slow, 0.092 ns apart. The derates of the
+constraints make the gap larger there than on the flow's extraction, where
+it was 0.043 ns.
+
+5. top-route-7 and flat-5
+=========================
+
+top-route-7 placed the strip on lane-route-16's views. Sign-off (layout and
+timing groups) gave setup +0.575 ns, hold +0.0465 ns and 14.11 mW of own
+cells. The hold miss of the 0.05 ns target was a register-to-register path
+of the output stage, so the strip now repairs hold to 0.08 ns as the lane
+does. The clock report put the lane pins 0.121 ns apart at slow (3.388 to
+3.509 ns), the near pair of lanes later than the far pair, because the root
+segment and the west branches share the band. A trial of the ECO's repair
+pass on top-route-7 resized the buffers under the early lane pins
+(flow/rfi_flagger/eco_lane_pins.tcl):
+
+::
+
+    [INFO FLW-0999] Lane clock pins before balance: 3.344, 3.392, 3.294, 3.273 ns.
+    [INFO FLW-0999] Lane clock pins after balance: 3.344, 3.392, 3.397, 3.377 ns, spread 0.053 ns.
+
+flat-5 on lane-route-16 and top-route-7 still missed at the far lane's scan
+output:
+
+::
+
+    negative setup u_lane3 scan_*: -0.028 u_lane3/u_statistics.below_q[60]$_DFF_P_/Q -> scan_out[3]
+
+The lane's port registers reach 2.829 ns at slow, 0.43 ns after the mean
+of all its registers (2.395 ns, clock report of lane-route-16), and the
+chain-end register's clock-to-output into 139 fF takes 0.934 ns. Budget set
+v2 counts from the mean, so the port registers may
+stand later than the mean only by the flat slack of their port group
+(physical implementation plan, section 6.2). The lane's flow now holds the
+scan outputs 0.4 ns inside v2 (constraints/rfi_lane.sdc), and v2 itself is
+unchanged.
+
+flat-5 also read -0.079 ns of hold at fast on the strip input
+``bf_data[30]``, outside the lane ports that the flat check judges. In the
+flat session the input's budget counts from a clock arrival 0.41 ns before
+that of the strip register it reaches (2.115 against 2.524 ns), while the
+strip's own sign-off, which counts from the strip's registers, passes the
+same path.
+
+6. What was not run
+===================
+
+The strip's DRC with the kit's extra rules was not run, as at release 1.0.
+lane-route-14, 15 and top-route-6 and 7 ran the layout and timing groups of
+sign-off only.
+
+7. Release 1.1
+==============
+
+make-signoff-4 ran the steps of ``make signoff`` on a clean checkout with 8
+flow threads, with each sign-off run recording its figures. It stopped
+three times:
+
+* The strip's global route overflowed where all 30 delay stages of the
+  centre tap stood at one point (capacity 19, usage 21 in one cell):
+
+  ::
+
+      violation type: Vertical congestion
+        srcs: net:clk_tap_centre_delay_10_net2647 net:clk_tap_centre_delay_11_net2648 ...
+        comment: capacity:19 usage:21 overflow:2
+
+  The stages now stand in a block of eight columns beside their tap.
+* The incremental reroute after repair then stopped with GRT-0116 again,
+  while the same reroute, allowed to finish, reported no overflow on any
+  layer. The strip's incremental reroutes now finish and read their
+  congestion report, and any overflow in it still stops the run.
+* The lane's sign-off failed one item, with every other check passing:
+
+  ::
+
+      fail setup/func/slow_1p08V_125C: -0.048027 ns (at least 0), window_first[0]$_DFF_P_/Q to u_window.window[140]$_SDFF_PP1_/D
+
+  The path runs through 14 rebuffer cells in a row (12 ``buf_1``, 1.6 ns),
+  each driving only the next, which repair at placement had left and which
+  lane-route-15 showed too. Removing them in the ECO stopped the
+  incremental router (GRT-0703), and removing them after the tree's
+  parasitics estimate stopped with EST-0104, so the chains of six or more
+  are now removed at the start of the clock tree stage.
+
+A lane built with that change and a full run of both levels on it had not
+finished when this record was written, so release 1.1 is not signed off.
+The checks added for release 1.1 were seen to fail on bad inputs:
+``make clock-report-bad`` (a clock gate moved onto the root net fails at
+784.2 ps, and a cut SPEF is refused), ``make lane-memory-hold-bad`` and
+``make power-split-bad``. The strip's congestion gate was not seen to fail.
+
+The before-and-after figures of the development runs are in the physical
+implementation plan, section 5.6.

@@ -10,64 +10,63 @@ samples by the frequency median, and sends four samples and four flags per
 cycle to the packetizer. The partition `rfi_lane` (four memories of 512 x 64
 bits) is hardened once and placed four times in the top `rfi_flagger`.
 
-![Routed rfi_lane (run lane-route-13): the four memories in yellow in the west column with their pin bands between them, logic to the east, signal pins on the south edge](doc/lane_routed.png)
+![Routed rfi_lane (run lane-route-17, with the spare gates): the four memories in yellow in the west column with their pin bands between them, logic to the east, signal pins on the south edge](doc/lane_routed.png)
 
-![Routed rfi_flagger (run top-route-5): u_lane0 and u_lane1, the shared column, u_lane2 and u_lane3 (mirrored) from west to east, with the south band and its clk trunk](doc/top_routed.png)
+![Routed rfi_flagger (run top-route-7): u_lane0 and u_lane1, the shared column, u_lane2 and u_lane3 (mirrored) from west to east, with the south band and its clk trunk](doc/top_routed.png)
 
-Both levels end their full `signoff` run in **SIGNOFF PASS** on the
-outline fixed at RTL freeze: `rfi_lane` in run lane-route-13 and
-`rfi_flagger` in run top-route-5, which takes the lane as signed off by
-that run. Flat timing across both levels (budget set v2, run flat-3) meets
-setup and hold in both modes at the slow and fast corners. signoff/pending
-is empty. The RTL is frozen at commit 92a267a; from there on an RTL change
-needs a reason from a report, a review or a failing test. What is not done
-is listed under Open items.
+Release 1.1 rebuilds the clock trees of both levels from their sinks, for
+about a third less power, and closes the clock items that release 1.0 left
+open. Function, the outline, the pins, budget set v2 and every locked limit
+are as at release 1.0. The development runs of release 1.1 meet its power,
+clock slew and memory clock targets, but release 1.1 is **not yet signed
+off**: its release run (make-signoff-4) missed setup in the lane by
+0.048 ns, on a chain of rebuffer cells that the flow now removes, and the
+rebuilt levels have not yet passed a full run (Open items). The RTL is
+frozen at commit 92a267a.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is tagged `v1.0`. `make signoff` on a clean checkout of
-commit 6157fad rebuilt both levels in 87 minutes, ended in SIGNOFF PASS at
-both and passed every project check and the hand-off (run make-signoff-2,
-runs/make_signoff_2.rst). Every figure in the table below was measured on
-the layouts of that commit: the runs lane-route-13, top-route-5 and flat-3
-were made from the same flow inputs, and make-signoff-2 repeated each of
-their figures exactly. The tagged commit adds only that run's record and
-this paragraph to 6157fad. Both levels also pass the release bars
-(`--release`). `make handoff` builds the views that chip integration
-receives (doc/integration.rst). What is open is listed under Open items,
-none of it failing a check.
+Only the branch reaches chip integration, so each release is named by its
+commit.
+
+| release | commit | closing run | lane power | strip power | lane setup / hold | strip setup / hold | flat timing, worst port slack |
+|---|---|---|---|---|---|---|---|
+| 1.0 | fcf3d9c | make-signoff-2 (clean checkout of 6157fad, which fcf3d9c extends by its record only), repeated on fcf3d9c by make-signoff-3 | 18.64 mW | 94.68 mW | +0.216 / +0.067 ns | +0.409 / +0.029 ns | +0.083 / +0.072 ns (flat-3, slow and fast; flat-6 adds typical) |
+| 1.1 | not released | make-signoff-4 failed (lane setup -0.048 ns) | 12.67 mW (lane-route-17) | 64.8 mW, sum of 14.11 mW (top-route-7) and 4 x 12.67 mW | +0.196 / +0.088 ns (lane-route-17) | +0.575 / +0.047 ns (top-route-7) | -0.028 / +0.058 ns (flat-5) |
 
 ## Targets and results
 
-The table below holds the specification's targets against the figures
-measured, with the run that gave each one (runs/runs.rst). Routed timing is
-sign-off's, with extracted parasitics and 5% OCV.
+The table below holds the targets against the figures measured, with the
+run that gave each one (runs/runs.rst). Routed timing is sign-off's, with
+extracted parasitics and 5% OCV. The clock and memory figures come from the
+clock report and the memory hold report on sign-off's parasitics of each
+corner, derates included. Release 1.0's figures are those of make-signoff-3.
+Release 1.1's come from development runs with 6 flow threads, because its
+release run did not pass.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| throughput | at least 472 Msamples/s | 472.3 Msamples/s | lane-route-13 sign-off |
-| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles, every beat | lane-route-13 sign-off |
-| lane setup and hold, every mode and corner | at least 0 | +0.216 ns setup, +0.067 ns hold | lane-route-13 sign-off |
-| top setup and hold, every mode and corner | at least 0 | +0.409 ns setup, +0.029 ns hold | top-route-5 sign-off |
-| `scan_en` in shift, setup and hold | at least 0, 20 ns outside | +5.81 ns setup, +0.285 ns hold at the strip (`make scan-en-report`) | top-route-5 sign-off |
-| flat timing, both levels, both modes, slow and fast | at least 0 | +0.083 ns setup (u_lane3 to `scan_out[*]`, func, slow), +0.029 ns hold | flat-3 |
-| lane cells | about 16,000 | 7,303 (buffers and ties aside); the estimate was made with `WINDOW_LENGTH` at 16, the top of its range, and nothing is padded or cut | lane-route-13 sign-off |
-| lane cell area, routed | | 217,122 um2 of cells, 600,410 um2 of memories | lane-route-13 sign-off |
-| lane utilization, routed | 52% | 52.3% (49.5% placed) | lane-route-13 |
-| lane outline | fixed at RTL freeze, die area 1,570,000 to 1,600,000 um2 | core 1,416.96 x 1,103.76 um, die 1,426.56 x 1,111.32 um (1,585,365 um2) | lane-route-13 sign-off |
-| strip outline | 5:1, die area 7,390,000 to 7,530,000 um2 | 6,106.24 x 1,221.32 um (7,457,673 um2, 5.000:1) | top-route-5 sign-off |
-| memories | 16 | 16 (4 per lane) | lane-route-13 |
-| memory clock advance (R6) | about 0.9 ns | 0.955 ns band A, 0.598 ns band B, at slow | lane-route-13 |
-| memory input hold (R6) | at least 0 at slow and fast | 0.309 ns slow, 0.036 ns fast; 274 and 253 hold cells in bands A and B | lane-route-13 |
-| plain channels between lanes | at most 40 um | 40.0 um | top-route-5 |
-| static IR drop | 1.5% per level | 0.15% on the lane, 0.62% at the top | lane-route-13, top-route-5 sign-off |
-| power, sustained workload | | 18.6 mW per lane, 94.7 mW for the strip | lane-route-13, top-route-5 sign-off |
-| clock slew | at most 150 ps at typical | 77.1 ps on the lane, 76.4 ps at the top | lane-route-13, top-route-5 sign-off |
-| strip clock balance | | lane pins within 0.114 ns, 0.234 ns of skew at the port registers, at slow | top-route-5 (`make clock-report-top`) |
-| scan | eight chains per lane and at the top | 8 of 197 to 198 per lane, 8 of 975 to 976 at the top, shifted | lane-route-13, top-route-5 |
-| coverage | 90% lines and branches | 100% lines, 100% branches | lane-route-13 sign-off |
-| mutants | 26 of 30, 14 of 20 in control | lane 30 of 30 and 16 of 20, top 29 of 30 and 19 of 20 | lane-route-13, top-route-5 sign-off |
-| DRC, LVS | no marker | lane clean with the extra rules; strip clean on the main rules | lane-route-13, top-route-5 sign-off |
+| target | bound | release 1.0 | release 1.1 | run (1.1) |
+|---|---|---|---|---|
+| throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | lane-route-17 sign-off |
+| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | lane-route-17 sign-off |
+| lane power, workload | at most 14.9 mW | 18.64 mW | 12.67 mW | lane-route-17 sign-off, `make power-split` |
+| lane clock network | at most 4.3 mW | 8.83 mW | 2.96 mW | lane-route-17 |
+| strip power | at most 75.7 mW | 94.68 mW | 64.8 mW (sum) | top-route-7, lane-route-17 |
+| strip own cells | at most 15.1 mW | 20.12 mW | 14.11 mW | top-route-7 |
+| strip own clock network | at most 5.3 mW | 10.69 mW | 4.71 mW | top-route-7 |
+| clock pin slew at typical, every kind | at most 150 ps | 206.6 ps (lane clock gate) | 117.5 ps (strip register); lane 75.0 register, 36.0 gate, 34.5 memory | top-route-7, lane-route-17 |
+| memory clock advance at slow, A / B | within 0.1 ns of each other | 1.022 / 0.593 ns | 1.109 / 1.017 ns | lane-route-17 |
+| memory input hold, slow / fast | at least 0.05 ns | 0.291 / 0.067 ns | 0.259 / 0.091 ns | lane-route-17 |
+| hold cells in bands A / B | | 274 / 253 | 177 / 131 | lane-route-17 |
+| lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.196 / +0.088 ns; make-signoff-4 -0.048 ns setup | lane-route-17 |
+| strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.575 / +0.047 ns | top-route-7 |
+| lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.121 ns; 0.053 ns on the flow's extraction after the ECO's balance | top-route-7 |
+| flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | -0.028 / +0.058 ns; scan outputs now held 0.4 ns inside v2 in the lane's flow | flat-5 |
+| lane utilization, routed | 52% +/- 1 | 52.3% | 51.8% | lane-route-17 |
+| lane outline | die area 1,570,000 to 1,600,000 um2 | 1,585,365 um2 | 1,585,365 um2 | lane-route-17 sign-off |
+| strip outline | 5:1, die area 7,390,000 to 7,530,000 um2 | 7,457,673 um2 | 7,457,673 um2 | top-route-7 sign-off |
+| static IR drop | 1.5% per level | 0.15%, 0.62% | 0.10%, 0.36% | lane-route-17, top-route-7 sign-off |
+| scan | eight chains a level | 8 | 8 | lane-route-17 |
+| DRC, LVS | no marker | clean | lane clean with the extra rules and the spare gates | lane-route-17 sign-off |
 
 ## Layout of the repository
 
@@ -104,7 +103,9 @@ and runs the project's own checks: the scan shift simulation of every chain
 of both levels and its failure on a broken chain, the four-state reset
 simulation, flat timing across both levels, the floorplan and scan targets
 (outline, routed utilization, strip aspect, channel widths, pin sides,
-chains), the clock report, the hold report at every memory input, the
+chains), the clock report with its slew limit at every kind of clock pin,
+the hold report at every memory input, the power split by kind of cell with
+the release 1.1 limits (each with its failure on a bad input), the
 `scan_en` report in shift (and its failure with `scan_en` held), and the
 hand-off views with their manifest (and the manifest's failure on a moved
 lane pin). It fails if any step fails or a level's run ends in anything
@@ -131,8 +132,27 @@ Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 ## Open items
 
-None of these fails a check.
+Release 1.1 is open. signoff/pending lists each item with its figure.
 
+- make-signoff-4 missed lane setup by 0.048 ns at slow, on a path through
+  14 rebuffer cells in a row that repair at placement had left. The flow now
+  removes such chains before the clock tree. The lane built with that change,
+  and the strip on it, have not yet passed a full run, so neither
+  `make signoff` nor `--release` has passed on a commit of release 1.1.
+- The strip's hold was +0.047 ns in top-route-7 against the 0.05 ns target;
+  it now repairs hold to 0.08 ns (not yet run).
+- The lane pins were 0.121 ns apart at slow in top-route-7 against
+  0.114 ns. The ECO now resizes the buffers under the early pins, which gave
+  0.053 ns on the flow's extraction in a trial, not yet through sign-off.
+- flat-5 missed by 0.028 ns at `u_lane3` `scan_out[3]`. The lane's flow now
+  holds the scan outputs 0.4 ns inside budget v2 (v2 unchanged), not yet
+  timed flat.
+- The bands' memory clocks lead 0.092 ns apart at slow in lane-route-17,
+  against at most 0.1 ns, after the ECO's balance on the flow's extraction.
+- The flat timing script judges the lane ports only. In flat-5 the whole
+  design read -0.079 ns of hold at fast at the strip input `bf_data[30]`,
+  whose budget the flat session counts from an arrival 0.41 ns earlier than
+  the strip's sign-off does.
 - The strip's DRC runs the kit's main rules only (`extra_rules = false`, as
   at a release of over 10,000 cells), and takes the lane as a black box once
   the lane's own run has passed; the lane's DRC takes each memory as one.
@@ -141,17 +161,3 @@ None of these fails a check.
   needed (runs/top_drc.rst), is held by the floorplan check.
 - The kit's memory layout holds 256 Metal1 pin shapes off the 5 nm grid,
   which the kit's deck marks when it reads the memory (runs/top_drc.rst).
-- Flat timing was run at the slow and fast corners, not at the typical one.
-- The strip's worst hold, 0.029 ns, is a removal check in shift at the fast
-  corner from the `reg_rst_n` synchronizer to the register file, which the
-  shift mode times since `scan_en` is no longer held (top-route-5).
-- Band B's memory clocks lead their registers by 0.598 ns at slow against
-  the 0.9 ns planned, so band B takes 253 hold cells (lane-route-13).
-- The routed trunk brings the lane pins within 0.114 ns of each other at
-  slow, against 0.030 ns on the placement estimate (top-route-5).
-- The lane's clock gates are not sinks of the tree, so neither sign-off nor
-  the clock report judges the slew at their clock pins. A probe by hand on
-  sign-off's layout and typical parasitics of lane-route-13 read 206.6 ps at
-  `u_store.u_prefetch_gate.u_cell/CLK`, above the 150 ps that the
-  registers are held to. The gate's registers themselves see at most
-  77.1 ps.
