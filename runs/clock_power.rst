@@ -230,7 +230,20 @@ three times:
   parasitics estimate stopped with EST-0104, so the chains of six or more
   are now removed at the start of the clock tree stage.
 
-A lane built with that change and a full run of both levels on it had not
+The same tree, brought forward to those fixes and rebuilt from the first
+stage whose inputs changed, then gave SIGNOFF PASS on the lane with every
+check: 12.60 mW, setup +0.092 ns and hold +0.076 ns at sign-off, clock slew
+74.4 ps, IR drop 0.09%, 208,926 um2 of cells. The setup margin misses the
++0.15 ns target of release 1.1, on the same cone (``window_first[0]`` to
+``u_window.window[230]``). The strip's ECO balanced the lane pins on the
+flow's extraction:
+
+::
+
+    [INFO FLW-0999] Lane clock pins before balance: 3.440, 3.415, 3.186, 3.189 ns.
+    [INFO FLW-0999] Lane clock pins after balance: 3.440, 3.415, 3.393, 3.396 ns, spread 0.047 ns.
+
+The strip's sign-off and the project's own checks of this tree had not
 finished when this record was written, so release 1.1 is not signed off.
 The checks added for release 1.1 were seen to fail on bad inputs:
 ``make clock-report-bad`` (a clock gate moved onto the root net fails at

@@ -459,11 +459,11 @@ that measures them has run.
      - clock_power.rst
    * - make-signoff-4
      - both
-     - clean checkout, 8 threads: strip global route overflow at the tap delay stages, then GRT-0116; lane sign-off fails setup on a rebuffer chain
-     - -0.048 (lane)
-     - -0.048
-     - 
+     - clean checkout, 8 threads, brought forward through three fixes (tap stages, strip reroute gate, rebuffer chains); lane SIGNOFF PASS with its figures recorded
+     - +0.092 (lane)
+     - 0.000
+     - +0.076 (lane)
      - 0
-     -
-     -
+     - 0
+     - 208,926 (lane)
      - clock_power.rst

@@ -16,15 +16,15 @@ rfi_flagger,timed_endpoints,8843
 rfi_flagger,wire_length_um,1.05462e+06
 rfi_lane,bench_latency_cycles,11
 rfi_lane,bench_msamples_per_s,472.3
-rfi_lane,cell_area_um2,217122
+rfi_lane,cell_area_um2,208926
 rfi_lane,core_area_um2,1.56398e+06
 rfi_lane,die_area_um2,1.58536e+06
 rfi_lane,excepted_endpoints,0
 rfi_lane,exceptions,1
-rfi_lane,hold_slack_ns,0.067446
+rfi_lane,hold_slack_ns,0.075521
 rfi_lane,period_ns,8.47
-rfi_lane,power_mw,18.6411
-rfi_lane,setup_slack_ns,0.216207
+rfi_lane,power_mw,12.6008
+rfi_lane,setup_slack_ns,0.092179
 rfi_lane,synth_cells,7768
 rfi_lane,timed_endpoints,8753
-rfi_lane,wire_length_um,811729
+rfi_lane,wire_length_um,794490

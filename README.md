@@ -19,9 +19,12 @@ about a third less power, and closes the clock items that release 1.0 left
 open. Function, the outline, the pins, budget set v2 and every locked limit
 are as at release 1.0. The development runs of release 1.1 meet its power,
 clock slew and memory clock targets, but release 1.1 is **not yet signed
-off**: its release run (make-signoff-4) missed setup in the lane by
-0.048 ns, on a chain of rebuffer cells that the flow now removes, and the
-rebuilt levels have not yet passed a full run (Open items). The RTL is
+off**. Its release run (make-signoff-4) first missed setup in the lane by
+0.048 ns, on a chain of rebuffer cells that the flow now removes. Rebuilt
+with that change, the lane ends in **SIGNOFF PASS** (12.60 mW, setup
++0.092 ns, hold +0.076 ns), below the +0.15 ns setup margin that release
+1.1 asks for. The strip's sign-off and the project's own checks on that
+lane had not finished when this was written (Open items). The RTL is
 frozen at commit 92a267a.
 
 ## Releases
@@ -32,7 +35,7 @@ commit.
 | release | commit | closing run | lane power | strip power | lane setup / hold | strip setup / hold | flat timing, worst port slack |
 |---|---|---|---|---|---|---|---|
 | 1.0 | fcf3d9c | make-signoff-2 (clean checkout of 6157fad, which fcf3d9c extends by its record only), repeated on fcf3d9c by make-signoff-3 | 18.64 mW | 94.68 mW | +0.216 / +0.067 ns | +0.409 / +0.029 ns | +0.083 / +0.072 ns (flat-3, slow and fast; flat-6 adds typical) |
-| 1.1 | not released | make-signoff-4 failed (lane setup -0.048 ns) | 12.67 mW (lane-route-17) | 64.8 mW, sum of 14.11 mW (top-route-7) and 4 x 12.67 mW | +0.196 / +0.088 ns (lane-route-17) | +0.575 / +0.047 ns (top-route-7) | -0.028 / +0.058 ns (flat-5) |
+| 1.1 | not released | make-signoff-4: lane SIGNOFF PASS after the chain fix, strip not finished | 12.60 mW (make-signoff-4) | 64.8 mW, sum of 14.11 mW (top-route-7) and 4 x 12.67 mW | +0.092 / +0.076 ns (make-signoff-4) | +0.575 / +0.047 ns (top-route-7) | -0.028 / +0.058 ns (flat-5) |
 
 ## Targets and results
 
@@ -48,7 +51,7 @@ release run did not pass.
 |---|---|---|---|---|
 | throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | lane-route-17 sign-off |
 | latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | lane-route-17 sign-off |
-| lane power, workload | at most 14.9 mW | 18.64 mW | 12.67 mW | lane-route-17 sign-off, `make power-split` |
+| lane power, workload | at most 14.9 mW | 18.64 mW | 12.60 mW | make-signoff-4 sign-off |
 | lane clock network | at most 4.3 mW | 8.83 mW | 2.96 mW | lane-route-17 |
 | strip power | at most 75.7 mW | 94.68 mW | 64.8 mW (sum) | top-route-7, lane-route-17 |
 | strip own cells | at most 15.1 mW | 20.12 mW | 14.11 mW | top-route-7 |
@@ -57,7 +60,7 @@ release run did not pass.
 | memory clock advance at slow, A / B | within 0.1 ns of each other | 1.022 / 0.593 ns | 1.109 / 1.017 ns | lane-route-17 |
 | memory input hold, slow / fast | at least 0.05 ns | 0.291 / 0.067 ns | 0.259 / 0.091 ns | lane-route-17 |
 | hold cells in bands A / B | | 274 / 253 | 177 / 131 | lane-route-17 |
-| lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.196 / +0.088 ns; make-signoff-4 -0.048 ns setup | lane-route-17 |
+| lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.092 / +0.076 ns (+0.196 / +0.088 ns in lane-route-17) | make-signoff-4 |
 | strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.575 / +0.047 ns | top-route-7 |
 | lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.121 ns; 0.053 ns on the flow's extraction after the ECO's balance | top-route-7 |
 | flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | -0.028 / +0.058 ns; scan outputs now held 0.4 ns inside v2 in the lane's flow | flat-5 |
@@ -136,9 +139,11 @@ Release 1.1 is open. signoff/pending lists each item with its figure.
 
 - make-signoff-4 missed lane setup by 0.048 ns at slow, on a path through
   14 rebuffer cells in a row that repair at placement had left. The flow now
-  removes such chains before the clock tree. The lane built with that change,
-  and the strip on it, have not yet passed a full run, so neither
-  `make signoff` nor `--release` has passed on a commit of release 1.1.
+  removes such chains before the clock tree, and the lane rebuilt with that
+  change passes sign-off, with setup +0.092 ns against the +0.15 ns target.
+  The strip on it and the project's own checks had not finished, so neither
+  `make signoff` on a clean checkout nor `--release` has passed on a commit
+  of release 1.1.
 - The strip's hold was +0.047 ns in top-route-7 against the 0.05 ns target;
   it now repairs hold to 0.08 ns (not yet run).
 - The lane pins were 0.121 ns apart at slow in top-route-7 against
