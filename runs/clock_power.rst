@@ -243,8 +243,20 @@ flow's extraction:
     [INFO FLW-0999] Lane clock pins before balance: 3.440, 3.415, 3.186, 3.189 ns.
     [INFO FLW-0999] Lane clock pins after balance: 3.440, 3.415, 3.393, 3.396 ns, spread 0.047 ns.
 
-The strip's sign-off and the project's own checks of this tree had not
-finished when this record was written, so release 1.1 is not signed off.
+The strip then ended in SIGNOFF PASS: 64.56 mW in all (14.16 mW of own
+cells), setup +0.527 ns, hold +0.080 ns, clock slew 135.1 ps, IR drop
+0.44%. Flat timing passed at all three corners, worst port slack +0.211 ns
+setup and +0.107 ns hold. The clock report put the lane pins 0.075 ns apart
+and the bands 0.073 ns apart at slow, but failed on the lane pins' slew:
+
+::
+
+    clock_report: FAIL (clock pin slew above 150 ps at typ on 2 pins, worst 262.9 ps at lane clk u_lane3/clk in func)
+
+The lane pin balance had chosen ``sg13g2_buf_2`` under the two early pins.
+Sign-off's clock slew check, which reads register pins, gave 135.1 ps. The
+memory hold, power split, ``scan_en`` and hand-off checks had not finished
+when this record was written, so release 1.1 is not signed off.
 The checks added for release 1.1 were seen to fail on bad inputs:
 ``make clock-report-bad`` (a clock gate moved onto the root net fails at
 784.2 ps, and a cut SPEF is refused), ``make lane-memory-hold-bad`` and

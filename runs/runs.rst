@@ -459,10 +459,10 @@ that measures them has run.
      - clock_power.rst
    * - make-signoff-4
      - both
-     - clean checkout, 8 threads, brought forward through three fixes (tap stages, strip reroute gate, rebuffer chains); lane SIGNOFF PASS with its figures recorded
-     - +0.092 (lane)
+     - clean checkout, 8 threads, brought forward through three fixes (tap stages, strip reroute gate, rebuffer chains); SIGNOFF PASS at both levels with figures recorded, flat timing passes, clock report fails on lane pin slew
+     - +0.092 (lane), +0.527 (top)
      - 0.000
-     - +0.076 (lane)
+     - +0.076 (lane), +0.080 (top)
      - 0
      - 0
      - 208,926 (lane)

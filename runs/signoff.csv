@@ -1,19 +1,19 @@
 name,figure,value
 rfi_flagger,bench_latency_cycles,11
 rfi_flagger,bench_msamples_per_s,472.3
-rfi_flagger,cell_area_um2,209404
+rfi_flagger,cell_area_um2,197245
 rfi_flagger,core_area_um2,7.29251e+06
 rfi_flagger,die_area_um2,7.45767e+06
-rfi_flagger,excepted_endpoints,727
+rfi_flagger,excepted_endpoints,731
 rfi_flagger,exceptions,10
-rfi_flagger,hold_slack_ns,0.029462
+rfi_flagger,hold_slack_ns,0.079897
 rfi_flagger,max_delays_ns,8.47
 rfi_flagger,period_ns,8.47
-rfi_flagger,power_mw,94.6849
-rfi_flagger,setup_slack_ns,0.409189
+rfi_flagger,power_mw,64.5553
+rfi_flagger,setup_slack_ns,0.527422
 rfi_flagger,synth_cells,9514
-rfi_flagger,timed_endpoints,8843
-rfi_flagger,wire_length_um,1.05462e+06
+rfi_flagger,timed_endpoints,8845
+rfi_flagger,wire_length_um,1.04731e+06
 rfi_lane,bench_latency_cycles,11
 rfi_lane,bench_msamples_per_s,472.3
 rfi_lane,cell_area_um2,208926

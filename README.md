@@ -21,10 +21,12 @@ are as at release 1.0. The development runs of release 1.1 meet its power,
 clock slew and memory clock targets, but release 1.1 is **not yet signed
 off**. Its release run (make-signoff-4) first missed setup in the lane by
 0.048 ns, on a chain of rebuffer cells that the flow now removes. Rebuilt
-with that change, the lane ends in **SIGNOFF PASS** (12.60 mW, setup
-+0.092 ns, hold +0.076 ns), below the +0.15 ns setup margin that release
-1.1 asks for. The strip's sign-off and the project's own checks on that
-lane had not finished when this was written (Open items). The RTL is
+0.048 ns, on a chain of rebuffer cells that the flow now removes. Rebuilt
+with that change, both levels end in **SIGNOFF PASS** (lane 12.60 mW, strip
+64.56 mW) and flat timing passes at all three corners, but the lane's setup
+margin (+0.092 ns) falls short of +0.15 ns, and the clock report finds
+262.9 ps at a lane clock pin, where the ECO's lane pin balance chose too weak
+a buffer (Open items). The RTL is
 frozen at commit 92a267a.
 
 ## Releases
@@ -35,7 +37,7 @@ commit.
 | release | commit | closing run | lane power | strip power | lane setup / hold | strip setup / hold | flat timing, worst port slack |
 |---|---|---|---|---|---|---|---|
 | 1.0 | fcf3d9c | make-signoff-2 (clean checkout of 6157fad, which fcf3d9c extends by its record only), repeated on fcf3d9c by make-signoff-3 | 18.64 mW | 94.68 mW | +0.216 / +0.067 ns | +0.409 / +0.029 ns | +0.083 / +0.072 ns (flat-3, slow and fast; flat-6 adds typical) |
-| 1.1 | not released | make-signoff-4: lane SIGNOFF PASS after the chain fix, strip not finished | 12.60 mW (make-signoff-4) | 64.8 mW, sum of 14.11 mW (top-route-7) and 4 x 12.67 mW | +0.092 / +0.076 ns (make-signoff-4) | +0.575 / +0.047 ns (top-route-7) | -0.028 / +0.058 ns (flat-5) |
+| 1.1 | not released | make-signoff-4: SIGNOFF PASS at both levels, clock report fails | 12.60 mW | 64.56 mW | +0.092 / +0.076 ns | +0.527 / +0.080 ns | +0.211 / +0.107 ns (three corners) |
 
 ## Targets and results
 
@@ -53,17 +55,17 @@ release run did not pass.
 | latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | lane-route-17 sign-off |
 | lane power, workload | at most 14.9 mW | 18.64 mW | 12.60 mW | make-signoff-4 sign-off |
 | lane clock network | at most 4.3 mW | 8.83 mW | 2.96 mW | lane-route-17 |
-| strip power | at most 75.7 mW | 94.68 mW | 64.8 mW (sum) | top-route-7, lane-route-17 |
-| strip own cells | at most 15.1 mW | 20.12 mW | 14.11 mW | top-route-7 |
+| strip power | at most 75.7 mW | 94.68 mW | 64.56 mW | make-signoff-4 sign-off |
+| strip own cells | at most 15.1 mW | 20.12 mW | 14.16 mW (64.56 less 4 x 12.60) | make-signoff-4 |
 | strip own clock network | at most 5.3 mW | 10.69 mW | 4.71 mW | top-route-7 |
-| clock pin slew at typical, every kind | at most 150 ps | 206.6 ps (lane clock gate) | 117.5 ps (strip register); lane 75.0 register, 36.0 gate, 34.5 memory | top-route-7, lane-route-17 |
-| memory clock advance at slow, A / B | within 0.1 ns of each other | 1.022 / 0.593 ns | 1.109 / 1.017 ns | lane-route-17 |
+| clock pin slew at typical, every kind | at most 150 ps | 206.6 ps (lane clock gate) | 262.9 ps at `u_lane3/clk` (missed); lane 74.4 register, 37.0 gate, 34.7 memory; strip register 135.1 | make-signoff-4 (`make clock-report`) |
+| memory clock advance at slow, A less B | at most 0.1 ns | +0.429 ns | +0.073 ns (+0.092 ns in lane-route-17) | make-signoff-4 (`make clock-report`) |
 | memory input hold, slow / fast | at least 0.05 ns | 0.291 / 0.067 ns | 0.259 / 0.091 ns | lane-route-17 |
 | hold cells in bands A / B | | 274 / 253 | 177 / 131 | lane-route-17 |
 | lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.092 / +0.076 ns (+0.196 / +0.088 ns in lane-route-17) | make-signoff-4 |
-| strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.575 / +0.047 ns | top-route-7 |
-| lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.121 ns; 0.053 ns on the flow's extraction after the ECO's balance | top-route-7 |
-| flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | -0.028 / +0.058 ns; scan outputs now held 0.4 ns inside v2 in the lane's flow | flat-5 |
+| strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.527 / +0.080 ns | make-signoff-4 |
+| lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.075 ns | make-signoff-4 (`make clock-report`) |
+| flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | +0.211 / +0.107 ns | make-signoff-4 (`make flat-timing`) |
 | lane utilization, routed | 52% +/- 1 | 52.3% | 51.8% | lane-route-17 |
 | lane outline | die area 1,570,000 to 1,600,000 um2 | 1,585,365 um2 | 1,585,365 um2 | lane-route-17 sign-off |
 | strip outline | 5:1, die area 7,390,000 to 7,530,000 um2 | 7,457,673 um2 | 7,457,673 um2 | top-route-7 sign-off |
@@ -137,23 +139,18 @@ Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 Release 1.1 is open. signoff/pending lists each item with its figure.
 
-- make-signoff-4 missed lane setup by 0.048 ns at slow, on a path through
-  14 rebuffer cells in a row that repair at placement had left. The flow now
-  removes such chains before the clock tree, and the lane rebuilt with that
-  change passes sign-off, with setup +0.092 ns against the +0.15 ns target.
-  The strip on it and the project's own checks had not finished, so neither
-  `make signoff` on a clean checkout nor `--release` has passed on a commit
-  of release 1.1.
-- The strip's hold was +0.047 ns in top-route-7 against the 0.05 ns target;
-  it now repairs hold to 0.08 ns (not yet run).
-- The lane pins were 0.121 ns apart at slow in top-route-7 against
-  0.114 ns. The ECO now resizes the buffers under the early pins, which gave
-  0.053 ns on the flow's extraction in a trial, not yet through sign-off.
-- flat-5 missed by 0.028 ns at `u_lane3` `scan_out[3]`. The lane's flow now
-  holds the scan outputs 0.4 ns inside budget v2 (v2 unchanged), not yet
-  timed flat.
-- The bands' memory clocks lead 0.092 ns apart at slow in lane-route-17,
-  against at most 0.1 ns, after the ECO's balance on the flow's extraction.
+- Release 1.1 has not passed `make signoff` on a clean checkout of one of
+  its commits. make-signoff-4 was one tree checked out clean and brought
+  forward through three fixes, each stage redone where its inputs changed.
+  Both levels passed sign-off there and flat timing passed, but the clock
+  report failed, and the memory hold, power split, `scan_en` and hand-off
+  checks had not finished when this landed.
+- The ECO's lane pin balance put `sg13g2_buf_2` under the two early lane
+  pins, which left 262.9 ps of slew at `u_lane3/clk` at typical. Sign-off's
+  clock slew check reads the register pins (135.1 ps). The balance must keep
+  to `buf_4` or judge slew as it resizes.
+- The lane's setup margin is +0.092 ns at slow against +0.15 ns, on the cone
+  from `window_first[0]` into the window registers.
 - The flat timing script judges the lane ports only. In flat-5 the whole
   design read -0.079 ns of hold at fast at the strip input `bf_data[30]`,
   whose budget the flat session counts from an arrival 0.41 ns earlier than
