@@ -453,14 +453,11 @@ from the routed lane database and gives every pin in R0 and in MY.
 
 The items below are open. None of them fails a check.
 
-* Release 1.1 is not yet signed off. Its release run (make-signoff-4)
-  missed setup in the lane by 0.048 ns on a path through a chain of 14
-  rebuffer cells, which the flow now removes before the clock tree. The
-  lane and strip built with that change have not yet passed a full run.
-* The strip's hold was +0.047 ns in top-route-7, against the 0.05 ns
-  target, before its repair margin was raised to 0.08 ns.
-* Band A's memory clocks lead by 1.109 ns and band B's by 1.017 ns at slow
-  in lane-route-17, 0.092 ns apart, against at most 0.1 ns.
+* Release 1.1 is not yet signed off. In make-signoff-4 both levels pass
+  sign-off and flat timing passes at three corners, but the lane clock pins
+  of ``u_lane2`` and ``u_lane3`` see up to 262.9 ps of slew at typical,
+  because the ECO's lane pin balance chose ``sg13g2_buf_2`` under them, and
+  the lane's setup margin is +0.092 ns against +0.15 ns.
 * The flat timing script judges the lane ports only. The whole design read
   -0.079 ns of hold at fast at the strip input ``bf_data[30]`` in flat-5,
   where the flat session counts the input budget from a clock arrival

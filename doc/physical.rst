@@ -656,8 +656,12 @@ strip's incremental reroutes finish and read their congestion report. Its
 lane then missed setup by 0.048 ns at the slow corner, on a path through 14
 rebuffer cells in a row that repair at placement had left (1.6 ns), where
 every other check of the lane passed. Such chains are now removed before
-the clock tree. A lane build with that change and a full strip run on it
-are still to come, so release 1.1 is not yet signed off.
+the clock tree. Rebuilt with that change, both levels ended in SIGNOFF
+PASS (lane 12.60 mW, setup +0.092 ns; strip 64.56 mW, hold +0.080 ns), flat
+timing passed at all three corners and the lane pins stood 0.075 ns apart.
+The clock report then failed at 262.9 ps on ``u_lane3/clk``, because the
+lane pin balance of section 5.5 chose ``buf_2`` under the early pins, so
+release 1.1 is not yet signed off (runs/clock_power.rst).
 
 6. Timing budgets
 =================
