@@ -7,9 +7,11 @@
 # Setup is repaired 0.10 ns past zero under a late derate of 1.11 in place
 # of the SDC's 1.05, for the gap between the flow's extraction and sign-off's.
 # A driver above 85% of its capacitance limit is buffered: sign-off's slow
-# extraction reads up to 11% more.
+# extraction reads up to 11% more. A logic driver on a path under the margin
+# whose output slew exceeds 0.35 ns at slow gets a buf_4 at its pin.
 ECO_SETTINGS := RFI_ECO_SETUP_MARGIN=0.20 RFI_ECO_LATE_DERATE=1.11 RFI_ECO_SDC_LATE_DERATE=1.05 \
-	RFI_ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 RFI_ECO_LOAD_BUFFER=sg13g2_buf_8 RFI_ECO_CAP_RESERVE=0.85
+	RFI_ECO_HOLD_CELL=sg13g2_dlygate4sd3_1 RFI_ECO_LOAD_BUFFER=sg13g2_buf_8 RFI_ECO_CAP_RESERVE=0.85 \
+	RFI_ECO_WEAK_SLEW=0.35 RFI_ECO_WEAK_BUFFER=sg13g2_buf_4
 
 # The repair pass buffers and resizes from the routed database into its own
 # variant, and the sizing pass resizes on the repair pass's extracted result

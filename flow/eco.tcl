@@ -8,7 +8,7 @@ source $::env(RFI_FLOW)/stage_timing.tcl
 set start_time [clock seconds]
 
 foreach name {RFI_ECO_SOURCE RFI_ECO_PASS RFI_ECO_SETUP_MARGIN RFI_ECO_LATE_DERATE RFI_ECO_SDC_LATE_DERATE
-              RFI_ECO_HOLD_CELL RFI_ECO_LOAD_BUFFER RFI_ECO_CAP_RESERVE SLOW_LIB_FILES
+              RFI_ECO_HOLD_CELL RFI_ECO_LOAD_BUFFER RFI_ECO_CAP_RESERVE RFI_ECO_WEAK_SLEW RFI_ECO_WEAK_BUFFER SLOW_LIB_FILES
               HOLD_SLACK_MARGIN FILL_CELLS RCX_RULES} {
   if {![env_var_exists_and_non_empty $name]} {
     utl::error FLW 960 "ECO setting $name is not set"
@@ -51,7 +51,7 @@ if {[file exists $::env(PLATFORM_DIR)/derate.tcl]} {
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-foreach name {RFI_ECO_HOLD_CELL RFI_ECO_LOAD_BUFFER} {
+foreach name {RFI_ECO_HOLD_CELL RFI_ECO_LOAD_BUFFER RFI_ECO_WEAK_BUFFER} {
   if {[[ord::get_db] findMaster $::env($name)] eq "NULL"} {
     utl::error FLW 973 "$name: no cell $::env($name) in the library"
   }
@@ -268,11 +268,53 @@ utl::info FLW 976 "Drivers above [expr {round(100 * $reserve_fraction)}]% of the
 # capacitance than this one, and its long paths 6% more delay, so setup is
 # repaired under a larger late derate and the SDC's is put back after.
 log_cmd set_timing_derate -late $::env(RFI_ECO_LATE_DERATE)
+
+# A logic gate of the smallest size on a long wire is the slowest stage of
+# the lane's worst paths (an o21ai_1 on 35 fF took 0.51 ns, and its slew
+# 0.48 ns of setup time, in make-signoff-4), and repair_timing neither
+# resizes it (the kit has no larger o21ai) nor buffers it (RSZ-0075, seen
+# in lane-eco-2). In the repair pass each logic driver on a path under the
+# setup margin whose output slew exceeds RFI_ECO_WEAK_SLEW at slow gets a
+# buffer at its pin, which takes the whole net.
+set weak {}
 if {$pass eq "repair"} {
-  log_cmd repair_timing -setup -setup_margin $::env(RFI_ECO_SETUP_MARGIN) -repair_tns 100 -verbose
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 5000 -endpoint_path_count 1 \
+                  -slack_max $::env(RFI_ECO_SETUP_MARGIN)] {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set db_pin [sta::sta_to_db_pin $pin]
+      if {$db_pin eq "NULL"} continue
+      set master [[$db_pin getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match "sg13g2_buf_*" [$master getName]]} continue
+      if {[[$db_pin getNet] isDoNotTouch]} continue
+      set slew [tcl::mathfunc::max [get_property $pin slew_max_rise] [get_property $pin slew_max_fall]]
+      if {$slew > $::env(RFI_ECO_WEAK_SLEW)} {
+        dict set weak [get_full_name $pin] [list [$master getName] $slew [get_property $path slack]]
+      }
+    }
+  }
+}
+set index 0
+dict for {name entry} $weak {
+  lassign $entry master slew slack
+  set pin [get_pins $name]
+  insert_buffer -buffer_cell $::env(RFI_ECO_WEAK_BUFFER) -net [get_nets -of_objects $pin] \
+    -location [pin_location $pin] -buffer_name eco_weak_$index -net_name eco_weak_net_$index
+  utl::info FLW 977 [format "Weak driver %s (%s), slew %.3f ns, path slack %.3f ns: buffered." $name $master $slew $slack]
+  incr index
+}
+utl::info FLW 978 "Weak drivers on paths under the setup margin buffered: $index."
+
+# Pin swaps are left out. The swapped nets keep their old extraction in this
+# session: in make-signoff-4 the sizing pass counted +0.152 ns at the lane's
+# worst endpoint under the repair derate, with 7 fF less on the net of one
+# swapped gate, and its own extraction afterwards read -0.12 ns there.
+if {$pass eq "repair"} {
+  log_cmd repair_timing -setup -setup_margin $::env(RFI_ECO_SETUP_MARGIN) -repair_tns 100 -verbose -skip_pin_swap
 } else {
   log_cmd repair_timing -setup -setup_margin $::env(RFI_ECO_SETUP_MARGIN) -repair_tns 100 -verbose \
-    -skip_buffering -skip_gate_cloning -skip_buffer_removal
+    -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
 }
 log_cmd set_timing_derate -late $::env(RFI_ECO_SDC_LATE_DERATE)
 

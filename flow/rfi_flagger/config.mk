@@ -80,9 +80,11 @@ export CTS_CLUSTER_DIAMETER      = 100
 export CTS_BUF_DISTANCE          = 300
 export RFI_TAP_DELAY_LIMIT       = 60
 export RFI_TAP_DELAY_COLUMNS     = 8
-# The ECO's repair pass resizes the buffers under the early lane pins
+# The ECO's repair pass delays the early lane pins by resizing the trunk
+# buffers of each lane alone, with no pin above RFI_LANE_PIN_SLEW ns at slow
 export RFI_ECO_CLOCK_TCL         = $(RFI_FLOW)/rfi_flagger/eco_lane_pins.tcl
-export RFI_LANE_PIN_BUFFERS      = sg13g2_buf_4 sg13g2_buf_2
+export RFI_LANE_PIN_BUFFERS      = sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2
+export RFI_LANE_PIN_SLEW         = 0.15
 export RFI_PORT_REPEATER         = sg13g2_buf_8
 export RFI_PORT_REPEATER_STEP    = 400.0
 export SETUP_SLACK_MARGIN        = 0.20
