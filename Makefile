@@ -83,7 +83,7 @@ flat-timing-placed: flat-standin
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --threads 4 --corners slow,typ,fast --out build/flat/run
 
-# A truncated SPEF and a missing lane instance must both fail
+# A truncated SPEF, a missing lane instance and half the period must all fail
 flat-timing-bad: flat-standin
 	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break spef --modes func --corners slow \
 	    --out build/flat/bad_spef > build/flat/bad_spef.log 2>&1; then \
@@ -95,6 +95,11 @@ flat-timing-bad: flat-standin
 	  echo "flat_timing passed without u_lane2"; exit 1; \
 	fi
 	@grep -q "no instance u_lane2" build/flat/bad_lane.log && echo "flat_timing: missing lane instance detected"
+	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break period --modes func --corners slow \
+	    --out build/flat/bad_period > build/flat/bad_period.log 2>&1; then \
+	  echo "flat_timing passed at half the period"; exit 1; \
+	fi
+	@grep -q "negative port slack" build/flat/bad_period.log && echo "flat_timing: negative port slack detected"
 
 # ----------------------------------------------------------------------------
 # Layout pictures of the placed levels

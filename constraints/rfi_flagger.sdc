@@ -68,7 +68,13 @@ set_output_delay {*}$register_clock -min 0.0  $register_outputs
 set_input_delay  {*}$main_clock -max 5.41  [get_ports scan_en]
 set_input_delay  {*}$main_clock -max 4.235 [get_ports {scan_in[*]}]
 set_input_delay  {*}$main_clock -min 0.0   [get_ports {scan_en scan_in[*]}]
-set_output_delay {*}$main_clock -max 4.235 [get_ports {scan_out[*]}]
+# Flat timing counts the scan outputs' budget from the mean of all registers,
+# the lanes' included, which stood 0.20 ns before the strip's own mean in
+# make-signoff-5, and the lane views read 0.18 ns less than flat timing from
+# u_lane3's chain ends to its scan_out pins. There the flat slack was
+# -0.072 ns where the strip's sign-off read +0.308 ns, so the flow keeps
+# 0.4 ns more than the mode constraints give.
+set_output_delay {*}$main_clock -max 4.635 [get_ports {scan_out[*]}]
 set_output_delay {*}$main_clock -min 0.0   [get_ports {scan_out[*]}]
 set_multicycle_path -setup 3 -from [get_ports scan_en]
 # Hold stays on the launching edge, as in shift.
