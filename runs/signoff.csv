@@ -1,30 +1,30 @@
 name,figure,value
 rfi_flagger,bench_latency_cycles,11
 rfi_flagger,bench_msamples_per_s,472.3
-rfi_flagger,cell_area_um2,197245
+rfi_flagger,cell_area_um2,197617
 rfi_flagger,core_area_um2,7.29251e+06
 rfi_flagger,die_area_um2,7.45767e+06
-rfi_flagger,excepted_endpoints,731
+rfi_flagger,excepted_endpoints,727
 rfi_flagger,exceptions,10
-rfi_flagger,hold_slack_ns,0.079897
+rfi_flagger,hold_slack_ns,0.100455
 rfi_flagger,max_delays_ns,8.47
 rfi_flagger,period_ns,8.47
-rfi_flagger,power_mw,64.5553
-rfi_flagger,setup_slack_ns,0.527422
+rfi_flagger,power_mw,64.7118
+rfi_flagger,setup_slack_ns,0.43375
 rfi_flagger,synth_cells,9514
-rfi_flagger,timed_endpoints,8845
-rfi_flagger,wire_length_um,1.04731e+06
+rfi_flagger,timed_endpoints,8843
+rfi_flagger,wire_length_um,1.04542e+06
 rfi_lane,bench_latency_cycles,11
 rfi_lane,bench_msamples_per_s,472.3
-rfi_lane,cell_area_um2,208926
+rfi_lane,cell_area_um2,209973
 rfi_lane,core_area_um2,1.56398e+06
 rfi_lane,die_area_um2,1.58536e+06
 rfi_lane,excepted_endpoints,0
 rfi_lane,exceptions,1
-rfi_lane,hold_slack_ns,0.075521
+rfi_lane,hold_slack_ns,0.071264
 rfi_lane,period_ns,8.47
-rfi_lane,power_mw,12.6008
-rfi_lane,setup_slack_ns,0.092179
+rfi_lane,power_mw,12.6382
+rfi_lane,setup_slack_ns,0.389464
 rfi_lane,synth_cells,7768
 rfi_lane,timed_endpoints,8753
-rfi_lane,wire_length_um,794490
+rfi_lane,wire_length_um,794704
