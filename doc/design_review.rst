@@ -207,8 +207,10 @@ After release 1.0 the clock network of both levels was measured against
 the power it drew (runs/power_1_0.rst). Each item of that work and each
 target of release 1.1 is listed in the table below, with its failing case
 at release 1.0 (make-signoff-3, on the layouts of lane-route-13 and
-top-route-5) and the run that closed it. Release 1.1's release run,
-make-signoff-4, has not passed, so the rows name the development runs.
+top-route-5) and the run that closed it. Release 1.1's figures come from
+its release runs, the lane of make-signoff-5 and the strip of
+make-signoff-6 (runs/make_signoff_5.rst); rows R29 to R31 are the findings
+of those runs and of make-signoff-4.
 
 .. list-table::
    :header-rows: 1
@@ -237,7 +239,7 @@ make-signoff-4, has not passed, so the rows name the development runs.
      - Buffers sized for their loads, clusters of 8 within 100 um, buffers
        every 200 um, no dummy loads (physical implementation plan, section
        5.2).
-     - lane-route-17, 431 tree buffers (264 ``buf_4``, 167 ``buf_8``), 29 delay buffers, no load cells, 2.96 mW
+     - make-signoff-5: 431 tree buffers (264 ``buf_4``, 167 ``buf_8``), 29 delay buffers, no load cells, 2.94 mW
    * - R18
      - The prefetch gate's clock pin saw 206.6 ps at typical, on a leaf
        net that crossed the memory column. Clock gates were left out of
@@ -246,7 +248,7 @@ make-signoff-4, has not passed, so the rows name the development runs.
      - Gates share a leaf with at most one neighbour within 40 um and fall
        under the far-sink rule. The clock report judges every clock pin by
        kind at 150 ps.
-     - lane-route-17, 36.0 ps at the worst gate; ``make clock-report-bad`` (a gate moved onto
+     - make-signoff-5, 37.0 ps at the worst gate; ``make clock-report-bad`` (a gate moved onto
        the root net fails at 784.2 ps)
    * - R19
      - The memory clocks were taken from the outputs of the tree's
@@ -254,14 +256,14 @@ make-signoff-4, has not passed, so the rows name the development runs.
      - medium
      - Repeaters from the ``clk`` port, small delay stages at the band and
        one small stage a memory pin (section 5.3).
-     - lane-route-17, 17 stages of which 7 ``buf_2`` and 4 pin stages, 0.17 mW
+     - make-signoff-5, 17 stages of which 7 ``buf_2`` and 4 pin stages, 0.17 mW
    * - R20
      - The strip's register taps held 392 ``buf_16`` tree buffers
        (9.24 mW) and 99 ``buf_2`` chain stages.
      - high
      - The tap trees take the lane's settings, and the chain length
        follows the new lane views.
-     - top-route-7, 274 tree buffers (4.71 mW of own clock network), 108 chain stages
+     - make-signoff-6, 278 tree buffers (4.70 mW of own clock network), 100 chain stages
    * - R21
      - The lane views' insertion delay, the lane's mean and the port
        registers' arrival were not recorded for each lane build, and flat
@@ -273,30 +275,30 @@ make-signoff-4, has not passed, so the rows name the development runs.
      - Each lane build that goes into the strip is recorded and timed flat
        at three corners (section 6.2). The lane's flow holds the scan
        outputs 0.4 ns inside v2, and v2 is unchanged.
-     - flat-4, flat-5, flat-6 (release 1.0 at typical); the lane with the tighter scan outputs has not yet been timed flat, so this row stays open
+     - flat-4, flat-5, flat-6 (release 1.0 at typical), make-signoff-5 and 6 at three corners (physical implementation plan, section 6.2); +0.330 ns at the scan outputs of ``u_lane3`` in make-signoff-6
    * - R22
      - The clock report and the memory hold report read the flow's single
        SPEF with no derates and the stage constraints, so they differed
        from sign-off's timing.
      - medium
      - Both read sign-off's SPEF of each corner and the mode constraints.
-     - ``make clock-report``, ``make lane-memory-hold`` and their bad cases
+     - ``make clock-report``, ``make lane-memory-hold`` and their bad cases, in make-signoff-5 and 6
    * - R23
      - Lane power 18.64 mW, of which 8.83 mW in the clock network.
      - target
      - R17 to R19
-     - lane-route-17, 12.67 mW and 2.96 mW
+     - make-signoff-5, 12.64 mW and 2.94 mW
    * - R24
      - Strip power 94.68 mW, own cells 20.12 mW, own clock network
        10.69 mW.
      - target
      - R17, R20
-     - top-route-7, 14.11 mW own and 4.71 mW own clock; 64.8 mW in all as the sum with four lanes of lane-route-17
+     - make-signoff-6, 64.71 mW in all, 14.16 mW own and 4.70 mW own clock
    * - R25
      - 206.6 ps at a clock gate's clock pin at typical (R18).
      - target
      - R18
-     - lane-route-17 (75.0 ps), top-route-7 (117.5 ps)
+     - make-signoff-5 (lane, 74.5 ps at a register), make-signoff-6 (strip, 133.8 ps at a lockup latch, 80.2 ps at a lane pin); R29
    * - R26
      - Band A led by 1.022 ns and band B by 0.593 ns at slow, with 253
        hold cells in band B and 0.067 ns of hold at its memory inputs at
@@ -304,7 +306,7 @@ make-signoff-4, has not passed, so the rows name the development runs.
        B's in lane-route-16.
      - target
      - The ECO balances the bands on the routed lane (section 5.3).
-     - lane-route-17: 1.109 and 1.017 ns, 0.092 ns apart; 131 hold cells in band B; memory input hold 0.091 ns at fast
+     - make-signoff-5: 1.051 and 0.963 ns, 0.088 ns apart; 132 hold cells in band B; memory input hold 0.200 ns at slow and 0.075 ns at fast
    * - R27
      - Strip hold 0.029 ns, a removal check in shift at fast; lane pins
        0.134 ns apart at slow on sign-off's extraction; flat timing not run
@@ -312,11 +314,45 @@ make-signoff-4, has not passed, so the rows name the development runs.
      - target
      - Hold repaired to 0.08 ns at both levels; the ECO resizes the buffers
        under the early lane pins; flat timing at three corners.
-     - open: top-route-7 held +0.047 ns and 0.121 ns between the lane pins before the fixes; flat-5 -0.028 ns
+     - make-signoff-6: strip hold +0.100 ns in every mode and corner, lane pins 0.047 ns apart at slow; flat timing +0.330 / +0.118 ns at three corners (R31)
    * - R28
      - The smaller tree left the routed lane at 50.4% on its fixed outline
        (lane-route-14), below the 51% to 53% that it is held to.
      - target
      - 82 sets of spare gates for metal-only changes on a 100 um grid
        (section 5.4).
-     - lane-route-17, 51.8%
+     - make-signoff-5, 51.8%
+   * - R29
+     - The ECO's lane pin balance resized only the buffer under each early
+       pin, and chose ``sg13g2_buf_2``: 262.9 ps at ``u_lane3/clk`` at
+       typical in make-signoff-4, which sign-off's own slew check, reading
+       register pins only, did not see.
+     - high
+     - The balance resizes the trunk buffers that clock one lane alone,
+       step by step, and refuses a resize that puts more than 0.15 ns of
+       slew at slow on a pin of the nets at the buffer (physical
+       implementation plan, section 5.5).
+     - make-signoff-6: 80.2 ps at the worst lane pin at typical, pins
+       0.047 ns apart at slow; ``make clock-report`` judges lane pins
+   * - R30
+     - The lane's setup margin was +0.092 ns in make-signoff-4, against the
+       +0.15 ns target. Two ``o21ai_1`` on long wires took 1.1 ns of the
+       path and 0.48 ns of setup time, and the ECO's sizing pass counted
+       gains from pin swaps that rerouting took back (+0.152 ns counted,
+       -0.12 ns after its own extraction, under the repair derate).
+     - target
+     - The ECO's repair pass buffers each logic driver on a path under the
+       setup margin whose output slew exceeds 0.35 ns at slow, and neither
+       pass swaps pins (section 5.7).
+     - lane-eco-2 and make-signoff-5: lane setup +0.389 ns
+   * - R31
+     - The flat timing check printed a negative port slack and passed:
+       -0.072 ns at the scan outputs of ``u_lane3`` in make-signoff-5, which
+       the hand-off manifest caught. The flat session counts the strip's
+       scan output budget from a lane register 0.20 ns before the strip
+       register that the strip's sign-off counts from.
+     - high
+     - The check fails on any negative port slack. The strip's flow keeps
+       its scan outputs 0.4 ns inside the mode budget, as the lane's does.
+     - ``make flat-timing-bad`` (half the period fails with negative port
+       slack); make-signoff-6, +0.330 ns

@@ -169,11 +169,11 @@ register file and its synchronizers. The two clocks are asynchronous and
 meet only in the configuration handshake.
 
 The insertion delay and skew at the pins are listed in the table below, at
-the slow corner, from the clock report on sign-off's parasitics of
-top-route-7, derates included (``make clock-report-top``). Arrivals count
-from the ``clk`` pin. top-route-7 was built before the ECO that balances the
-lane pins, which brought them within 0.053 ns of each other on the flow's
-extraction in a trial on the same database.
+the slow corner, from the clock report on sign-off's parasitics of the
+release 1.1 strip (make-signoff-6), derates included (``make
+clock-report-top``). Arrivals count from the ``clk`` pin. The ECO of the
+strip balances the lane pins on the routed database by resizing the trunk
+buffers of each lane, with no lane pin above 150 ps of slew at typical.
 
 .. list-table::
    :header-rows: 1
@@ -185,23 +185,29 @@ extraction in a trial on the same database.
      - skew (ns)
    * - ``clk``
      - ``clk`` pins of ``u_lane0`` to ``u_lane3``
-     - 3.388 to 3.509
-     - 0.121 between the pins
+     - 3.556 to 3.603
+     - 0.047 between the pins
    * - ``clk``
      - port registers of the strip
-     - 6.131 (mean)
-     - 0.221
+     - 5.951 (mean)
+     - 0.304
    * - ``reg_clk``
      - port registers of the register file
-     - 0.915 (mean)
-     - 0.099
+     - 0.946 (mean)
+     - 0.092
 
-Inside each lane, ``clk`` reaches the registers 2.035 to 2.857 ns after
-the lane's ``clk`` pin at slow in lane-route-17, 2.395 ns on the mean, and the lane's
-port registers 2.322 ns on the mean. The lane's timing views give
-0.927 and 2.365 ns as the minimum and maximum clock tree path. The strip's
-registers are balanced to the latest of them, and the lane's port budgets
-count from the mean (physical implementation plan, section 6.2).
+At the typical corner the lane pins stand 0.023 ns apart and at the fast
+corner 0.016 ns. The worst clock pin slew at typical is 80.2 ps at a lane
+pin, 108.9 ps at a port register and 133.8 ps at the clock input of a scan
+lockup latch.
+
+Inside each lane, ``clk`` reaches the registers 2.012 to 2.804 ns after
+the lane's ``clk`` pin at slow (make-signoff-5), 2.352 ns on the mean, and
+the lane's port registers 2.311 ns on the mean (2.069 to 2.782 ns). The
+lane's timing views give 0.937 and 2.321 ns as the minimum and maximum
+clock tree path. The strip's registers are balanced to the latest of them,
+and the lane's port budgets count from the mean (physical implementation
+plan, section 6.2).
 
 5. Resets
 =========
@@ -453,15 +459,15 @@ from the routed lane database and gives every pin in R0 and in MY.
 
 The items below are open. None of them fails a check.
 
-* Release 1.1 is not yet signed off. In make-signoff-4 both levels pass
-  sign-off and flat timing passes at three corners, but the lane clock pins
-  of ``u_lane2`` and ``u_lane3`` see up to 262.9 ps of slew at typical,
-  because the ECO's lane pin balance chose ``sg13g2_buf_2`` under them, and
-  the lane's setup margin is +0.092 ns against +0.15 ns.
-* The flat timing script judges the lane ports only. The whole design read
-  -0.079 ns of hold at fast at the strip input ``bf_data[30]`` in flat-5,
-  where the flat session counts the input budget from a clock arrival
-  0.41 ns earlier than the strip's own sign-off does.
+* The flat timing script judges the lane ports only. The flat session
+  counts the strip's own port budgets from the register at the mean
+  arrival of all registers, the lanes' included, which stands earlier than
+  the strip register that the strip's sign-off counts from (0.20 ns at slow
+  in make-signoff-5). The whole design read -0.079 ns of hold at fast at the
+  strip input ``bf_data[30]`` in flat-5 for that reason; in make-signoff-6
+  its worst hold is +0.007 ns at fast, and the scan outputs of ``u_lane3``,
+  which cross a lane port and missed by 0.072 ns in make-signoff-5, are held
+  0.4 ns inside their budget by the strip's flow.
 * The memory layout of the kit holds 256 Metal1 pin shapes off the 5 nm
   grid in every memory, which the DRC deck of the kit marks wherever it
   reads the memory whole. The strip DRC of top-route-2 found 16,384 such

@@ -528,9 +528,19 @@ small buffer (``buf_2``, 0.085 ns a stage at slow). ``reg_clk`` serves only
 the register file and its synchronizers, with a tree of its own.
 
 Routing breaks part of the trunk's symmetry, because the root segment and
-the west branches share the band. The ECO's repair pass therefore resizes
-the buffer under each early lane pin to the ``buf_4`` or ``buf_2`` that
-brings the pin closest to the latest one (flow/rfi_flagger/eco_lane_pins.tcl).
+the west branches share the band: in make-signoff-4 the east pair of lane
+pins stood 0.25 ns before the west pair at slow on the flow's extraction.
+The ECO's repair pass therefore delays each early lane pin by resizing the
+trunk buffers that clock that lane alone, the three of its leaf chain and
+the one under its pin, among ``buf_8``, ``buf_4`` and ``buf_2``
+(flow/rfi_flagger/eco_lane_pins.tcl). Each step takes the resize that
+brings the pin closest to the latest one, and a resize is refused where a
+pin of a net that the buffer drives or loads would see more than 0.15 ns of
+slew at slow. The first rule, which resized only the buffer under the pin,
+chose ``buf_2`` there and left 262.9 ps at ``u_lane3/clk`` at typical in
+make-signoff-4; the bounded rule gave 0.041 ns of spread with at most
+0.118 ns at the lane pins at slow on the same layout (runs/clock_power.rst,
+section 8).
 
 5.6 Measured
 ------------
@@ -539,10 +549,9 @@ The clock report (``make clock-report``) and the memory hold report
 (``make lane-memory-hold``) read the routed databases with sign-off's
 parasitics of each corner and the mode constraints, derates included, as
 sign-off times them. Release 1.0's figures come from make-signoff-3, on the
-layouts of lane-route-13 and top-route-5. Release 1.1's come from the
-development runs lane-route-17 and top-route-7, made with 6 flow threads,
-since make-signoff-4 did not pass (section 5.7). The lane's tree is compared
-in the table below.
+layouts of lane-route-13 and top-route-5. Release 1.1's come from its
+release runs: the lane of make-signoff-5 and the strip of make-signoff-6
+(section 5.7). The lane's tree is compared in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -550,13 +559,13 @@ in the table below.
 
    * - figure
      - release 1.0 (make-signoff-3)
-     - release 1.1 (lane-route-17)
+     - release 1.1 (make-signoff-5)
    * - power on the workload
      - 18.64 mW
-     - 12.67 mW
+     - 12.64 mW
    * - clock network power
      - 8.83 mW
-     - 2.96 mW
+     - 2.94 mW
    * - tree buffers
      - 587 ``buf_16``
      - 264 ``buf_4``, 167 ``buf_8``
@@ -571,28 +580,31 @@ in the table below.
      - 6 ``buf_8`` repeaters, 7 ``buf_2``, 4 ``buf_4`` pin stages
    * - register arrival at slow, min / mean / max
      - 2.163 / 2.422 / 2.711 ns
-     - 2.035 / 2.395 / 2.857 ns
+     - 2.012 / 2.352 / 2.804 ns
+   * - port register arrival at slow, mean
+     - -
+     - 2.311 ns
    * - view's clock tree path at slow, min / max
      - 1.222 / 2.262 ns
-     - 0.927 / 2.365 ns
+     - 0.937 / 2.321 ns
    * - worst clock pin slew at typical: register, clock gate, memory
      - 77.1 / 206.6 / 49.9 ps
-     - 75.0 / 36.0 / 34.5 ps
+     - 74.5 / 37.0 / 34.6 ps
    * - band advance at slow, A / B
      - 1.022 / 0.593 ns
-     - 1.109 / 1.017 ns
+     - 1.051 / 0.963 ns
    * - band advance at fast, A / B
      - 0.408 / 0.211 ns
-     - 0.454 / 0.439 ns
+     - 0.428 / 0.421 ns
    * - hold cells in bands A / B (at memory inputs)
      - 274 (149) / 253 (199)
-     - 177 (51) / 131 (55)
+     - 184 (57) / 132 (56)
    * - worst memory input hold, slow / fast
      - 0.291 / 0.067 ns
-     - 0.259 / 0.091 ns
+     - 0.200 / 0.075 ns
    * - setup / hold at sign-off
      - +0.216 / +0.067 ns
-     - +0.196 / +0.088 ns
+     - +0.389 / +0.071 ns
    * - routed utilization
      - 52.3%
      - 51.8%
@@ -605,44 +617,42 @@ The strip's tree is compared in the table below.
 
    * - figure
      - release 1.0 (make-signoff-3)
-     - release 1.1 (top-route-7)
+     - release 1.1 (make-signoff-6)
    * - own cells, power on the workload
      - 20.12 mW
-     - 14.11 mW
+     - 14.16 mW
    * - own clock network
      - 10.69 mW
-     - 4.71 mW
+     - 4.70 mW
    * - tree buffers
      - 392 ``buf_16``
-     - 164 ``buf_4``, 110 ``buf_8``
+     - 168 ``buf_4``, 110 ``buf_8``
    * - load cells
      - 107
      - none
    * - trunk and register taps
      - 43 ``buf_8``
-     - 43 ``buf_8``
+     - 38 ``buf_8``, 2 ``buf_4``, 3 ``buf_2`` (after the lane pin balance)
    * - tap delay chains
      - 99 ``buf_2`` (16 to 28 a tap)
-     - 108 ``buf_2`` (17 to 30 a tap)
-   * - worst clock pin slew at typical: register, lane pin
-     - 76.4 / 87.9 ps
-     - 117.5 / 81.2 ps
+     - 100 ``buf_2`` (16 to 28 a tap)
+   * - worst clock pin slew at typical: register, port register, lane pin
+     - 76.4 / - / 87.9 ps
+     - 133.8 / 108.9 / 80.2 ps
    * - lane pins at slow, spread
      - 0.134 ns
-     - 0.121 ns
+     - 0.047 ns
    * - ``clk`` port registers at slow, mean / skew
      - 5.57 / 0.224 ns
-     - 6.13 / 0.221 ns
+     - 5.95 / 0.304 ns
    * - setup / hold at sign-off
      - +0.409 / +0.029 ns
-     - +0.575 / +0.047 ns
+     - +0.434 / +0.100 ns
 
-top-route-7 was placed on the views of lane-route-16, whose tree is that of
-lane-route-17, and ran sign-off's layout and timing groups only. Its lane
-pins were balanced on the flow's extraction by the ECO trial of section 5.5
-(0.119 to 0.053 ns), and its hold is the one repaired to 0.05 ns. Neither
-the balance nor the 0.08 ns hold repair has yet passed through a strip run
-of its own (section 5.7).
+The strip's worst register slew, 133.8 ps at typical, is at the clock input
+of a scan lockup latch. The lane's port registers arrive 0.040 ns before
+the mean of all its registers at slow on the mean, but range from 2.069 to
+2.782 ns; section 6.2 gives how far they may move.
 
 5.7 Release run
 ---------------
@@ -654,14 +664,35 @@ stopped with GRT-0116 where its own final report, allowed to finish, showed
 no overflow. The stages now stand in a block of eight columns, and the
 strip's incremental reroutes finish and read their congestion report. Its
 lane then missed setup by 0.048 ns at the slow corner, on a path through 14
-rebuffer cells in a row that repair at placement had left (1.6 ns), where
-every other check of the lane passed. Such chains are now removed before
-the clock tree. Rebuilt with that change, both levels ended in SIGNOFF
-PASS (lane 12.60 mW, setup +0.092 ns; strip 64.56 mW, hold +0.080 ns), flat
-timing passed at all three corners and the lane pins stood 0.075 ns apart.
-The clock report then failed at 262.9 ps on ``u_lane3/clk``, because the
-lane pin balance of section 5.5 chose ``buf_2`` under the early pins, so
-release 1.1 is not yet signed off (runs/clock_power.rst).
+rebuffer cells in a row that repair at placement had left (1.6 ns). Such
+chains are now removed before the clock tree. Rebuilt with that change,
+both levels ended in SIGNOFF PASS, but the lane's setup margin was
++0.092 ns and the clock report failed at 262.9 ps on ``u_lane3/clk``,
+where the first lane pin balance had chosen ``buf_2``.
+
+The lane's worst path then ran through two ``o21ai_1`` gates on long wires
+(0.63 and 0.51 ns at slow), which the kit has no larger size for and which
+repair_timing did not buffer. The ECO's sizing pass had counted the path as
+repaired, with gains from pin swaps that the swapped nets' old extraction
+gave and the new routing did not. The ECO's repair pass now buffers every
+logic driver on a path under its setup margin whose output slew exceeds
+0.35 ns at slow, and neither pass swaps pins (flow/eco.tcl). The lane pin
+balance took the bounded form of section 5.5 (runs/clock_power.rst,
+section 8).
+
+make-signoff-5 rebuilt both levels from a clean checkout with both changes:
+SIGNOFF PASS at both levels, lane setup +0.389 ns, lane pins 0.010 ns apart
+at slow with at most 80.6 ps at typical. Its flat timing read -0.072 ns at
+``u_lane3``'s scan outputs, where the strip's sign-off read +0.308 ns. The
+flat session counts the strip's scan output budget from a lane register
+0.20 ns earlier than the strip register that the strip's sign-off counts
+from, and the lane view read 0.18 ns less than the flat session on that
+path. The strip's flow constraints now keep the scan outputs 0.4 ns inside
+the mode budget, and the flat check, which had printed the miss without
+failing, now fails on any negative port slack. make-signoff-6 rebuilt the
+strip on that tree: SIGNOFF PASS, setup +0.434 ns, hold +0.100 ns, and every
+project check passed, flat timing at +0.330 ns of setup and +0.118 ns of
+hold (runs/make_signoff_5.rst).
 
 6. Timing budgets
 =================
@@ -800,11 +831,25 @@ below (times in ns, slow / fast).
      - 2.322 to 2.829 / 0.932 to 1.142
      - -0.028 / +0.058
      - flat-5
+   * - make-signoff-5 (1.1)
+     - 0.937 to 2.321 / 0.408 to 1.107
+     - 2.352 / 0.947
+     - 2.311 to 2.782 / 0.928 to 1.133
+     - -0.072 / +0.112 on the strip of make-signoff-5; +0.330 / +0.118 on the strip of make-signoff-6
+     - make-signoff-5, make-signoff-6 (three corners each)
 
 The later the port registers stand after the mean, the less the scan
 outputs of ``u_lane3`` keep. After lane-route-16 the lane's flow holds the
-scan outputs 0.4 ns inside v2, and v2 itself is unchanged. No strip built on
-a lane with that setting has yet been timed flat (section 5.7).
+scan outputs 0.4 ns inside v2, and v2 itself is unchanged. The first strip
+built on such a lane (make-signoff-5) still missed by 0.072 ns on the same
+outputs, because the flat session counts the strip's scan output budget
+from a lane register 0.20 ns before the strip register that the strip's own
+sign-off counts from (section 5.7). The strip's flow now also holds its scan
+outputs 0.4 ns inside the mode budget, and make-signoff-6 passed with
++0.330 ns there. On the release lane the port registers stand from 0.283 ns
+before to 0.430 ns after the mean at slow, as on lane-route-16. The 0.4 ns
+that the lane's flow keeps and the scan outputs' flat slack in
+make-signoff-6 (+0.330 ns) together cover that offset.
 
 6.3 Constraint modes
 --------------------

@@ -256,11 +256,69 @@ and the bands 0.073 ns apart at slow, but failed on the lane pins' slew:
 The lane pin balance had chosen ``sg13g2_buf_2`` under the two early pins.
 Sign-off's clock slew check, which reads register pins, gave 135.1 ps. The
 memory hold, power split, ``scan_en`` and hand-off checks had not finished
-when this record was written, so release 1.1 is not signed off.
+when this part of the record was first written. They were run afterwards on
+the same tree, with their bad cases, and all passed: memory input hold
+0.205 / 0.077 ns (slow / fast, worst of both bands), hold cells 184 in band
+A and 132 in band B, lane 12.60 mW with 2.94 mW of clock network, strip
+64.56 mW with 14.15 mW of own cells and 4.72 mW of own clock network.
 The checks added for release 1.1 were seen to fail on bad inputs:
 ``make clock-report-bad`` (a clock gate moved onto the root net fails at
 784.2 ps, and a cut SPEF is refused), ``make lane-memory-hold-bad`` and
 ``make power-split-bad``. The strip's congestion gate was not seen to fail.
 
-The before-and-after figures of the development runs are in the physical
+8. After make-signoff-4: the lane's setup margin and the lane pins
+=================================================================
+
+The lane's worst path at sign-off (+0.092 ns) ran from ``window_first[0]``
+through 40 cells to ``u_window.window[230]``. Two stages took most of what
+was lost: ``_08826_``, an ``o21ai_1`` on 46.5 fF (0.627 ns, slew 0.726 ns),
+and ``_11504_``, an ``o21ai_1`` 160 um from the register it feeds (35.0 fF,
+0.512 ns, slew 0.566 ns, which cost 0.480 ns of setup time). The kit has no
+larger ``o21ai``. Both ECO passes had counted this endpoint as repaired: the
+sizing pass reported +0.152 ns under the repair derate of 1.11, and its own
+extraction afterwards read -0.12 ns on the same path under the same derate.
+A session that repeated the sizing pass on the repair pass's result showed
+the gap. After its 7 resizes (none on the path) and 12 pin swaps, the net
+of ``_08826_`` read 35 fF in the session against 42 fF before, and the path
++0.196 ns. Swapped nets keep their old extraction in the session, and once
+they were routed and extracted again the net read 42 fF on the flow's
+extraction and 46.5 fF on sign-off's.
+
+Two trials ran the lane's ECO again on make-signoff-4's routed lane, each
+into a variant of its own, with 6 threads:
+
+* lane-eco-1 left pin swaps out of both passes. Its repair pass resized 77
+  cells and inserted no buffer: repair_timing's buffering failed on the
+  path's drivers (1,001 RSZ-0075 warnings, ``makeBufferedNet failed``). The
+  run then stopped at the end of its repair pass with a Tcl error, because
+  the ECO script was edited for the next trial while the run was reading
+  it, and gave no figures.
+* lane-eco-2 also gave a ``buf_4`` to each logic driver on a path under
+  the setup margin whose output slew exceeds 0.35 ns at slow, at its pin:
+  47 drivers, among them ``_08826_`` and ``_11504_``. The sizing pass then
+  started at -0.027 ns under the repair derate, against -0.126 ns in
+  make-signoff-4, and the ECO's extraction read +0.409 ns at slow (+0.365 ns
+  in make-signoff-4). Sign-off's slack, clocks and electrical groups on the
+  result passed, with setup +0.389 ns and hold +0.071 ns.
+
+The lane pin balance now resizes every trunk buffer that clocks one lane
+alone (the three leaf-chain buffers and the buffer under the pin) among
+``buf_8``, ``buf_4`` and ``buf_2``, one step at a time, and refuses a
+resize that puts more than 0.15 ns of slew at slow on a pin of a net that
+the buffer drives or loads. Run in a session on make-signoff-4's routed
+strip, with its extraction and both corners as the ECO loads them, it gave:
+
+::
+
+    [INFO FLW-0999] Lane clock pins before balance: 3.440, 3.415, 3.186, 3.189 ns.
+    [INFO FLW-0999] Lane clock pins after balance: 3.440, 3.415, 3.434, 3.399 ns, spread 0.041 ns; slew 0.116, 0.116, 0.118, 0.117 ns.
+
+With a bound of 0.20 ns the spread was 0.026 ns, with 0.200 ns on a leaf
+chain net, so the bound stays at 0.15 ns. Both changes went into the flow
+together (physical implementation plan, sections 5.5 and 5.7), and
+make-signoff-5 rebuilt both levels with them. Its flat timing then missed
+at ``u_lane3``'s scan outputs, and make-signoff-6 rebuilt the strip with
+its scan outputs held 0.4 ns inside (runs/make_signoff_5.rst).
+
+The before-and-after figures of the release are in the physical
 implementation plan, section 5.6.

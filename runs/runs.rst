@@ -467,3 +467,43 @@ that measures them has run.
      - 0
      - 208,926 (lane)
      - clock_power.rst
+   * - lane-eco-1
+     - lane
+     - ECO of make-signoff-4's routed lane without pin swaps; no buffer inserted (RSZ-0075), stopped at the end of its repair pass because its script was edited while it ran
+     -
+     -
+     -
+     -
+     -
+     -
+     - clock_power.rst
+   * - lane-eco-2
+     - lane
+     - ECO of make-signoff-4's routed lane with the slow logic drivers buffered and no pin swaps; sign-off's slack, clocks and electrical groups only
+     - +0.389
+     - 0.000
+     - +0.071
+     -
+     -
+     -
+     - clock_power.rst
+   * - make-signoff-5
+     - both
+     - clean checkout of 113deb7, 8 threads, figures recorded; SIGNOFF PASS at both levels, clock report passes; hand-off fails on flat timing (-0.072 ns at ``u_lane3`` ``scan_out``), which the flat check had not failed on
+     - +0.389 (lane), +0.308 (top)
+     - 0.000
+     - +0.071 (lane), +0.101 (top)
+     - 0
+     - 0
+     - 209,973 (lane)
+     - make_signoff_5.rst
+   * - make-signoff-6
+     - top
+     - make-signoff-5 brought forward to da71251 (strip scan outputs 0.4 ns inside, flat check fails on negative slack); strip rebuilt, SIGNOFF PASS recorded, every project check passes, flat timing +0.330 / +0.118 ns
+     - +0.434
+     - 0.000
+     - +0.100
+     - 0
+     - 0
+     - 197,617
+     - make_signoff_5.rst
