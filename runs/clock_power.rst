@@ -267,7 +267,7 @@ The checks added for release 1.1 were seen to fail on bad inputs:
 ``make power-split-bad``. The strip's congestion gate was not seen to fail.
 
 8. After make-signoff-4: the lane's setup margin and the lane pins
-=================================================================
+==================================================================
 
 The lane's worst path at sign-off (+0.092 ns) ran from ``window_first[0]``
 through 40 cells to ``u_window.window[230]``. Two stages took most of what

@@ -235,4 +235,21 @@ figures of make-signoff-5 and 6. The lock check is not applicable in a
 tree outside the project's folder; ``signoff lock`` in the project passed
 (10 locked files unchanged, no pending row off the locked list).
 
-make-signoff-7 had not finished when this record was written.
+make-signoff-7 (``make signoff JOBS=8`` on a fresh clone of 20ecf4a, empty
+build folder and HOME) ended with exit 0 after 7,342 s:
+
+::
+
+    SIGNOFF PASS rfi_lane: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+    SIGNOFF PASS rfi_flagger: 30 passed; not applicable: lock, frozen, rebuilt, faults
+
+and every project check of section 2 passed again, the hand-off and its
+bad case included. Both runs passed their record check, and every sign-off
+figure equals that of make-signoff-5 (lane: 12.638 mW, setup +0.389 ns,
+hold +0.071 ns) and make-signoff-6 (strip: 64.712 mW, setup +0.434 ns,
+hold +0.100 ns).
+
+6. Not run
+==========
+
+The kit's extra DRC rules on the strip, as at release 1.0.

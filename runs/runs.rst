@@ -507,3 +507,13 @@ that measures them has run.
      - 0
      - 197,617
      - make_signoff_5.rst
+   * - make-signoff-7
+     - both
+     - ``make signoff JOBS=8`` on a clean checkout of 20ecf4a, empty HOME; SIGNOFF PASS at both levels with the record check, every project check passes, 7,342 s
+     - +0.389 (lane), +0.434 (top)
+     - 0.000
+     - +0.071 (lane), +0.100 (top)
+     - 0
+     - 0
+     - 209,973 (lane)
+     - make_signoff_5.rst
