@@ -160,6 +160,12 @@ samples, each unchanged or replaced by its frequency median, and ``pk_flag``
 the four flags (plan, section 3.6). While ``pk_valid`` is low, ``pk_sof``,
 ``pk_data`` and ``pk_flag`` are 0.
 
+From release 1.2 the sample rule counts a MAD of 0 as one LSB (plan,
+section 3.3). A sample at most k_sample LSB from the median of a window
+whose MAD is 0 is then no longer flagged, replaced or counted in
+``FLAGGED_SAMPLESn``. At the reset ``K_SAMPLE`` of 5.0 that covers
+deviations of 1 to 5 LSB. Every other beat appears as at release 1.1.
+
 2.4 Partition
 -------------
 

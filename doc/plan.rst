@@ -145,11 +145,54 @@ is wrong: in a window of eight 100s, seven 101s and one 140 the MAD is 0.
 
 A sample x of a channel is flagged by the sample rule when
 
-    16 x abs(x - m) > k_sample x MAD
+    16 x abs(x - m) > k_sample x max(MAD, 1)
 
 where m and MAD are those of the window after x was inserted and k_sample is
-the unsigned 4.4 value in ``K_SAMPLE``. With a MAD of 0, every sample that
-differs from the median is flagged.
+the unsigned 4.4 value in ``K_SAMPLE``. The MAD counts as at least one LSB.
+In a window with a MAD of 0 a sample is therefore flagged when
+16 x abs(x - m) > k_sample, which at the reset value of 5.0 takes a
+deviation of 6 or more. At a k_sample of 0 every sample that differs from
+the median is flagged, as before.
+
+The floor is new at release 1.2 (section 9). Without it a MAD of 0 flagged
+every sample that differed from the median at any k_sample, and a window of
+mostly equal values has a MAD of 0. In a window of nine 100s and seven 101s,
+for example, every 101 was flagged. The sample-rule flags of two streams at
+the reset k_sample are listed in the table below, with those that come from
+a window with a MAD of 0. The workload is the testbench's workload case over
+its flagged frames. The dither stream holds a constant power on every
+channel with one LSB added to about seven samples in sixteen, over two
+flagged frames. The figures were counted by the reference models of both
+releases, with ``make eco1-tree`` and then
+``python3 eco/eco1/mad_zero_flags.py --before model --after build/eco1/model
+--workload tests/cases/workload.case``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - stream
+     - samples
+     - flags, 1.1
+     - MAD 0, 1.1
+     - flags, 1.2
+     - MAD 0, 1.2
+   * - workload
+     - 20,480
+     - 737
+     - 280
+     - 703
+     - 246
+   * - dither
+     - 32,768
+     - 12,743
+     - 12,743
+     - 0
+     - 0
+
+The 34 workload flags that the floor removes lie 1 to 4 LSB from the
+median. The 246 that remain lie 6 LSB or more from it, in windows that hold
+a run of held samples or a requantized sub-band.
 
 3.4 Frequency median
 --------------------
@@ -361,3 +404,22 @@ reach through vias. The strip is fed at the west and east ends of every
 TopMetal2 strap, 2 um inside the die edge, which gives 40 points for each
 of VDD and VSS on the 6,106.24 x 1,221.32 um strip (20 straps a net at a
 60 um pitch).
+
+9. Changes
+==========
+
+The releases that changed this specification are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 76
+
+   * - release
+     - section
+     - change
+   * - 1.2
+     - 3.3
+     - The sample rule counts the MAD as at least one LSB. The channel rule,
+       the counters, the latency, the throughput and the register map,
+       ``ID`` included, are unchanged. The change is made in metal only on
+       the routed lane of release 1.1.

@@ -69,9 +69,9 @@ after a few beats.
 1.3 Case files
 --------------
 
-The case runs execute tests/cases/NAME.case, written by the reference model.
-A case starts 400 cycles of ``clk`` after both resets end. The commands are
-listed in the table below.
+The case runs execute tests/cases/NAME.case, written by the reference model,
+or NAME.case in the folder that ``+cases`` names. A case starts 400 cycles of
+``clk`` after both resets end. The commands are listed in the table below.
 
 .. list-table::
    :header-rows: 1
@@ -105,10 +105,13 @@ missing, a line that does not parse, a missing ``E`` and a command after
 
 In ``test=flags`` every channel c holds a constant power p(c), and an
 impulse replaces a sample at most once in 16 time indices of its channel.
+Half of the impulses lie 1 to 24 LSB from p(c), around the sample threshold
+of every ``K_SAMPLE`` used, and the others anywhere in the 12-bit range.
 Every window after warm-up then holds at least 15 copies of p(c), so the
-time median is p(c) and the MAD is 0. The expected results follow from the
-plan (sections 3.1 to 3.6) as listed in the table below, with f(c) the
-median of p(c-2) to p(c+2), mirrored at the band edges.
+time median is p(c) and the MAD is 0, which the sample rule counts as 1.
+The expected results follow from the plan (sections 3.1 to 3.6) as listed
+in the table below, with x the sample and f(c) the median of p(c-2) to
+p(c+2), mirrored at the band edges.
 
 .. list-table::
    :header-rows: 1
@@ -117,7 +120,7 @@ median of p(c-2) to p(c+2), mirrored at the band edges.
    * - result
      - expected value
    * - sample rule
-     - flagged when the sample differs from p(c)
+     - flagged when 16 x abs(x - p(c)) > k_sample
    * - channel rule
      - flagged when 16 x abs(p(c) - f(c)) > k_channel x f(c)
    * - ``pk_data``
@@ -127,6 +130,41 @@ median of p(c-2) to p(c+2), mirrored at the band edges.
 
 The powers span the full 12-bit range with 0 and 4095 at both band edges,
 so about half of the samples are flagged at a k_channel of 0.5.
+
+1.5 Release 1.2
+---------------
+
+Release 1.2 changes the sample rule (plan, section 3.3), and the sources of
+release 1.1 stay as they are. The RTL, the reference model with its
+self-check and case generator, and the testbench of release 1.2 are those of
+release 1.1 with the patches in eco/eco1 applied, and its cases are
+committed in eco/eco1/cases. ``make eco1-tree`` builds the patched copy in
+build/eco1 with those cases, and a patch that needs fuzz stops it. The
+design descriptions of release 1.2 name the copy, and each of its case runs
+passes ``+cases=build/eco1/tests/cases``. At release 1.1 the sample rule of
+``test=flags`` flagged every sample that differed from p(c), ``K_SAMPLE``
+stayed at its reset value, and every impulse lay anywhere in the 12-bit
+range.
+
+The checks of the patched model and cases are listed in the table below,
+each with its counterpart on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - check
+   * - ``eco1-model-test``
+     - the self-check of the patched model, with the sample rule against
+       first flagged deviations worked by hand for MADs of 0 to 4 and 1024
+   * - ``eco1-model-test-bad``
+     - the self-check on a model without the floor must fail
+   * - ``eco1-cases-check``
+     - the committed cases equal those that the patched generator writes
+   * - ``eco1-cases-check-bad``
+     - a committed madfloor.case with one expected flag cleared must fail
+       the comparison
 
 2. Checks
 =========
@@ -191,10 +229,20 @@ synchronizers in scan) are closed outside the bench.
        idle cycles about one in seven. The latency is checked on every beat
      - R1
    * - ``test=mad``
-     - mad.case: the window of eight 100s, seven 101s and one 140 with a
-       sample 101 at ``K_SAMPLE`` = 0x10, which must be flagged, and windows
+     - mad.case: a window with a MAD of 1 whose deviation of rank 8 is 2
+       (two 98s, one 99, five 100s, two 101s, five 102s and one 140) with a
+       sample 102 at ``K_SAMPLE`` = 0x10, which must be flagged, and windows
        in which the deviations of rank 7 and 8 differ
      - R2
+   * - ``test=madfloor``
+     - madfloor.case: windows with MADs of 0, 1, 2, 3, 4 and 1024 at
+       ``K_SAMPLE`` = 0, 0x10, 0x50 and 0xFF, with deviations of 0 to 32 LSB
+       and one LSB either side of the first flagged deviation, above and
+       below the median, in every lane. Each channel repeats a pattern of 16
+       samples in which 13 fix the median and the MAD and 3 are test
+       samples. The first flag at 0xFF and a MAD of 2 comes at a deviation
+       of 32. The counters are read after each frame
+     -
    * - ``test=config``
      - config.case: bypass, enable and resynchronization, threshold changes,
        counter clear, read-back of every register, unmapped addresses, ID
@@ -250,8 +298,9 @@ synchronizers in scan) are closed outside the bench.
      - a constant power on every channel, with at most one impulse in any
        window, for two frames of warm-up and two flagged frames. The flags,
        the substitutes and the counters are computed in the bench (section
-       1.4). ``K_CHANNEL`` takes the values 0x08, 0x21, 0x5E (with bypass)
-       and 0x93 (after a clear), and the counters are read after each.
+       1.4). ``K_SAMPLE`` and ``K_CHANNEL`` take the pairs 0x50 and 0x08,
+       0x00 and 0x21, 0xFF and 0x5E (with bypass), and 0x2D and 0x93 (after
+       a clear), and the counters are read after each.
        The last warm-up beat arrives during a ``STATUS`` read, after the
        counter snapshot, and must not show as warm in that read
      -
@@ -345,15 +394,63 @@ control score rose from 18 to 19 of 20 with the same bench.
        changes no output
    * - bit 27 of ``FLAGGED_SAMPLES1`` stuck at 0
      - reaching it takes 2^27 flagged samples, about 1.1 s of traffic
+   * - enable of the stored-median fetch gate stuck at 1 in lane 1
+       (release 1.2 draw)
+     - the fetch register then loads the median memory's read register in
+       every cycle, and that register changes only on a read. The next read
+       of the median memory after the stored-median read comes on beat 2 of
+       the next block, after the first beat has taken the fetched value, so
+       the same value is taken
+
+On the patched sources of release 1.2, in runs of the groups lock, design,
+bench, coverage and mutants of its two sign-off configurations, the runs
+again reach 100% of the lines (154 and 429) and branches (41 and 154) of the
+lane and the top, with the same exclusion. The lane catches 30 of 30 mutants and 16 of 20 in
+control logic, with the same four lost resets surviving. The top catches 28
+of 30 and 18 of 20. Its draw holds two mutants of the MAD floor, the zero
+test stuck at 0 in lane 1 and inverted in lane 3, which the workload run
+catches. The top's survivors are bit 27 of ``FLAGGED_SAMPLES1``, the fetch
+gate enable of lane 1, the lost reset of ``u_lane0.beat_valid`` and the
+``median_read`` mutant of lane 2, which this run did not set aside. The
+lane's draw holds no mutant of the floor, so the faults below stand for it.
+
+The lane's sign-off configuration of release 1.2 plants the faults in the
+table below in the patched RTL, and the bench must fail on each. The last
+column gives a sample of madfloor.case that tells each fault apart. In the
+run of the faults each one failed ``test=workload`` first, and
+``test=madfloor`` failed on each as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - fault
+     - change
+     - caught at
+   * - ``floor_removed``
+     - no floor, the rule of release 1.1
+     - MAD 0, ``K_SAMPLE`` 0x10, deviation 1
+   * - ``zero_as_two``
+     - a MAD of 0 read as 2
+     - MAD 0, ``K_SAMPLE`` 0x10, deviation 2
+   * - ``floor_two``
+     - MADs of 0 and 1 read as 2
+     - MAD 1, ``K_SAMPLE`` 0x10, deviation 2
+   * - ``floor_every``
+     - bit 0 set on every MAD (``mad | 1``)
+     - MAD 2, ``K_SAMPLE`` 0x10, deviation 3
+   * - ``zero_test_bit_one``
+     - the zero test on bit 1 alone, a MAD of 4 read as 5
+     - MAD 4, ``K_SAMPLE`` 0x10, deviation 5
 
 6. Not covered
 ==============
 
 The bench does not cover the following.
 
-* The flagging function with a MAD above 0, and so ``K_SAMPLE``, is judged
-  only through the case files, and so only as far as the model's cases
-  reach. The other directed runs judge pass-through in warm-up.
+* The flagging function with a MAD above 0 is judged only through the case
+  files, and so only as far as the model's cases reach. The other directed
+  runs judge pass-through in warm-up.
 * A request lowered during a ``reg_rst_n`` that meets its transfer, and a
   request still high after ``reg_ack`` when ``reg_rst_n`` ends. The host
   keeps ``reg_req`` high through every reset until the ``reg_ack`` that
