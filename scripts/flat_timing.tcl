@@ -61,26 +61,37 @@ foreach lane $lanes {
 # Constraints and parasitics
 # ----------------------------------------------------------------------------
 
-proc read_parasitics {} {
-  read_spef $::env(FLAT_TOP_SPEF)
-  foreach lane $::lanes {
-    read_spef -path $lane $::env(FLAT_LANE_SPEF)
+# The strip's port budgets count from the register that its own sign-off
+# chose at this corner. Taken from the flat netlist, the mean arrival would
+# include the lanes' registers and sit up to 0.2 ns earlier.
+proc flat_reference {clock {name ""}} {
+  if {$name eq ""} {
+    if {$::env(FLAT_CLOCKS) eq "propagated"} {
+      error "FLAT-ERROR no reference register for $clock"
+    }
+    return [list -clock $clock]
   }
+  set pin [get_pins -quiet $name]
+  if {[llength $pin] != 1} {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+  }
+  if {[llength $pin] != 1} {
+    error "FLAT-ERROR reference pin $name of $clock not found"
+  }
+  lappend ::references $clock $name $pin
+  return [list -clock $clock -reference_pin $pin]
 }
 
-# With a built tree, the SDC places its port delays at the register nearest
-# the mean clock arrival. Read the parasitics before it so that the choice
-# sees real wires, and once more after it because set_load in the SDC is
-# timed wrongly until the parasitics are read again.
-if {$::env(FLAT_CLOCKS) eq "propagated"} {
-  set ::clock_tree_built 1
-  read_parasitics
-}
+set references {}
 read_sdc $::env(FLAT_SDC)
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-read_parasitics
+
+read_spef $::env(FLAT_TOP_SPEF)
+foreach lane $lanes {
+  read_spef -path $lane $::env(FLAT_LANE_SPEF)
+}
 
 # ----------------------------------------------------------------------------
 # Annotation
@@ -116,29 +127,63 @@ puts "FLAT-ANNOTATION reported $reported partial $partial unloaded $unloaded loa
 foreach name $loaded { puts "FLAT-UNANNOTATED $name" }
 
 # ----------------------------------------------------------------------------
-# Worst slack through each lane port group
+# Worst slack of each port group
 # ----------------------------------------------------------------------------
+
+proc worst_path {owner group side args} {
+  set ends [find_timing_paths {*}$args -path_delay $side \
+              -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+  set check [dict get {max setup min hold} $side]
+  if {![llength $ends]} {
+    puts "FLAT-SLACK $owner [list $group] $check none - -"
+    return
+  }
+  set worst [lindex $ends 0]
+  foreach end $ends {
+    if {[get_property $end slack] < [get_property $worst slack]} { set worst $end }
+  }
+  puts [format "FLAT-SLACK %s %s %s %.4f %s %s" $owner [list $group] $check \
+    [get_property $worst slack] \
+    [get_full_name [get_property $worst startpoint]] \
+    [get_full_name [get_property $worst endpoint]]]
+}
 
 foreach lane $lanes {
   foreach group {in_* cfg_* out_* rst_n scan_*} {
     set pins [get_pins -quiet $lane/$group]
     if {![llength $pins]} { error "FLAT-ERROR no pins $lane/$group" }
-    foreach {check side} {setup max hold min} {
-      set ends [find_timing_paths -through $pins -path_delay $side \
-                  -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-      if {![llength $ends]} {
-        puts "FLAT-SLACK $lane $group $check none - -"
-        continue
-      }
-      set worst [lindex $ends 0]
-      foreach end $ends {
-        if {[get_property $end slack] < [get_property $worst slack]} { set worst $end }
-      }
-      puts [format "FLAT-SLACK %s %s %s %.4f %s %s" $lane $group $check \
-        [get_property $worst slack] \
-        [get_full_name [get_property $worst startpoint]] \
-        [get_full_name [get_property $worst endpoint]]]
+    foreach side {max min} {
+      worst_path $lane $group $side -through $pins
     }
+  }
+}
+
+# Strip ports
+set strip_groups {
+  "bf_*"       from {bf_valid bf_sof bf_data[*]}
+  "pk_*"       to   {pk_valid pk_sof pk_data[*] pk_flag[*]}
+  "reg_* in"   from {reg_req reg_write reg_addr[*] reg_wdata[*]}
+  "reg_* out"  to   {reg_ack reg_rdata[*]}
+  "scan_* in"  from {scan_en scan_in[*]}
+  "scan_* out" to   {scan_out[*]}
+}
+set unbudgeted {clk reg_clk rst_n reg_rst_n}
+
+set grouped {}
+foreach {group direction patterns} $strip_groups {
+  foreach pattern $patterns {
+    if {![llength [get_ports -quiet $pattern]]} { error "FLAT-ERROR no ports $pattern" }
+  }
+  set ports [get_ports $patterns]
+  foreach port $ports { lappend grouped [get_full_name $port] }
+  foreach side {max min} {
+    worst_path strip $group $side -$direction $ports
+  }
+}
+foreach port [concat [all_inputs] [all_outputs]] {
+  set name [get_full_name $port]
+  if {$name ni $grouped && $name ni $unbudgeted} {
+    error "FLAT-ERROR port $name is in no port group"
   }
 }
 
@@ -148,5 +193,13 @@ foreach lane $lanes {
 
 puts [format "FLAT-WORST setup %.4f" [worst_slack -max]]
 puts [format "FLAT-WORST hold %.4f" [worst_slack -min]]
+
+# Clock arrival at each reference register, midway between early and late
+foreach {clock name pin} $references {
+  set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $arrival $clock]} { error "FLAT-ERROR $clock does not reach $name" }
+  puts [format "FLAT-REFERENCE %s %s %.4f" $clock $name \
+    [sta::time_sta_ui [lindex [dict get $arrival $clock] 1]]]
+}
 puts "FLAT-DONE"
 exit
