@@ -60,6 +60,9 @@ reset-xsim-bad:
 -include flow/flow.mk
 -include flow/checks.mk
 -include flow/power.mk
+-include eco/eco1.mk
+-include flow/eco1.mk
+-include flow/eco1_checks.mk
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
@@ -83,7 +86,14 @@ flat-timing-placed: flat-standin
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --threads 4 --corners slow,typ,fast --out build/flat/run
 
-# A truncated SPEF, a missing lane instance and half the period must all fail
+# On the sign-off outputs of release 1.2
+.PHONY: flat-timing-eco1
+flat-timing-eco1:
+	$(PYTHON) scripts/flat_timing.py --threads 4 --corners slow,typ,fast \
+	  --lane-run build/signoff/rfi_lane_eco1 --top-run build/signoff/rfi_flagger_eco1 --out build/flat/eco1
+
+# A truncated SPEF, a missing lane instance, half the period and a beamformer
+# budget one period late must all fail. The late budget reaches no lane port.
 flat-timing-bad: flat-standin
 	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break spef --modes func --corners slow \
 	    --out build/flat/bad_spef > build/flat/bad_spef.log 2>&1; then \
@@ -100,6 +110,11 @@ flat-timing-bad: flat-standin
 	  echo "flat_timing passed at half the period"; exit 1; \
 	fi
 	@grep -q "negative port slack" build/flat/bad_period.log && echo "flat_timing: negative port slack detected"
+	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break budget --modes func --corners slow \
+	    --out build/flat/bad_budget > build/flat/bad_budget.log 2>&1; then \
+	  echo "flat_timing passed with the bf_* budget one period late"; exit 1; \
+	fi
+	@grep -q "FAILED: negative port slack.* setup strip bf_\*" build/flat/bad_budget.log && echo "flat_timing: negative strip port slack detected"
 
 # ----------------------------------------------------------------------------
 # Layout pictures of the placed levels
@@ -120,27 +135,29 @@ pictures: lane-place top-place
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS with their ECOs, the command on each level (the lane
-# first, since the top's levels check reads its run), then the project's own
-# checks. Every step runs, and the target fails if any of them failed or a
-# level's run ends in anything but SIGNOFF PASS. The hand-off views come
-# last, from the databases that passed.
+# Both levels to GDS with their ECOs, then release 1.2's metal-only change on
+# top of them, the command on each level of both releases (a lane before its
+# strip, since the strip's levels check reads the lane's run), then the
+# project's own checks of both releases. Every step runs, and the target
+# fails if any of them failed or a run ends in anything but SIGNOFF PASS. The
+# hand-off views come last, from the databases that passed.
 SIGNOFF_CHECKS := scan-shift scan-shift-bad reset-xsim reset-xsim-bad flat-timing \
 	check-floorplan check-floorplan-routed check-floorplan-top check-floorplan-scan \
 	clock-report clock-report-bad lane-memory-hold lane-memory-hold-bad power-split power-split-bad \
 	scan-en-report scan-en-report-bad handoff handoff-bad
+SIGNOFF_LEVELS := $(LEVELS) rfi_lane_eco1 rfi_flagger_eco1
 SIGNOFF_RUN    ?= make-signoff
 
-signoff: lane-views top-eco top-power-sources
+signoff: lane-views top-eco top-power-sources eco1-layout
 	@mkdir -p build/signoff
 	@status=0; \
-	for level in $(LEVELS); do \
+	for level in $(SIGNOFF_LEVELS); do \
 	  signoff run signoff/$$level.toml -j $(JOBS) --out build/signoff/$$level \
 	    > build/signoff/$$level.log 2>&1 || status=1; \
 	  tail -n 1 build/signoff/$$level.log; \
 	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
-	for check in $(SIGNOFF_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS) flat-timing-eco1 $(ECO1_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LANE_RUN=$(SIGNOFF_RUN) TOP_RUN=$(SIGNOFF_RUN) > build/signoff/$$check.log 2>&1 \
 	    && echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/$$check.log)"; status=1; }; \
 	done; \
@@ -154,7 +171,7 @@ signoff: lane-views top-eco top-power-sources
 ci:
 	$(MAKE) --no-print-directory ci-checks TOP_VIEWS=placed
 
-ci-checks: model-test cases-check bench reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
+ci-checks: model-test cases-check bench eco1-ci reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
     top-place check-floorplan-top flat-timing-bad lane-early top-early
 
 clean:

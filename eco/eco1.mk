@@ -84,14 +84,14 @@ eco1-fault: eco1-tree
 # ----------------------------------------------------------------------------
 
 ECO1_LEVELS := rfi_lane_eco1 rfi_flagger_eco1
-ECO1_CHECKS ?= lock,design,bench,mutants
+ECO1_CI_CHECKS ?= lock,design,bench,mutants
 ECO1_JOBS   ?= 4
 
 # Both levels side by side, each on its own ECO1_JOBS threads
 eco1-bench: eco1-tree
 	mkdir -p $(ECO1_TREE)/signoff
 	pids=""; for level in $(ECO1_LEVELS); do \
-	  signoff run signoff/$$level.toml --only $(ECO1_CHECKS) -j $(ECO1_JOBS) \
+	  signoff run signoff/$$level.toml --only $(ECO1_CI_CHECKS) -j $(ECO1_JOBS) \
 	    --out $(ECO1_TREE)/signoff/$$level > $(ECO1_TREE)/signoff/$$level.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
