@@ -10,11 +10,29 @@
 # These targets read the results as they stand and never start a flow stage.
 # A missing result stops the script that needs it.
 
-SCAN_WORK      := $(FLOW_ROOT)/build/scan
-CLOCK_WORK     := $(FLOW_ROOT)/build/clock
-SCANCHECK_WORK := $(FLOW_ROOT)/build/scancheck
+# ----------------------------------------------------------------------------
+# Results and work folders
+# ----------------------------------------------------------------------------
 
-# The stitch reports its chains beside the placed results
+# Release 1.1 by default. A later release names its own variant, lane views,
+# sign-off runs and work folders, so that no earlier result is overwritten.
+CHECK_VARIANT    ?= $(ECO_VARIANT)
+LANE_CHECK_VIEWS ?= $(LANE_FINAL_VIEWS)
+SIGNOFF_OUT      ?= $(FLOW_ROOT)/build/signoff
+LANE_SIGNOFF     ?= $(SIGNOFF_OUT)/rfi_lane
+TOP_SIGNOFF      ?= $(SIGNOFF_OUT)/rfi_flagger
+
+LANE_CHECK_RESULTS := $(LANE_WORK)/results/$(ORFS_PLATFORM)/rfi_lane/$(CHECK_VARIANT)
+TOP_CHECK_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/rfi_flagger/$(CHECK_VARIANT)
+
+SCAN_WORK        ?= $(FLOW_ROOT)/build/scan
+CLOCK_WORK       ?= $(FLOW_ROOT)/build/clock
+SCANCHECK_WORK   ?= $(FLOW_ROOT)/build/scancheck
+MEMORY_HOLD_WORK ?= $(FLOW_ROOT)/build/memory_hold
+SCAN_EN_WORK     ?= $(FLOW_ROOT)/build/scan_en
+
+# The stitch reports its chains beside the placed results. A metal-only
+# change keeps them.
 LANE_CHAINS := $(subst /results/,/reports/,$(LANE_RESULTS))/scan_chains.txt
 TOP_CHAINS  := $(subst /results/,/reports/,$(TOP_RESULTS))/scan_chains.txt
 
@@ -25,13 +43,13 @@ TOP_CHAINS  := $(subst /results/,/reports/,$(TOP_RESULTS))/scan_chains.txt
 SCAN_SHIFT = $(PYTHON) scripts/scan_shift_sim.py --threads 3
 
 scan-shift-lane:
-	$(SCAN_SHIFT) --level rfi_lane --netlist $(LANE_FINAL_RESULTS)/6_final.v \
+	$(SCAN_SHIFT) --level rfi_lane --netlist $(LANE_CHECK_RESULTS)/6_final.v \
 	  --chains $(LANE_CHAINS) --work $(SCAN_WORK)/rfi_lane
 
 # The top links the lane's final netlist under all four lane instances
 scan-shift-top:
-	$(SCAN_SHIFT) --level rfi_flagger --netlist $(TOP_FINAL_RESULTS)/6_final.v \
-	  --lane-netlist $(LANE_FINAL_RESULTS)/6_final.v \
+	$(SCAN_SHIFT) --level rfi_flagger --netlist $(TOP_CHECK_RESULTS)/6_final.v \
+	  --lane-netlist $(LANE_CHECK_RESULTS)/6_final.v \
 	  --chains $(TOP_CHAINS) --work $(SCAN_WORK)/rfi_flagger
 
 scan-shift: scan-shift-lane scan-shift-top
@@ -40,7 +58,7 @@ scan-shift: scan-shift-lane scan-shift-top
 # and nowhere else
 scan-shift-bad:
 	@mkdir -p $(SCAN_WORK)
-	@if $(SCAN_SHIFT) --level rfi_lane --netlist $(LANE_FINAL_RESULTS)/6_final.v --chains $(LANE_CHAINS) \
+	@if $(SCAN_SHIFT) --level rfi_lane --netlist $(LANE_CHECK_RESULTS)/6_final.v --chains $(LANE_CHAINS) \
 	    --break --work $(SCAN_WORK)/rfi_lane_break > $(SCAN_WORK)/rfi_lane_break.log 2>&1; then \
 	  cat $(SCAN_WORK)/rfi_lane_break.log; echo "scan-shift-bad: the broken chain passed"; exit 1; fi
 	@grep -q "^scan_shift: FAIL (rfi_lane, wrong output in chain 0 from cycle [0-9]*)$$" $(SCAN_WORK)/rfi_lane_break.log || \
@@ -54,20 +72,19 @@ scan-shift-bad:
 
 # Both reports read sign-off's parasitics of each corner beside the routed
 # databases, with the mode constraints
-SIGNOFF_OUT     ?= $(FLOW_ROOT)/build/signoff
 SIGNOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 CLOCK_REPORT = $(PYTHON) scripts/clock_report.py --constraints $(FLOW_ROOT)/constraints \
-	--lane-views $(LANE_FINAL_VIEWS)
+	--lane-views $(LANE_CHECK_VIEWS)
 
 clock-report-lane:
-	$(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
-	  --signoff $(SIGNOFF_OUT)/rfi_lane --work $(CLOCK_WORK)/rfi_lane
+	$(CLOCK_REPORT) --level rfi_lane --odb $(LANE_CHECK_RESULTS)/6_final.odb \
+	  --signoff $(LANE_SIGNOFF) --work $(CLOCK_WORK)/rfi_lane
 
 # The lanes are timed by the routed lane's views
 clock-report-top:
-	$(CLOCK_REPORT) --level rfi_flagger --odb $(TOP_FINAL_RESULTS)/6_final.odb \
-	  --signoff $(SIGNOFF_OUT)/rfi_flagger --work $(CLOCK_WORK)/rfi_flagger
+	$(CLOCK_REPORT) --level rfi_flagger --odb $(TOP_CHECK_RESULTS)/6_final.odb \
+	  --signoff $(TOP_SIGNOFF) --work $(CLOCK_WORK)/rfi_flagger
 
 clock-report: clock-report-lane clock-report-top
 
@@ -78,12 +95,12 @@ CLOCK_BAD_SPEF := $(CLOCK_WORK)/rfi_lane_bad_spef
 clock-report-bad-spef:
 	@mkdir -p $(CLOCK_BAD_SPEF)/signoff/parasitics
 	@for corner in $(SIGNOFF_CORNERS); do \
-	  spef=$(SIGNOFF_OUT)/rfi_lane/parasitics/$$corner.spef; \
+	  spef=$(LANE_SIGNOFF)/parasitics/$$corner.spef; \
 	  test -s $$spef || { echo "missing result: $$spef"; exit 1; }; \
 	  awk -v nets=$$(grep -c '^\*D_NET' $$spef) '/^\*D_NET/ && ++seen > nets / 2 { exit } { print }' \
 	    $$spef > $(CLOCK_BAD_SPEF)/signoff/parasitics/$$corner.spef || exit 1; \
 	done
-	@if $(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
+	@if $(CLOCK_REPORT) --level rfi_lane --odb $(LANE_CHECK_RESULTS)/6_final.odb \
 	    --signoff $(CLOCK_BAD_SPEF)/signoff --work $(CLOCK_BAD_SPEF) > $(CLOCK_BAD_SPEF).log 2>&1; then \
 	  cat $(CLOCK_BAD_SPEF).log; echo "clock-report-bad: the cut SPEF was accepted"; exit 1; fi
 	@grep -q "^clock_report: FAIL (the sign-off SPEF leaves [0-9]* loaded drivers unannotated" $(CLOCK_BAD_SPEF).log || \
@@ -98,7 +115,7 @@ CLOCK_BAD_GATE := $(CLOCK_WORK)/rfi_lane_bad_gate
 
 clock-report-bad-gate:
 	@mkdir -p $(CLOCK_BAD_GATE)
-	@if $(CLOCK_REPORT) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb --estimate --break gate \
+	@if $(CLOCK_REPORT) --level rfi_lane --odb $(LANE_CHECK_RESULTS)/6_final.odb --estimate --break gate \
 	    --work $(CLOCK_BAD_GATE) > $(CLOCK_BAD_GATE).log 2>&1; then \
 	  cat $(CLOCK_BAD_GATE).log; echo "clock-report-bad: the broken clock gate passed"; exit 1; fi
 	@gate=$$(sed -n 's/^break: \(.*\) on net .*/\1/p' $(CLOCK_BAD_GATE).log); \
@@ -120,12 +137,12 @@ SCAN_CHECK = openroad -python -no_splash -no_init -threads 1 -exit scripts/check
 
 check-floorplan-scan-lane:
 	@mkdir -p $(SCANCHECK_WORK)
-	set -o pipefail; $(SCAN_CHECK) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb --chains $(LANE_CHAINS) \
+	set -o pipefail; $(SCAN_CHECK) --level rfi_lane --odb $(LANE_CHECK_RESULTS)/6_final.odb --chains $(LANE_CHAINS) \
 	  --settings flow/rfi_lane/config.mk flow/common.mk 2>&1 | tee $(SCANCHECK_WORK)/rfi_lane.txt
 
 check-floorplan-scan-top:
 	@mkdir -p $(SCANCHECK_WORK)
-	set -o pipefail; $(SCAN_CHECK) --level rfi_flagger --odb $(TOP_FINAL_RESULTS)/6_final.odb --chains $(TOP_CHAINS) \
+	set -o pipefail; $(SCAN_CHECK) --level rfi_flagger --odb $(TOP_CHECK_RESULTS)/6_final.odb --chains $(TOP_CHAINS) \
 	  --lane-chains $(LANE_CHAINS) --settings flow/rfi_flagger/config.mk flow/common.mk 2>&1 | tee $(SCANCHECK_WORK)/rfi_flagger.txt
 
 check-floorplan-scan: check-floorplan-scan-lane check-floorplan-scan-top
@@ -154,12 +171,11 @@ check-floorplan-scan-bad:
 # Memory input hold of the final lane
 # ----------------------------------------------------------------------------
 
-MEMORY_HOLD      = $(PYTHON) scripts/memory_hold.py --odb $(LANE_FINAL_RESULTS)/6_final.odb \
+MEMORY_HOLD = $(PYTHON) scripts/memory_hold.py --odb $(LANE_CHECK_RESULTS)/6_final.odb \
 	--constraints $(FLOW_ROOT)/constraints
-MEMORY_HOLD_WORK := $(FLOW_ROOT)/build/memory_hold
 
 lane-memory-hold:
-	$(MEMORY_HOLD) --signoff $(SIGNOFF_OUT)/rfi_lane --work $(MEMORY_HOLD_WORK)
+	$(MEMORY_HOLD) --signoff $(LANE_SIGNOFF) --work $(MEMORY_HOLD_WORK)
 
 # The slow and fast SPEFs cut after half of their nets must be refused for
 # the drivers that they leave without parasitics
@@ -168,7 +184,7 @@ MEMORY_HOLD_BAD := $(MEMORY_HOLD_WORK)/rfi_lane_bad
 lane-memory-hold-bad:
 	@mkdir -p $(MEMORY_HOLD_BAD)/signoff/parasitics
 	@for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  spef=$(SIGNOFF_OUT)/rfi_lane/parasitics/$$corner.spef; \
+	  spef=$(LANE_SIGNOFF)/parasitics/$$corner.spef; \
 	  test -s $$spef || { echo "missing result: $$spef"; exit 1; }; \
 	  awk -v nets=$$(grep -c '^\*D_NET' $$spef) '/^\*D_NET/ && ++seen > nets / 2 { exit } { print }' \
 	    $$spef > $(MEMORY_HOLD_BAD)/signoff/parasitics/$$corner.spef || exit 1; \
@@ -184,18 +200,20 @@ lane-memory-hold-bad:
 # scan_en paths in shift
 # ----------------------------------------------------------------------------
 
-SCAN_EN_WORK    := $(FLOW_ROOT)/build/scan_en
 SCAN_EN_CORNERS := slow_1p08V_125C fast_1p32V_m40C
-SCAN_EN_REPORT   = RFI_SIGNOFF_RUN=$(FLOW_ROOT)/build/signoff/$(1) RFI_CORNER=$(2) RFI_SHIFT_SDC=$(3) \
-	RFI_REPORT=$(SCAN_EN_WORK)/$(1)_$(2).rpt openroad -no_splash -no_init -threads 2 -exit \
-	-log $(SCAN_EN_WORK)/$(1)_$(2).log scripts/scan_en_report.tcl </dev/null
+SCAN_EN_RUNS    := rfi_lane:$(LANE_SIGNOFF) rfi_flagger:$(TOP_SIGNOFF)
+
+# $(call SCAN_EN_REPORT,LEVEL,RUN,CORNER,SDC)
+SCAN_EN_REPORT = RFI_SIGNOFF_RUN=$(2) RFI_CORNER=$(3) RFI_SHIFT_SDC=$(4) \
+	RFI_REPORT=$(SCAN_EN_WORK)/$(1)_$(3).rpt openroad -no_splash -no_init -threads 2 -exit \
+	-log $(SCAN_EN_WORK)/$(1)_$(3).log scripts/scan_en_report.tcl </dev/null
 
 # Setup and hold from scan_en by endpoint kind, on sign-off's layout and
 # parasitics of each level
 scan-en-report:
 	@mkdir -p $(SCAN_EN_WORK)
-	@for level in rfi_lane rfi_flagger; do for corner in $(SCAN_EN_CORNERS); do \
-	  $(call SCAN_EN_REPORT,$${level},$${corner},constraints/$${level}_shift.sdc) > /dev/null || exit 1; \
+	@for pair in $(SCAN_EN_RUNS); do level=$${pair%%:*}; for corner in $(SCAN_EN_CORNERS); do \
+	  $(call SCAN_EN_REPORT,$${level},$${pair#*:},$${corner},constraints/$${level}_shift.sdc) > /dev/null || exit 1; \
 	  cat $(SCAN_EN_WORK)/$${level}_$${corner}.rpt; \
 	done; done
 
@@ -203,7 +221,7 @@ scan-en-report:
 scan-en-report-bad:
 	@mkdir -p $(SCAN_EN_WORK)
 	{ cat constraints/rfi_lane_shift.sdc; echo "set_case_analysis 1 [get_ports scan_en]"; } > $(SCAN_EN_WORK)/held.sdc
-	@if $(call SCAN_EN_REPORT,rfi_lane,slow_1p08V_125C,$(SCAN_EN_WORK)/held.sdc) > $(SCAN_EN_WORK)/bad.out 2>&1; then \
+	@if $(call SCAN_EN_REPORT,rfi_lane,$(LANE_SIGNOFF),slow_1p08V_125C,$(SCAN_EN_WORK)/held.sdc) > $(SCAN_EN_WORK)/bad.out 2>&1; then \
 	  echo "scan-en-report-bad: a held scan_en was reported"; exit 1; fi
 	@grep -q "no timed path from scan_en" $(SCAN_EN_WORK)/rfi_lane_slow_1p08V_125C.log || \
 	  { cat $(SCAN_EN_WORK)/bad.out; echo "scan-en-report-bad: failed for another reason"; exit 1; }

@@ -7,38 +7,52 @@
 # These targets read the results as they stand and never start a flow stage.
 # The build root holds the same layout as build/, so that a frozen copy of a
 # signed-off build can stand in for it.
-HANDOFF_BUILD       ?= build
-HANDOFF             ?= build/handoff
-HANDOFF_CONSTRAINTS ?= constraints
-HANDOFF_FLAT        ?= $(HANDOFF_BUILD)/flat/run
-HANDOFF_THREADS     := 3
-PYTHON              ?= python3
+HANDOFF_BUILD        ?= build
+HANDOFF              ?= build/handoff
+HANDOFF_CONSTRAINTS  ?= constraints
+HANDOFF_FLAT         ?= $(HANDOFF_BUILD)/flat/run
+HANDOFF_THREADS      := 3
+PYTHON               ?= python3
+
+# Release 1.1 by default. The manifest takes each level's database and the
+# lane views under the strip from the sign-off configurations, and fails
+# unless the copies below are those files.
+HANDOFF_VARIANT      ?= eco
+HANDOFF_LANE_VIEWS   ?= $(HANDOFF_BUILD)/rfi_lane/final_views
+HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/rfi_lane
+HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_BUILD)/signoff/rfi_flagger
+HANDOFF_LANE_CONFIG  ?= signoff/rfi_lane.toml
+HANDOFF_TOP_CONFIG   ?= signoff/rfi_flagger.toml
 
 # Run names of the signed-off databases, for the manifest and the pin table
 LANE_RUN ?=
 TOP_RUN  ?=
 
-handoff_results = $(HANDOFF_BUILD)/$(1)/results/ihp-sg13g2/$(1)/eco
+handoff_results = $(HANDOFF_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(HANDOFF_VARIANT)
 HANDOFF_LANE_RESULTS := $(call handoff_results,rfi_lane)
 HANDOFF_TOP_RESULTS  := $(call handoff_results,rfi_flagger)
-HANDOFF_LANE_VIEWS   := $(HANDOFF_BUILD)/rfi_lane/final_views
 HANDOFF_WORK         := $(HANDOFF)/work
 HANDOFF_BAD          := $(HANDOFF)-bad
 HANDOFF_CORNERS      := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
 HANDOFF_SESSION       = openroad -no_splash -no_init -threads $(HANDOFF_THREADS) -exit
+HANDOFF_MANIFEST      = $(PYTHON) scripts/handoff_manifest.py --build $(HANDOFF_BUILD) \
+	--constraints $(HANDOFF_CONSTRAINTS) --flat $(HANDOFF_FLAT) \
+	--lane-config $(HANDOFF_LANE_CONFIG) --top-config $(HANDOFF_TOP_CONFIG) \
+	--lane-signoff $(HANDOFF_LANE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
+	--lane-run $(LANE_RUN) --top-run $(TOP_RUN)
 
 # ----------------------------------------------------------------------------
 # Copies of the signed-off files
 # ----------------------------------------------------------------------------
 
-# $(call handoff_copy,LEVEL) ships the level's layout, the parasitics that
-# its sign-off extracted and the constraints that it read
+# $(call handoff_copy,LEVEL,SIGNOFF) ships the level's layout, the parasitics
+# that its sign-off run extracted and the constraints that it read
 define handoff_copy
 	cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(call handoff_results,$(1))/6_final.sdc $(HANDOFF)/$(1)/$(1)_flow.sdc
 	cp $(HANDOFF_CONSTRAINTS)/$(1)_func.sdc $(HANDOFF_CONSTRAINTS)/$(1)_shift.sdc $(HANDOFF)/$(1)/
 	for pair in $(HANDOFF_CORNERS); do \
-	  cp $(HANDOFF_BUILD)/signoff/$(1)/parasitics/$${pair#*:}.spef $(HANDOFF)/$(1)/$(1)_$${pair%%:*}.spef || exit 1; \
+	  cp $(2)/parasitics/$${pair#*:}.spef $(HANDOFF)/$(1)/$(1)_$${pair%%:*}.spef || exit 1; \
 	done
 endef
 
@@ -63,8 +77,8 @@ handoff:
 	rm -rf $(HANDOFF)/rfi_lane $(HANDOFF)/rfi_flagger $(HANDOFF)/flat $(HANDOFF)/budgets $(HANDOFF_WORK) $(HANDOFF)/MANIFEST
 	mkdir -p $(HANDOFF)/rfi_lane $(HANDOFF)/rfi_flagger $(HANDOFF)/flat $(HANDOFF)/budgets $(HANDOFF_WORK)
 
-	$(call handoff_copy,rfi_lane)
-	$(call handoff_copy,rfi_flagger)
+	$(call handoff_copy,rfi_lane,$(HANDOFF_LANE_SIGNOFF))
+	$(call handoff_copy,rfi_flagger,$(HANDOFF_TOP_SIGNOFF))
 	cp $(HANDOFF_LANE_VIEWS)/rfi_lane.lef $(foreach corner,slow typ fast,$(HANDOFF_LANE_VIEWS)/rfi_lane_$(corner).lib) $(HANDOFF)/rfi_lane/
 
 	$(call handoff_netlists,rfi_lane)
@@ -82,8 +96,7 @@ handoff:
 	$(PYTHON) scripts/check_budgets.py --budget constraints/budgets/rfi_lane_v2.csv
 	cp constraints/budgets/rfi_lane_v1.csv constraints/budgets/rfi_lane_v2.csv $(HANDOFF)/budgets/
 
-	$(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF) --build $(HANDOFF_BUILD) \
-	  --constraints $(HANDOFF_CONSTRAINTS) --flat $(HANDOFF_FLAT) --lane-run $(LANE_RUN) --top-run $(TOP_RUN)
+	$(HANDOFF_MANIFEST) --handoff $(HANDOFF)
 
 # A lane abstract with one pin moved by a track must be refused, since it is
 # not the abstract that the strip's sign-off read
@@ -94,9 +107,7 @@ handoff-bad: handoff
 	  $(HANDOFF)/rfi_lane/rfi_lane.lef > $(HANDOFF_BAD)/rfi_lane.lef.moved
 	mv $(HANDOFF_BAD)/rfi_lane.lef.moved $(HANDOFF_BAD)/rfi_lane/rfi_lane.lef
 	@! cmp -s $(HANDOFF)/rfi_lane/rfi_lane.lef $(HANDOFF_BAD)/rfi_lane/rfi_lane.lef || { echo "handoff-bad: the abstract was not changed"; exit 1; }
-	@if $(PYTHON) scripts/handoff_manifest.py --handoff $(HANDOFF_BAD) --build $(HANDOFF_BUILD) \
-	    --constraints $(HANDOFF_CONSTRAINTS) --flat $(HANDOFF_FLAT) --lane-run $(LANE_RUN) --top-run $(TOP_RUN) \
-	    > $(HANDOFF_BAD).log 2>&1; then \
+	@if $(HANDOFF_MANIFEST) --handoff $(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; then \
 	  cat $(HANDOFF_BAD).log; echo "handoff-bad: the moved pin was accepted"; exit 1; fi
 	@grep -q "^FAIL rfi_lane/rfi_lane.lef differs from .*/rfi_lane.lef that the strip's sign-off read$$" $(HANDOFF_BAD).log || \
 	  { cat $(HANDOFF_BAD).log; echo "handoff-bad: failed for another reason"; exit 1; }

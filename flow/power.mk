@@ -6,10 +6,12 @@
 
 # These targets read the sign-off outputs as they stand and run no sign-off.
 POWER_RUNS  ?= build/signoff
+POWER_LANE  ?= $(POWER_RUNS)/rfi_lane
+POWER_TOP   ?= $(POWER_RUNS)/rfi_flagger
 POWER_WORK  ?= build/power
-POWER_SPLIT  = $(PYTHON) scripts/power_split.py --lane $(POWER_RUNS)/rfi_lane --top $(POWER_RUNS)/rfi_flagger
+POWER_SPLIT  = $(PYTHON) scripts/power_split.py --lane $(POWER_LANE) --top $(POWER_TOP)
 
-# Release targets in mW
+# Release targets in mW, the same at release 1.2
 POWER_LIMITS := --limit rfi_lane:total=14.9 --limit rfi_lane:clock=4.3 \
   --limit rfi_flagger:total=75.7 --limit rfi_flagger:own=15.1 --limit rfi_flagger:own_clock=5.3
 
@@ -29,11 +31,11 @@ power-split-report:
 POWER_BAD := $(POWER_WORK)/bad/rfi_lane
 
 power-split-bad:
-	@test -s $(POWER_RUNS)/rfi_lane/power/instances.tsv || { echo "missing result: $(POWER_RUNS)/rfi_lane/power/instances.tsv"; exit 1; }
+	@test -s $(POWER_LANE)/power/instances.tsv || { echo "missing result: $(POWER_LANE)/power/instances.tsv"; exit 1; }
 	@mkdir -p $(POWER_BAD)/power
-	cp $(POWER_RUNS)/rfi_lane/report.json $(POWER_BAD)/report.json
+	cp $(POWER_LANE)/report.json $(POWER_BAD)/report.json
 	awk -F '\t' '!dropped && $$1 ~ /^clkbuf_/ { dropped = 1; next } { print }' \
-	  $(POWER_RUNS)/rfi_lane/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
+	  $(POWER_LANE)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
 	@if $(PYTHON) scripts/power_split.py --lane-only --lane $(POWER_BAD) --out $(POWER_WORK)/bad > $(POWER_WORK)/bad.log 2>&1; then \
 	  cat $(POWER_WORK)/bad.log; echo "power-split-bad: the short instances.tsv was accepted"; exit 1; fi
 	@grep -q "^power_split: FAIL (rfi_lane: the sum over kinds, .* differs from sign-off's power_mw" $(POWER_WORK)/bad.log || \

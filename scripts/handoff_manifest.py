@@ -32,38 +32,31 @@ RECORD_TOLERANCE = 0.02
 class Paths:
     """Project paths as the configurations write them, and where they are now."""
 
-    def __init__(self, build, constraints, flat):
+    def __init__(self, build, constraints):
         self.build = Path(build)
         self.constraints = Path(constraints)
-        self.flat = Path(flat)
 
     def actual(self, logical):
-        if logical.startswith("build/flat/run/"):
-            return self.flat / logical[len("build/flat/run/"):]
         if logical.startswith("build/"):
             return self.build / logical[len("build/"):]
         if re.match(r"^constraints/[^/]+\.sdc$", logical):
             return self.constraints / logical[len("constraints/"):]
         return ROOT / logical
 
-
-def results(level):
-    return f"build/{level}/results/ihp-sg13g2/{level}/eco"
-
-
-def database(level):
-    return f"{results(level)}/6_final.odb"
-
-
-def report(level):
-    return f"build/signoff/{level}/report.json"
+    def logical(self, folder):
+        """Project path of a folder named on the command line."""
+        folder = os.path.abspath(folder)
+        inside = os.path.relpath(folder, os.path.abspath(self.build))
+        if inside == "." or inside.startswith(".."):
+            return Path(folder).as_posix()
+        return f"build/{Path(inside).as_posix()}"
 
 
 # ----------------------------------------------------------------------------
 # Expected files
 # ----------------------------------------------------------------------------
 
-def expected_files():
+def expected_files(setups, flat):
     """Shipped path, logical source or the session that writes it, level, kind."""
     files = []
 
@@ -71,26 +64,29 @@ def expected_files():
         files.append({"path": path, "source": source, "written": written, "level": level, "kind": kind})
 
     for level in LEVELS:
-        add(f"{level}/{level}.gds", f"{results(level)}/6_final.gds", level, "gds")
+        setup = setups[level]
+        add(f"{level}/{level}.gds", setup["gds"], level, "gds")
         add(f"{level}/{level}.v", None, level, "verilog", "write_verilog, flow/write_handoff.tcl")
         add(f"{level}/{level}_pg.v", None, level, "verilog",
             "write_verilog -include_pwr_gnd, flow/write_handoff.tcl")
         for corner, name in CORNERS.items():
-            add(f"{level}/{level}_{corner}.spef", f"build/signoff/{level}/parasitics/{name}.spef", level, "spef")
+            add(f"{level}/{level}_{corner}.spef", f"{setup['signoff']}/parasitics/{name}.spef", level, "spef")
         for mode in ("func", "shift"):
             add(f"{level}/{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc", level, "sdc")
-        add(f"{level}/{level}_flow.sdc", f"{results(level)}/6_final.sdc", level, "sdc")
+        add(f"{level}/{level}_flow.sdc", f"{setup['results']}/6_final.sdc", level, "sdc")
 
-    add(f"{LANE}/{LANE}.lef", f"build/{LANE}/final_views/{LANE}.lef", LANE, "lef")
+    # The lane views are the ones that the strip's configuration names
+    views = setups[TOP]["views"]
+    add(f"{LANE}/{LANE}.lef", views["lef"], LANE, "lef")
     for corner in CORNERS:
-        add(f"{LANE}/{LANE}_{corner}.lib", f"build/{LANE}/final_views/{LANE}_{corner}.lib", LANE, "liberty")
+        add(f"{LANE}/{LANE}_{corner}.lib", views[corner], LANE, "liberty")
     add(f"{TOP}/{TOP}.lef", None, TOP, "lef", "write_abstract_lef, flow/write_handoff.tcl")
     for corner in CORNERS:
         add(f"{TOP}/{TOP}_{corner}.lib", None, TOP, "liberty",
             f"write_timing_model, flow/write_views.tcl, corner {corner} alone")
 
     for name in FLAT_FILES:
-        add(f"flat/{name}", f"build/flat/run/{name}", None, "flat timing")
+        add(f"flat/{name}", f"{flat}/{name}", None, "flat timing")
     for name in BUDGETS:
         add(f"budgets/{name}", f"constraints/budgets/{name}", LANE, "budget")
     return files
@@ -154,6 +150,56 @@ class Checks:
 
 
 # ----------------------------------------------------------------------------
+# Sign-off configurations
+# ----------------------------------------------------------------------------
+
+def read_config(path):
+    try:
+        with open(ROOT / path, "rb") as source:
+            return tomllib.load(source)
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        raise RuntimeError(f"cannot read {path}: {error}")
+
+
+def lane_macro(config_path, config):
+    macros = [macro for macro in config.get("macro", []) if macro.get("name") == LANE]
+    if len(macros) != 1:
+        raise RuntimeError(f"{config_path} has {len(macros)} [[macro]] entries named {LANE}")
+    variables = config.get("vars", {})
+    macro = macros[0]
+    views = {"lef": macro.get("lef"), "gds": macro.get("gds")}
+    for corner, name in CONFIG_CORNERS.items():
+        views[corner] = macro.get("lib", {}).get(name)
+    missing = [key for key, value in views.items() if not value]
+    if missing:
+        raise RuntimeError(f"{config_path}: the {LANE} macro gives no {', '.join(missing)}")
+    try:
+        return {key: expand(value, variables) for key, value in views.items()}
+    except KeyError as error:
+        raise RuntimeError(f"{config_path}: unknown variable {error} in the {LANE} macro")
+
+
+def level_setup(level, config_path, run, paths):
+    """Name, database and GDS of a level as its sign-off configuration gives them."""
+    config = read_config(config_path)
+    variables = config.get("vars", {})
+    files = config.get("files", {})
+    missing = [key for key in ("odb", "gds") if not files.get(key)]
+    if missing:
+        raise RuntimeError(f"{config_path}: [files] gives no {', '.join(missing)}")
+    try:
+        name = expand(config.get("name", Path(config_path).stem), variables)
+        database = expand(files["odb"], variables)
+        gds = expand(files["gds"], variables)
+    except KeyError as error:
+        raise RuntimeError(f"{config_path}: unknown variable {error}")
+    signoff = paths.logical(run)
+    return {"name": name, "database": database, "gds": gds,
+            "results": database.rsplit("/", 1)[0], "signoff": signoff, "report": f"{signoff}/report.json",
+            "views": lane_macro(config_path, config) if level == TOP else None}
+
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
@@ -191,21 +237,26 @@ def check_copies(checks, handoff, files, paths):
                    f"{copied} copied files equal their sources")
 
 
-def check_signoff(checks, paths, reports):
+def check_signoff(checks, paths, setups, reports):
     for level in LEVELS:
+        setup = setups[level]
         data = reports.get(level)
         if not isinstance(data, dict):
-            checks.check(False, "", f"{level}: cannot read {report(level)}: {data}")
+            checks.check(False, "", f"{level}: cannot read {setup['report']}: {data}")
             continue
-        checks.check(data.get("verdict") == "PASS" and data.get("name") == level,
-                     f"{level}: sign-off verdict PASS",
-                     f"{level}: sign-off verdict {data.get('verdict')} in {report(level)}, PASS needed")
-        recorded = data.get("inputs", {}).get(database(level))
-        path = paths.actual(database(level))
+        if data.get("verdict") != "PASS":
+            failure = f"{level}: sign-off verdict {data.get('verdict')} in {setup['report']}, PASS needed"
+        else:
+            failure = f"{level}: {setup['report']} is a run of {data.get('name')}, not of {setup['name']}"
+        checks.check(data.get("verdict") == "PASS" and data.get("name") == setup["name"],
+                     f"{level}: sign-off verdict PASS", failure)
+        database = setup["database"]
+        recorded = data.get("inputs", {}).get(database)
+        path = paths.actual(database)
         actual = sha256(path) if path.is_file() else None
         checks.check(recorded is not None and recorded == actual,
-                     f"{level}: {database(level)} is the database that the sign-off read",
-                     f"{level}: {database(level)} is not the database that the sign-off read "
+                     f"{level}: {database} is the database that the sign-off read",
+                     f"{level}: {database} is not the database that the sign-off read "
                      f"(recorded {recorded}, found {actual})")
 
 
@@ -229,36 +280,9 @@ def check_inputs(checks, handoff, files, reports):
                  "no shipped file is among the sign-off inputs")
 
 
-def lane_macro(config_path):
-    try:
-        with open(config_path, "rb") as source:
-            config = tomllib.load(source)
-    except (OSError, tomllib.TOMLDecodeError) as error:
-        raise RuntimeError(f"cannot read {config_path}: {error}")
-    macros = [macro for macro in config.get("macro", []) if macro.get("name") == LANE]
-    if len(macros) != 1:
-        raise RuntimeError(f"{config_path} has {len(macros)} [[macro]] entries named {LANE}")
-    variables = config.get("vars", {})
-    macro = macros[0]
-    views = {"lef": macro.get("lef"), "gds": macro.get("gds")}
-    for corner, name in CONFIG_CORNERS.items():
-        views[corner] = macro.get("lib", {}).get(name)
-    missing = [key for key, value in views.items() if not value]
-    if missing:
-        raise RuntimeError(f"{config_path}: the {LANE} macro gives no {', '.join(missing)}")
-    try:
-        return {key: expand(value, variables) for key, value in views.items()}
-    except KeyError as error:
-        raise RuntimeError(f"{config_path}: unknown variable {error} in the {LANE} macro")
-
-
-def check_levels(checks, handoff, paths, reports):
+def check_levels(checks, handoff, paths, setups, reports):
     """The lane views under the strip are the shipped ones, byte for byte."""
-    try:
-        views = lane_macro(ROOT / "signoff" / f"{TOP}.toml")
-    except RuntimeError as error:
-        checks.check(False, "", str(error))
-        return
+    views = setups[TOP]["views"]
     shipped = {"lef": f"{LANE}/{LANE}.lef", "gds": f"{LANE}/{LANE}.gds"}
     shipped.update({corner: f"{LANE}/{LANE}_{corner}.lib" for corner in CORNERS})
     recorded = reports[TOP].get("inputs", {}) if isinstance(reports.get(TOP), dict) else {}
@@ -277,20 +301,21 @@ def check_levels(checks, handoff, paths, reports):
     checks.summary(misses == 0, f"lane views under the strip ({', '.join(views)}) are the shipped files")
 
 
-def check_netlists(checks, handoff, paths):
+def check_netlists(checks, handoff, paths, setups):
     for level in LEVELS:
+        signoff = setups[level]["signoff"]
         for ours, theirs in ((f"{level}.v", "final.v"), (f"{level}_pg.v", "final.pg.v")):
             shipped = handoff / level / ours
-            exported = paths.actual(f"build/signoff/{level}/layout/{theirs}")
+            exported = paths.actual(f"{signoff}/layout/{theirs}")
             if not shipped.is_file() or not exported.is_file():
                 checks.check(False, "", f"{level}/{ours} or the sign-off's layout/{theirs} is missing")
                 continue
             checks.check(filecmp.cmp(shipped, exported, shallow=False),
                          f"{level}/{ours} equals the netlist that the sign-off exported",
-                         f"{level}/{ours} differs from build/signoff/{level}/layout/{theirs}")
+                         f"{level}/{ours} differs from {signoff}/layout/{theirs}")
 
 
-def check_record(checks, reports):
+def check_record(checks, setups, reports):
     """The sign-off runs are the ones whose figures the project recorded."""
     try:
         rows = list(csv.DictReader(open(ROOT / "runs" / "signoff.csv")))
@@ -303,7 +328,8 @@ def check_record(checks, reports):
             continue
         figures = data.get("figures", {})
         period = figures.get("period_ns")
-        recorded = [row for row in rows if row["name"] == level]
+        name = setups[level]["name"]
+        recorded = [row for row in rows if row["name"] == name]
         misses = []
         for row in recorded:
             value = figures.get(row["figure"])
@@ -317,7 +343,7 @@ def check_record(checks, reports):
         checks.check(bool(recorded) and not misses,
                      f"{level}: the sign-off figures match the runs record ({len(recorded)} figures)",
                      f"{level}: the sign-off figures do not match the runs record: "
-                     f"{'; '.join(misses) or 'no rows'}")
+                     f"{'; '.join(misses) or f'no rows of {name}'}")
 
 
 def check_flat(checks, handoff):
@@ -336,7 +362,7 @@ def check_flat(checks, handoff):
 # Manifest
 # ----------------------------------------------------------------------------
 
-def write_manifest(handoff, files, paths, runs, reports, checks):
+def write_manifest(handoff, files, paths, setups, runs, reports, checks):
     describe = git("describe", "--always", "--dirty", "--tags")
     modified = [line[3:] for line in git("status", "--porcelain", "--untracked-files=no").splitlines()]
     # Neither the sign-off report nor the runs record names a run
@@ -347,9 +373,9 @@ def write_manifest(handoff, files, paths, runs, reports, checks):
         levels[level] = {
             "run": runs[level],
             "run_named_by": source_of_names,
-            "database": database(level),
-            "database_sha256": reports[level]["inputs"][database(level)],
-            "signoff_report": report(level),
+            "database": setups[level]["database"],
+            "database_sha256": reports[level]["inputs"][setups[level]["database"]],
+            "signoff_report": setups[level]["report"],
             "verdict": reports[level]["verdict"],
             "setup_slack_ns": figures.get("setup_slack_ns"),
             "hold_slack_ns": figures.get("hold_slack_ns"),
@@ -363,7 +389,7 @@ def write_manifest(handoff, files, paths, runs, reports, checks):
             "level": entry["level"],
             "kind": entry["kind"],
             "source": entry["source"] or entry["written"],
-            "database": database(entry["level"]) if entry["kind"] in
+            "database": setups[entry["level"]]["database"] if entry["kind"] in
             ("gds", "lef", "liberty", "verilog", "spef") else None,
         })
     for path in sorted((handoff / WORK).rglob("*")):
@@ -392,6 +418,10 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--flat", default="build/flat/run")
+    parser.add_argument("--lane-config", default=f"signoff/{LANE}.toml")
+    parser.add_argument("--top-config", default=f"signoff/{TOP}.toml")
+    parser.add_argument("--lane-signoff", default=f"build/signoff/{LANE}", help="sign-off output folder of the lane")
+    parser.add_argument("--top-signoff", default=f"build/signoff/{TOP}", help="sign-off output folder of the strip")
     parser.add_argument("--lane-run", required=True)
     parser.add_argument("--top-run", required=True)
     args = parser.parse_args()
@@ -402,31 +432,38 @@ def main():
         return 1
     (handoff / MANIFEST).unlink(missing_ok=True)
     runs = {LANE: args.lane_run.strip(), TOP: args.top_run.strip()}
-    paths = Paths(args.build, args.constraints, args.flat)
+    paths = Paths(args.build, args.constraints)
+    try:
+        setups = {LANE: level_setup(LANE, args.lane_config, args.lane_signoff, paths),
+                  TOP: level_setup(TOP, args.top_config, args.top_signoff, paths)}
+    except RuntimeError as error:
+        print(f"FAIL {error}")
+        print("handoff: FAIL, the sign-off configurations cannot be read, no manifest written")
+        return 1
     checks = Checks()
     for level, run in runs.items():
         checks.check(bool(run), f"{level}: run {run}", f"{level}: no run name")
 
-    files = expected_files()
+    files = expected_files(setups, paths.logical(args.flat))
     check_present(checks, handoff, files)
     for entry in files:
         path = handoff / entry["path"]
         entry["sha256"] = sha256(path) if path.is_file() else None
 
-    reports = {level: read_json(paths.actual(report(level))) for level in LEVELS}
-    check_signoff(checks, paths, reports)
+    reports = {level: read_json(paths.actual(setups[level]["report"])) for level in LEVELS}
+    check_signoff(checks, paths, setups, reports)
     check_copies(checks, handoff, files, paths)
     check_inputs(checks, handoff, files, reports)
-    check_levels(checks, handoff, paths, reports)
-    check_netlists(checks, handoff, paths)
-    check_record(checks, reports)
+    check_levels(checks, handoff, paths, setups, reports)
+    check_netlists(checks, handoff, paths, setups)
+    check_record(checks, setups, reports)
     check_flat(checks, handoff)
 
     if checks.failures:
         print(f"handoff: FAIL, {len(checks.failures)} problems, no manifest written")
         return 1
     try:
-        describe = write_manifest(handoff, files, paths, runs, reports, checks)
+        describe = write_manifest(handoff, files, paths, setups, runs, reports, checks)
     except RuntimeError as error:
         print(f"handoff: FAIL, {error}")
         return 1
