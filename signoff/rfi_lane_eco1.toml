@@ -27,11 +27,11 @@ keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "
 reason = "metal-only change of the sample rule on the spare gates of release 1.1"
 
 # Changed nets of the floor stage: 12 MAD bits, 4 k_sample bits, 4 product
-# inputs, 4 selected product inputs, 15 gates of the zero test and 9 tie
-# nets that gave up loads
+# inputs, 4 selected product inputs, 15 gates of the zero test, 2 taps of
+# MAD bits at their fanout limit and 9 tie nets that gave up loads
 [[goal]]
 figure = "nets_rerouted"
-max    = 48
+max    = 50
 
 # ----------------------------------------------------------------------------
 # Modes

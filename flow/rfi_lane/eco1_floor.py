@@ -14,6 +14,7 @@ from openroad import Design, Tech
 FORMS = ("kmux", "mad0")
 PRODUCT_BITS = (4, 5, 6, 7)
 MAD_BITS = 12
+MAX_FANOUT = 8
 
 
 def fail(message):
@@ -73,6 +74,9 @@ target = os.environ["RFI_ECO1_TARGET"]
 report_path = os.environ["RFI_ECO1_REPORT"]
 form = os.environ.get("RFI_ECO1_FORM", "kmux")
 route = os.environ.get("RFI_ECO1_ROUTE", "1") == "1"
+# A deliberately bad run: the held nets lose their patches, which the router
+# then cannot see and the check after routing must catch
+drop_patches = os.environ.get("RFI_ECO1_BREAK", "") == "patches"
 if form not in FORMS:
     fail(f"RFI_ECO1_FORM must be one of {', '.join(FORMS)}, not {form}")
 if os.path.abspath(source) == os.path.abspath(target):
@@ -268,9 +272,25 @@ def gate(master, name, **pins):
     return output
 
 
+# A MAD bit already at the fanout limit of the constraints hands its scan
+# load to a spare buffer, which also feeds the zero test
+taps = list(mad_nets)
+for bit, net in enumerate(mad_nets):
+    loads = [iterm for iterm in net.getITerms() if not iterm.isOutputSignal()]
+    if len(loads) + 1 <= MAX_FANOUT:
+        continue
+    scan = [iterm for iterm in loads if iterm.getMTerm().getName() == "SCD"]
+    if not scan:
+        fail(f"mad[{bit}] is at the fanout limit and has no scan load to hand over")
+    taps[bit] = gate("buf_4", f"mad_tap{bit}", A=net)
+    scan[0].disconnect()
+    scan[0].connect(taps[bit])
+    changed.add(net)
+
+
 # The zero test of the MAD: OR of the bits as NOR, NAND and AOI stages
 def any_set(bits, tag):
-    nets = [mad_nets[bit] for bit in bits]
+    nets = [taps[bit] for bit in bits]
     pairs = [gate("nor2_2", f"{tag}_nor{i}", A=nets[2 * i], B=nets[2 * i + 1]) for i in range(4)]
     quads = [gate("nand2_2", f"{tag}_nand{i}", A=pairs[2 * i], B=pairs[2 * i + 1]) for i in range(2)]
     rest = nets[8:]
@@ -295,12 +315,12 @@ if form == "kmux":
 else:
     # mad[0] reads 1 to the product when mad[11:1] is 0
     quads, rest = any_set(range(1, 9), "mad")
-    upper = [gate("inv_4", f"mad_inv{bit}", A=mad_nets[bit]) for bit in (9, 10)]
+    upper = [gate("inv_4", f"mad_inv{bit}", A=taps[bit]) for bit in (9, 10)]
     pair = gate("nand2_2", "mad_or9", A=upper[0], B=upper[1])
     low_zero = gate("a21oi_1", "mad_low_zero", A1=quads[0], A2=quads[0], B1=quads[1])
-    high_zero = gate("a21oi_1", "mad_high_zero", A1=pair, A2=pair, B1=mad_nets[11])
+    high_zero = gate("a21oi_1", "mad_high_zero", A1=pair, A2=pair, B1=taps[11])
     nonzero = gate("a21oi_1", "mad_nonzero", A1=low_zero, A2=high_zero)
-    bit0_low = gate("inv_4", "mad_inv0", A=mad_nets[0])
+    bit0_low = gate("inv_4", "mad_inv0", A=taps[0])
     floored = gate("nand2_2", "mad_floor0", A=bit0_low, B=nonzero)
     for iterm in list(mad_nets[0].getITerms()):
         inst = iterm.getInst()
@@ -371,6 +391,29 @@ held = []
 signatures = {}
 guides = {}
 terminals = {}
+
+# The router's patches (RECT in DEF) are not wire paths, and the path
+# iterator leaves them out, so they are read from a DEF of the database
+patch_def = target + ".patches.def"
+design.evalTclString(f"write_def {patch_def}")
+patches = defaultdict(list)
+net_name = None
+in_nets = False
+rect = re.compile(r"(?:ROUTED|NEW)\s+(\S+)\s+\(\s*(-?\d+)\s+(-?\d+)[^)]*\)\s+RECT\s+\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)")
+with open(patch_def) as text:
+    for line in text:
+        if line.startswith("NETS "):
+            in_nets = True
+        elif line.startswith("END NETS"):
+            in_nets = False
+        elif in_nets:
+            start = re.match(r"\s*-\s+(\S+)", line)
+            if start:
+                net_name = start.group(1)
+            for layer, x, y, x0, y0, x1, y1 in rect.findall(line):
+                x, y = int(x), int(y)
+                patches[net_name].append((layer, x + int(x0), y + int(y0), x + int(x1), y + int(y1)))
+os.remove(patch_def)
 for net in block.getNets():
     if net.isSpecial() or net in changed or net.getWire() is None:
         continue
@@ -388,6 +431,8 @@ for net in block.getNets():
             else:
                 box = shape.getBox()
                 odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
+    for layer, x0, y0, x1, y1 in ([] if drop_patches else patches.get(net.getName(), [])):
+        odb.dbSBox_create(swire, db.getTech().findLayer(layer), x0, y0, x1, y1, "NONE")
     net.setSpecial()
 
     # Routing destroys the wire of a special net, so the wire is set aside
@@ -415,7 +460,7 @@ for net in block.getNets():
 for net in changed:
     if net.getWire() is not None:
         odb.dbWire_destroy(net.getWire())
-note(f"  nets held as special wiring {len(held)}")
+note(f"  nets held as special wiring {len(held)}, with {sum(len(p) for p in patches.values())} patches")
 
 min_layer = os.environ.get("MIN_ROUTING_LAYER", "Metal2")
 max_layer = os.environ.get("MAX_ROUTING_LAYER", "Metal5")
@@ -446,6 +491,29 @@ for net, swire, wire in held:
 moved = [net.getName() for net, _, _ in held if wire_signature(net) != signatures[net.getId()]]
 open_nets = [net.getName() for net in changed if net.getWire() is None and len(net.getITerms()) + len(net.getBTerms()) > 1]
 
+# The router saw the held nets as special wiring, so the changed nets are
+# checked again against them as ordinary nets
+check_report = os.environ.get("RFI_ECO1_CHECK_REPORT", target + ".check.rpt")
+corners = [(shape[-4], shape[-3], shape[-2], shape[-1]) if shape[0] != "via" else (shape[2], shape[3], shape[2], shape[3])
+           for net in changed for shape in wire_signature(net)]
+margin = 5 * dbu
+area = (min(c[0] for c in corners) - margin, min(c[1] for c in corners) - margin,
+        max(c[2] for c in corners) + margin, max(c[3] for c in corners) + margin)
+outcome = design.evalTclString(
+    f"if {{[catch {{drt::check_drc -box {{{' '.join(str(v) for v in area)}}} -output_file {check_report} "
+    f"-marker_name eco1}} message]}} {{set message}} else {{set ok 1}}")
+if outcome != "1":
+    fail(f"check_drc failed: {outcome}")
+changed_names = {net.getName() for net in changed}
+with open(check_report) as text:
+    sources = re.findall(r"srcs:(.*)", text.read())
+conflicts = [line.strip() for line in sources
+             if any(name.replace("net:", "") in changed_names for name in line.split())]
+note(f"  checked area ({area[0] / dbu:.1f}, {area[1] / dbu:.1f}) to ({area[2] / dbu:.1f}, {area[3] / dbu:.1f}) um")
+note(f"  markers on changed nets after the held nets were given back {len(conflicts)}")
+for line in conflicts[:20]:
+    note(f"    {line}")
+
 # No diode may be added, so an antenna miss on a changed net stops the ECO
 antenna_report = os.environ.get("RFI_ECO1_ANTENNA_REPORT", target + ".antenna.rpt")
 antenna_nets = int(design.evalTclString(f"check_antennas -report_file {antenna_report}"))
@@ -456,8 +524,8 @@ note(f"  held nets whose wire changed {len(moved)}")
 note(f"  changed nets left unrouted {len(open_nets)}")
 report.close()
 
-if violations or moved or open_nets or antenna_nets:
-    fail(f"routing left {violations} violations, {antenna_nets} antenna nets, {len(moved)} held nets changed, "
-         f"{len(open_nets)} nets open")
+if violations or conflicts or moved or open_nets or antenna_nets:
+    fail(f"routing left {violations} violations, {len(conflicts)} markers on changed nets, {antenna_nets} antenna nets, "
+         f"{len(moved)} held nets changed, {len(open_nets)} nets open")
 
 odb.write_db(db, target)
