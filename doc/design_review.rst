@@ -356,3 +356,133 @@ of those runs and of make-signoff-4.
        its scan outputs 0.4 ns inside the mode budget, as the lane's does.
      - ``make flat-timing-bad`` (half the period fails with negative port
        slack); make-signoff-6, +0.330 ns
+
+5. Findings on the metal-only change
+====================================
+
+The job of release 1.2 was reviewed against the requirements and the
+released repository by working concrete cases through it before any
+change was made (rows E1 to E8). Rows E9 to E12 are the findings of its own
+runs (runs/eco1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The floor on ``mad[0]`` sits on the product's longest logic path. A
+       pre-placement estimate put five spare-type gates 100 um apart at
+       0.96 ns, and an equal form selects ``k_sample`` into the product
+       when the MAD is 0, off that path.
+     - high
+     - Both forms are timed on release 1.1's sign-off parasitics and then
+       on their own sign-off runs, and the one with the larger margin is
+       used (physical implementation plan, section 8.1).
+     - ``make eco1-paths``: ``kmux`` +2.149 ns, ``mad0`` +1.586 ns at slow
+   * - E2
+     - A fault that applies the floor to a MAD of 1 equals the change and
+       can never be caught. A zero test on ``mad[1]`` alone turns a MAD of
+       4 into 5, which a case that stops at a MAD of 2 misses, and
+       deviations of 0 to 8 never reach the threshold at k 15.9375, or at
+       k 5.0 with a MAD of 2.
+     - high
+     - Five faults (floor removed, MAD 0 read as 2, MADs 0 and 1 read as 2,
+       ``mad | 1``, zero test on ``mad[1]``), and the ``madfloor`` case
+       with MADs of 0 to 4 and 1024, deviations of 0 to 32 and one LSB
+       either side of each threshold.
+     - ``test=madfloor``; the faults check of the lane's release 1.2 run
+   * - E3
+     - The incremental router moves neighbouring wires and clock trunks,
+       and ``[frozen] clock_tree`` holds only the tree's cells and sinks,
+       so the thin margins of the lane could move unseen.
+     - high
+     - Only the changed nets are routed, every other net held. The
+       configuration bounds ``nets_rerouted`` at the 51 changed nets, and
+       the clock and memory hold reports run before and after.
+     - make-eco1-3 (no held wire changed); ``make eco1-clock-report``,
+       ``make eco1-lane-memory-hold``
+   * - E4
+     - The strip's cell goals and ``keep`` list do not cover wiring, and
+       the release's strip ECO stage places fill and routes again, so a
+       rerouted strip wire would pass.
+     - high
+     - The strip's stage copies the database and streams the GDS only.
+       ``layers`` lists every metal and via layer of the strip, and
+       ``nets_rerouted`` is bounded at 0.
+     - frozen check of the strip's release 1.2 run
+   * - E5
+     - The bench's ``test=flags`` flags every sample that differs from the
+       channel's power at the reset k_sample, so about 2 of its 820
+       impulses (1 to 5 LSB off) fail after the change on most seeds.
+     - high
+     - The bench patch changes every reference of the sample rule,
+       ``test=flags`` included, and the flag table of the verification
+       plan with it.
+     - ``test=flags`` on the patched copy, bench check of both release 1.2
+       runs
+   * - E6
+     - The unchanged strip's final database is a copy of the release one,
+       and ``frozen`` cannot run when its start is the final layout itself.
+       Running the release's strip ECO stage for a new file would resize
+       trunk buffers.
+     - high
+     - The strip's frozen start is the DEF of the release 1.1 strip that
+       its final report wrote. The strip's stage only copies and streams.
+     - frozen check of the strip's release 1.2 run
+   * - E7
+     - Misses sent to a bench pending list while signoff/pending holds the
+       standing rows stop ``signoff`` on every configuration.
+     - medium
+     - signoff/pending stays the only list.
+     - every release 1.2 run
+   * - E8
+     - The spare stage sets dont_touch on every spare gate and tie cell, and
+       OpenDB refuses to connect a pin of a dont_touch instance.
+     - high
+     - The stage clears dont_touch on the spares that it rewires and sets
+       it again after the edit.
+     - make-eco1-1
+   * - E9
+     - Spare gates under Metal2 of a held net: the router shorted two
+       multiplexer outputs of set 22 and then an ``a21oi`` output to such
+       wires, and could not clear them.
+     - high
+     - The stage passes over every spare gate with Metal2 of another net
+       over a pin shape (22 gates of the nearest sets).
+     - eco1-dev-6: no router violation
+   * - E10
+     - The held nets lost the router's patches, which the wire path
+       iterator does not return, and sign-off's routing check found 9
+       Metal2 spacing markers between changed and held nets.
+     - high
+     - The patches are read from a DEF and held too, and the router's
+       checker runs again over the changed area with every net ordinary.
+     - make-eco1-3, routing check of the lane's release 1.2 run;
+       ``make lane-eco1-bad`` (454 markers with the held nets hidden)
+   * - E11
+     - ``mad[0]`` and ``mad[1]`` drove eight loads each, and the zero test
+       made nine, over the fanout limit of the constraints.
+     - target
+     - Each hands its scan load to a spare ``buf_4`` that also feeds the
+       zero test.
+     - electrical check of the lane's release 1.2 run
+   * - E12
+     - The router stops on a pin of a special net (DRT-0300) and destroys a
+       special net's wire.
+     - high
+     - The held nets give up their terminals and set their wires aside for
+       the routing session, and get both back after it.
+     - make-eco1-3 (no held wire changed)
+   * - E13
+     - A tie cell whose every load was taken drove nothing, and the netlist
+       comparison of sign-off counted it as a removed cell (``cells_removed``
+       1), with its removed net as a 51st rerouted net.
+     - target
+     - Such a tie takes over one input of an unused spare gate of its set
+       from another tie.
+     - goals check of the lane's release 1.2 run

@@ -897,3 +897,137 @@ timing unchanged. Each lane gets eight balanced chains, stitched by location
 after global placement, and the top's chain j runs through chain j of
 ``u_lane0`` and ``u_lane1``, the top's segment j, then chain j of
 ``u_lane2`` and ``u_lane3``.
+
+8. Metal-only change of release 1.2
+===================================
+
+Release 1.2 changes the sample rule (specification, section 3.3) on the
+routed lane of release 1.1, in the metal layers alone. The change is a
+scripted stage on the lane's final database after its ECO stage
+(flow/rfi_lane/eco1_floor.py, ``make lane-eco1``). It rewires spare gates
+of section 5.4 and adds, removes, resizes or moves no cell. The strip is
+not changed in any layer of its own: its stage copies the release 1.1
+database and merges the GDS again with the changed lane.
+
+8.1 Form of the floor
+---------------------
+
+The floor max(MAD, 1) can be built in two forms that are equal register for
+register. The ``mad0`` form forces bit 0 of the MAD to 1 at the multiplier
+when ``mad[11:1]`` is 0. The ``kmux`` form selects ``k_sample`` into the
+product register when the MAD is 0, because k x 0 leaves the product 0.
+Synthesis keeps only ``product_q[19:4]``, since the comparison at the 4.4
+scale never reads the four low bits, so four multiplexers on
+``product_q[7:4]`` suffice.
+
+Both forms were timed at the slow corner with 5% derates. The table below
+gives the slack of the paths that each form changes, first on release 1.1's
+sign-off parasitics before the change (sign-off run of make-signoff-5,
+unchanged in make-signoff-7), then on each form's own sign-off run. The
+``kmux`` form leaves the larger margin and is the one released
+(``make eco1-paths``, runs/eco1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - paths, slack at slow (ns)
+     - release 1.1
+     - ``mad0``
+     - ``kmux``
+   * - ``mad[0]`` to ``product_q``
+     - +3.043
+     - +2.956
+     - +3.017
+   * - ``mad[11:1]`` to ``product_q``
+     - +2.807
+     - +1.586
+     - +2.745
+   * - any path into ``product_q[7:4]``
+     - +4.138
+     - +3.229
+     - +3.367
+   * - from ``sample_k[7:4]``
+     - +2.517
+     - +2.504
+     - +2.149
+   * - through the zero test
+     -
+     - +1.586
+     - +5.408
+   * - any path into ``product_q``
+     - +2.517
+     - +1.586
+     - +2.149
+
+In the ``mad0`` form the zero test of ``mad[11:1]`` precedes the whole
+multiplier. In the ``kmux`` form it only reaches the select of the four
+multiplexers, and the worst changed path is the rerouted ``sample_k[7:4]``
+into the multiplier. Hold on the changed paths is at least +0.250 ns at
+fast in the released form.
+
+8.2 Spare gates
+---------------
+
+The zero test is an OR of the twelve MAD bits in four levels (``nor2``,
+``nand2``, two ``a21oi`` and the inverters of the upper bits), and its output
+drives the select of the four ``mux2``. ``mad[0]`` and ``mad[1]`` already
+drove eight loads, the fanout limit of the constraints, so each hands its
+scan load to a spare ``buf_4`` that also feeds the zero test. The stage
+takes the gates from the three sets nearest the product registers (for the
+multiplexers) and nearest both register groups (for the rest). It passes
+over every spare gate that has Metal2 of another net over one of its pin
+shapes: the router takes its access points from the cell alone, and in the
+first trial it shorted two multiplexer outputs and one ``a21oi`` output to
+such wires. 22 of the gates in those sets were passed over. The sets used
+are listed in the table below (run make-eco1-3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 66
+
+   * - set
+     - place (um)
+     - gates used
+   * - 28
+     - (1,056.4, 356.3)
+     - two ``buf_4`` (MAD taps), two ``nor2_2``, two ``nand2_2``, two
+       ``inv_4``, two ``a21oi_1``, two ``mux2_1`` (``product_q[5:4]``)
+   * - 22
+     - (1,056.6, 254.7)
+     - one ``nor2_2``, two ``nand2_2``, one ``inv_4``
+   * - 27
+     - (955.4, 355.3)
+     - one ``nor2_2``, one ``inv_4``, one ``a21oi_1`` (the zero test's
+       output)
+   * - 21
+     - (955.6, 254.4)
+     - two ``mux2_1`` (``product_q[7:6]``)
+
+Sets 28 and 22, and sets 28 and 27, stand 101 um apart, and sets 22 and 27
+stand 142.7 um apart. 21 gates are used and 42 tie connections are released.
+One tie cell lost all its loads. A cell that drives nothing is dropped by a
+netlist reader and counts as removed, so that tie takes over one input of
+an unused spare gate of its set (``spare_28_6``, pin B) from another tie.
+
+8.3 Routing of the changed nets
+-------------------------------
+
+The router reroutes and shifts neighbouring wires and clock trunks even
+when they are marked FIXED, so the stage routes the changed nets alone.
+Every other routed net is held for the session as special wiring, with the
+router's patches, which are read from a DEF of the database because the
+wire path iterator leaves them out. The held nets give up their
+terminals and their wires are set aside, because the router stops on a pin
+of a special net (DRT-0300) and destroys a special net's wire. After
+global and detailed routing the held nets get their own wires, guides and
+terminals back, and the stage checks that no held wire changed, runs the
+router's checker over the changed area with every net ordinary again,
+and checks antennas. Any marker on a changed net stops the stage
+(``make lane-eco1-bad`` hides the held nets from the router and must stop
+there, on 454 markers).
+
+51 nets are rerouted: the twelve MAD bits, ``sample_k[7:4]``, the four
+former inputs of ``product_q[7:4]``, the four new ones, 15 outputs of the
+zero test, the two MAD taps and ten tie nets. The sign-off configuration
+bounds ``nets_rerouted`` at 51. The stage runs in about 55 s on 8 threads.

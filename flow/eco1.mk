@@ -63,16 +63,16 @@ $(LANE_STAMPS)/$(ECO1_VARIANT).done: $(LANE_STAMPS)/$(ECO1_VARIANT).sha $(LANE_S
 
 lane-eco1: $(LANE_STAMPS)/$(ECO1_VARIANT).done
 
-# Held nets without their router patches must leave markers on the changed
-# nets, and the stage must stop on them
+# With the held nets hidden from the router, its shorts to them must leave
+# markers on the changed nets, and the stage must stop on them
 .PHONY: lane-eco1-bad
 lane-eco1-bad: $(LANE_STAMPS)/eco.done
 	@mkdir -p build/eco1/bad
-	@if RFI_ECO1_BREAK=patches RFI_ECO1_SOURCE=$(LANE_FINAL_RESULTS)/6_final.odb RFI_ECO1_TARGET=build/eco1/bad/6_1_fill.odb \
+	@if RFI_ECO1_BREAK=hold RFI_ECO1_SOURCE=$(LANE_FINAL_RESULTS)/6_final.odb RFI_ECO1_TARGET=build/eco1/bad/6_1_fill.odb \
 	    RFI_ECO1_REPORT=build/eco1/bad/eco1_floor.rpt RFI_ECO1_THREADS=$(FLOW_CORES) \
 	    openroad -python -no_splash -no_init -threads $(FLOW_CORES) -exit flow/rfi_lane/eco1_floor.py \
 	    </dev/null > build/eco1/bad/eco1_floor.log 2>&1; then \
-	  echo "lane-eco1-bad: the stage passed without the patches"; exit 1; fi
+	  echo "lane-eco1-bad: the stage passed with the held nets hidden"; exit 1; fi
 	@grep -q "markers on changed nets after the held nets were given back [1-9]" build/eco1/bad/eco1_floor.rpt || \
 	  { tail -n 20 build/eco1/bad/eco1_floor.log; echo "lane-eco1-bad: failed for another reason"; exit 1; }
 	@grep "markers on changed nets" build/eco1/bad/eco1_floor.rpt

@@ -28,10 +28,10 @@ reason = "metal-only change of the sample rule on the spare gates of release 1.1
 
 # Changed nets of the floor stage: 12 MAD bits, 4 k_sample bits, 4 product
 # inputs, 4 selected product inputs, 15 gates of the zero test, 2 taps of
-# MAD bits at their fanout limit and 9 tie nets that gave up loads
+# MAD bits at their fanout limit and 10 tie nets that gave up or took loads
 [[goal]]
 figure = "nets_rerouted"
-max    = 50
+max    = 51
 
 # ----------------------------------------------------------------------------
 # Modes

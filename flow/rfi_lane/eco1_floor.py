@@ -74,9 +74,9 @@ target = os.environ["RFI_ECO1_TARGET"]
 report_path = os.environ["RFI_ECO1_REPORT"]
 form = os.environ.get("RFI_ECO1_FORM", "kmux")
 route = os.environ.get("RFI_ECO1_ROUTE", "1") == "1"
-# A deliberately bad run: the held nets lose their patches, which the router
-# then cannot see and the check after routing must catch
-drop_patches = os.environ.get("RFI_ECO1_BREAK", "") == "patches"
+# A deliberately bad run: the held nets are not shown to the router, whose
+# shorts to them the check after routing must catch
+hide_held = os.environ.get("RFI_ECO1_BREAK", "") == "hold"
 if form not in FORMS:
     fail(f"RFI_ECO1_FORM must be one of {', '.join(FORMS)}, not {form}")
 if os.path.abspath(source) == os.path.abspath(target):
@@ -338,21 +338,28 @@ for inst, name in used:
         if iterm.isInputSignal() and iterm.getNet() is None:
             fail(f"{inst.getName()} ({name}) input {iterm.getMTerm().getName()} left open")
 
-# A tie whose loads were all taken keeps no net, since the router refuses a
-# net of one pin
-dropped = []
+# A tie whose loads were all taken would be left driving nothing, and a
+# netlist reader drops such a cell. It takes over one input of an unused
+# spare gate of its set from another tie instead.
+used_names = {inst.getName() for inst, _ in used}
+rebalanced = []
 for net in list(changed):
-    if len(net.getITerms()) + len(net.getBTerms()) <= 1:
-        dropped.append(net.getName())
-        changed.discard(net)
-        if net.getWire() is not None:
-            odb.dbWire_destroy(net.getWire())
-        tie = [iterm.getInst() for iterm in net.getITerms()]
-        for inst in tie:
-            inst.setDoNotTouch(False)
-        odb.dbNet_destroy(net)
-        for inst in tie:
-            inst.setDoNotTouch(True)
+    if not net.getName().startswith("spare_") or len(net.getITerms()) > 1:
+        continue
+    number = int(net.getName().split("_")[1])
+    donors = [iterm for inst in sets[number].values() if inst.getName() not in used_names | blocked
+              for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getNet() is not None and len(iterm.getNet().getITerms()) > 2]
+    if not donors:
+        fail(f"{net.getName().replace(chr(92), '')} has no load left and set {number} no input to give it")
+    iterm = donors[0]
+    inst = iterm.getInst()
+    changed.add(iterm.getNet())
+    inst.setDoNotTouch(False)
+    iterm.disconnect()
+    iterm.connect(net)
+    inst.setDoNotTouch(True)
+    rebalanced.append((net.getName(), inst.getName(), iterm.getMTerm().getName()))
 
 changed = sorted(changed, key=lambda net: net.getName())
 
@@ -369,9 +376,9 @@ note(f"  spare gates used {len(used)}, tie connections released {released}")
 for inst, name in used:
     x, y = centre(inst)
     note(f"    {inst.getName():14s} {inst.getMaster().getName():16s} ({x / dbu:8.1f}, {y / dbu:7.1f}) {name}")
-note(f"  tie nets left without loads and removed {len(dropped)}")
-for name in dropped:
-    note(f"    {name}")
+note(f"  tie nets left without loads and given an unused spare input {len(rebalanced)}")
+for name, inst_name, pin in rebalanced:
+    note(f"    {name}: {inst_name}/{pin}")
 note(f"  nets changed {len(changed)}")
 for net in changed:
     note(f"    {net.getName().replace(chr(92), '')}")
@@ -423,7 +430,7 @@ for net in block.getNets():
     path = odb.dbWirePath()
     path_shape = odb.dbWirePathShape()
     path_itr.begin(net.getWire())
-    while path_itr.getNextPath(path):
+    while not hide_held and path_itr.getNextPath(path):
         while path_itr.getNextShape(path_shape):
             shape = path_shape.shape
             if shape.isVia():
@@ -431,7 +438,7 @@ for net in block.getNets():
             else:
                 box = shape.getBox()
                 odb.dbSBox_create(swire, shape.getTechLayer(), box.xMin(), box.yMin(), box.xMax(), box.yMax(), "NONE")
-    for layer, x0, y0, x1, y1 in ([] if drop_patches else patches.get(net.getName(), [])):
+    for layer, x0, y0, x1, y1 in ([] if hide_held else patches.get(net.getName(), [])):
         odb.dbSBox_create(swire, db.getTech().findLayer(layer), x0, y0, x1, y1, "NONE")
     net.setSpecial()
 
