@@ -413,7 +413,38 @@ and carries the SHA-256 hash that the strip sign-off recorded for it. The
 manifest lists every file with its hash, its source and database, the
 commit and the run of each level.
 
-7.3 Estimates
+7.3 Release 1.2
+---------------
+
+Release 1.2 changes the sample rule (specification, section 3.3) by a
+metal-only change of the lane, made on the routed lane of release 1.1 with
+its spare gates (physical implementation plan, section 8). Ports, pins,
+outline, placement, clock trees and every base layer of both levels are
+those of release 1.1, and the strip's database is the release 1.1 one,
+byte for byte. ``make eco1-handoff`` collects the views of release 1.2
+into their own folder with a manifest, in the form of section 7.2. They
+differ from release 1.1's as listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - view
+     - at release 1.2
+   * - ``rfi_lane.gds``, ``rfi_lane.v``, ``rfi_lane_pg.v``, lane SPEF
+     - the changed lane: 21 spare gates rewired and 51 nets rerouted
+   * - ``rfi_lane_*.lib``, ``rfi_lane.lef``
+     - written again from the changed lane; same pins and arcs
+   * - ``rfi_flagger.gds``
+     - merged again with the changed lane; no strip layer changes
+   * - strip netlist, SPEF, SDC and abstract
+     - as at release 1.1
+
+``ID`` reads the same at releases 1.1 and 1.2. The register map has no
+field for a metal revision, and the strip holds no spare gates to add one,
+so software cannot tell the two releases apart (section 9).
+
+7.4 Estimates
 -------------
 
 Some figures rest on an abstract or on a model at one corner, and are
@@ -459,15 +490,8 @@ from the routed lane database and gives every pin in R0 and in MY.
 
 The items below are open. None of them fails a check.
 
-* The flat timing script judges the lane ports only. The flat session
-  counts the strip's own port budgets from the register at the mean
-  arrival of all registers, the lanes' included, which stands earlier than
-  the strip register that the strip's sign-off counts from (0.20 ns at slow
-  in make-signoff-5). The whole design read -0.079 ns of hold at fast at the
-  strip input ``bf_data[30]`` in flat-5 for that reason; in make-signoff-6
-  its worst hold is +0.007 ns at fast, and the scan outputs of ``u_lane3``,
-  which cross a lane port and missed by 0.072 ns in make-signoff-5, are held
-  0.4 ns inside their budget by the strip's flow.
+* ``ID`` reads the same at releases 1.1 and 1.2, because the strip holds no
+  spare gates with which a metal-only change could give it a revision.
 * The memory layout of the kit holds 256 Metal1 pin shapes off the 5 nm
   grid in every memory, which the DRC deck of the kit marks wherever it
   reads the memory whole. The strip DRC of top-route-2 found 16,384 such

@@ -1031,3 +1031,57 @@ there, on 454 markers).
 former inputs of ``product_q[7:4]``, the four new ones, 15 outputs of the
 zero test, the two MAD taps and ten tie nets. The sign-off configuration
 bounds ``nets_rerouted`` at 51. The stage runs in about 55 s on 8 threads.
+
+8.4 Before and after
+--------------------
+
+The figures of the lane and the strip before and after the change are
+listed in the table below. Release 1.1 is make-signoff-7, release 1.2 the
+sign-off runs signoff-eco1-3 (lane) and signoff-eco1-4 (strip), with the
+clock report, the memory hold report and flat timing on the same runs.
+Power is that of each release's own workload.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - lane setup / hold, every mode and corner (ns)
+     - +0.389 / +0.071
+     - +0.389 / +0.071
+   * - lane power (mW)
+     - 12.638
+     - 12.647
+   * - memory input hold, slow / fast (ns)
+     - 0.200 / 0.075
+     - 0.200 / 0.075
+   * - band clock advance A less B at slow (ns)
+     - +0.088
+     - +0.088
+   * - lane clock pin slew at typical, worst register (ps)
+     - 74.5
+     - 74.5
+   * - lane pins at slow, spread (ns)
+     - 0.047
+     - 0.047
+   * - strip setup / hold (ns)
+     - +0.434 / +0.100
+     - +0.434 / +0.100
+   * - strip power (mW)
+     - 64.712
+     - 64.747
+   * - flat timing, worst port, setup / hold (ns)
+     - +0.523 / +0.103
+     - +0.523 / +0.103
+   * - cells added, removed, resized, moved
+     -
+     - 0, 0, 0, 0 at each level
+   * - nets rerouted, lane / strip
+     -
+     - 51 / 0
+
+Flat timing now judges the strip's own ports as well, counted from the
+reference registers of the strip's sign-off. Release 1.1's figure in the
+table is that of the same script on make-signoff-7.

@@ -151,7 +151,37 @@ The ``kmux`` form leaves +2.149 ns at slow against the ``mad0`` form's
 +1.586 ns, and is the one released (physical implementation plan,
 section 8.1).
 
-4. Not run, and notes
+4. Sign-off of release 1.2
+==========================
+
+signoff-eco1-3 and signoff-eco1-4 ran with ``--record`` on make-eco1-3:
+
+::
+
+    PASS  frozen       7 of 7 items passed, 155 s
+    PASS  goals        10 of 10 items passed, 0 s
+    PASS  faults       5 of 5 items passed, 195 s
+    SIGNOFF PASS rfi_lane_eco1: 30 passed; not applicable: lock, rebuilt, levels, record
+    PASS  levels
+    SIGNOFF PASS rfi_flagger_eco1: 30 passed; not applicable: lock, rebuilt, faults, record
+
+The lane reads 0 cells added, removed, resized or moved and 51 nets
+rerouted, 12.647 mW, setup +0.389 ns and hold +0.071 ns. The strip reads 0
+cells changed and 0 nets rerouted, 64.747 mW, setup +0.434 ns and hold
++0.100 ns. Every own check of release 1.2 (``ECO1_CHECKS`` and
+``make flat-timing-eco1``) passed on those runs. The before and after table
+is in the physical implementation plan, section 8.4.
+
+The kit's DRC runner with its extra rules (drc-strip-1) was started on the
+strip GDS of make-eco1-2, which differs from release 1.2 only by the wiring
+of one tie net in each lane. Its 38 rule tables ended after 62 min with
+16,384 ``metal1_pin_Offgrid`` markers (the memories, as in
+runs/top_drc.rst), 178 density markers of the fill rules (``MxFil.h``,
+``AFil.g``, ``AFil.g2`` and one ``M1.j``, on a strip that holds no fill)
+and no other marker. Its extra rule deck (sg13g2_maximal) had not ended
+after 3 h.
+
+5. Not run, and notes
 =====================
 
 - ``make signoff`` from a clean checkout with release 1.2 was not run. The

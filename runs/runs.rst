@@ -517,3 +517,93 @@ that measures them has run.
      - 0
      - 209,973 (lane)
      - make_signoff_5.rst
+   * - make-eco1-1
+     - lane
+     - release 1.2 floor stage on the lane of make-signoff-7 (19 spare gates, 48 nets); the strip's GDS merge stopped for want of a log folder
+     -
+     -
+     -
+     -
+     -
+     - 209,973
+     - eco1.rst
+   * - signoff-eco1-1
+     - lane
+     - sign-off of make-eco1-1, stopped: fanout 9 at ``mad[0]``, ``mad[1]``, 9 Metal2 spacing markers against held patches
+     - +0.389
+     - 0.000
+     - +0.071
+     -
+     - 9
+     - 209,973
+     - eco1.rst
+   * - make-eco1-2
+     - lane
+     - patches held, MAD taps, checker over the changed area: 21 gates, 50 nets, 0 markers
+     -
+     -
+     -
+     -
+     - 0
+     - 209,973
+     - eco1.rst
+   * - signoff-eco1-2
+     - lane
+     - sign-off of make-eco1-2: every check but goals (``cells_removed`` 1, ``nets_rerouted`` 51)
+     - +0.389
+     - 0.000
+     - +0.071
+     -
+     - 0
+     - 209,973
+     - eco1.rst
+   * - make-eco1-3
+     - both
+     - empty tie takes an unused spare input: 21 gates, 51 nets, 0 markers; strip database copied, GDS merged again
+     -
+     -
+     -
+     -
+     - 0
+     - 209,973
+     - eco1.rst
+   * - signoff-eco1-3
+     - lane
+     - SIGNOFF PASS of rfi_lane_eco1, recorded: 0 cells added, removed, resized or moved, 51 nets rerouted, 12.647 mW
+     - +0.389
+     - 0.000
+     - +0.071
+     -
+     - 0
+     - 209,973
+     - eco1.rst
+   * - signoff-eco1-4
+     - top
+     - SIGNOFF PASS of rfi_flagger_eco1, recorded: 0 cells changed, 0 nets rerouted, 64.747 mW; every own check of release 1.2 passes
+     - +0.434
+     - 0.000
+     - +0.100
+     -
+     - 0
+     - 197,617
+     - eco1.rst
+   * - eco1-mad0
+     - lane
+     - the other form of the floor, routed and timed by sign-off's slack check alone: +1.586 ns on its changed paths
+     - +0.389
+     - 0.000
+     - +0.071
+     -
+     - 0
+     -
+     - eco1.rst
+   * - drc-strip-1
+     - top
+     - the kit's DRC runner with extra rules on the strip GDS of make-eco1-2: 38 tables in 62 min, extra rule deck not ended after 3 h
+     -
+     -
+     -
+     -
+     - 16,562
+     -
+     - eco1.rst

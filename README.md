@@ -14,13 +14,17 @@ bits) is hardened once and placed four times in the top `rfi_flagger`.
 
 ![Routed rfi_flagger (run make-signoff-6): u_lane0 and u_lane1, the shared column, u_lane2 and u_lane3 (mirrored) from west to east, with the south band and its clk trunk](doc/top_routed.png)
 
-Release 1.1 rebuilds the clock trees of both levels from their sinks and
-closes the clock items that release 1.0 left open: the lane draws 12.64 mW
-and the strip 64.71 mW on the workload of release 1.0, against 18.64 and
-94.68 mW. Function, the outline, the pins, budget set v2 and every locked
-limit are as at release 1.0. Both levels end in **SIGNOFF PASS**, and every
-target of the release is met (table below). The RTL is frozen at commit
-92a267a.
+Release 1.2 changes the sample rule so that the MAD counts as at least one
+LSB (specification, section 3.3), as a metal-only change of the routed lane
+of release 1.1: 21 spare gates are rewired and 51 nets rerouted, and no cell
+is added, removed, resized or moved. The strip keeps every layer of its
+own. Both levels of release 1.2 (`rfi_lane_eco1`, `rfi_flagger_eco1`) end in
+**SIGNOFF PASS** with their own limits, and release 1.1 stays buildable and
+signed off as it was. Release 1.1 rebuilt the clock trees of both levels;
+its lane draws 12.64 mW and its strip 64.71 mW, against 18.64 and 94.68 mW
+at release 1.0. The RTL of release 1.1 is frozen at commit 92a267a, and the
+change of release 1.2 stands as patches in eco/eco1/ that make applies to a
+copy.
 
 ## Releases
 
@@ -30,7 +34,8 @@ commit.
 | release | commit | closing run | lane power | strip power | lane setup / hold | strip setup / hold | flat timing, worst port slack |
 |---|---|---|---|---|---|---|---|
 | 1.0 | fcf3d9c | make-signoff-2 (clean checkout of 6157fad, which fcf3d9c extends by its record only), repeated on fcf3d9c by make-signoff-3 | 18.64 mW | 94.68 mW | +0.216 / +0.067 ns | +0.409 / +0.029 ns | +0.083 / +0.072 ns (flat-3, slow and fast; flat-6 adds typical) |
-| 1.1 | 20ecf4a (later commits change documents and run records only) | make-signoff-7 (clean checkout of 20ecf4a), with the figures of make-signoff-5 (lane) and make-signoff-6 (strip) | 12.64 mW | 64.71 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.330 / +0.118 ns (three corners) |
+| 1.1 | 20ecf4a (later commits change documents and run records only) | make-signoff-7 (clean checkout of 20ecf4a), with the figures of make-signoff-5 (lane) and make-signoff-6 (strip) | 12.64 mW | 64.71 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.330 / +0.118 ns (three corners, lane ports) |
+| 1.2 | the commit that records signoff-eco1-3 and 4 in runs/signoff.csv (see the closing record, runs/eco1.rst) | signoff-eco1-3 (lane) and signoff-eco1-4 (strip) on make-eco1-3, built on the databases of make-signoff-7 | 12.65 mW | 64.75 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.523 / +0.103 ns (three corners, lane and strip ports) |
 
 ## Targets and results
 
@@ -41,31 +46,35 @@ clock report and the memory hold report on sign-off's parasitics of each
 corner, derates included. Release 1.0's figures are those of make-signoff-3.
 Release 1.1's lane figures come from make-signoff-5 and its strip figures
 from make-signoff-6, which rebuilt the strip on the same tree; both were
-recorded in runs/signoff.csv at 20ecf4a (runs/make_signoff_5.rst).
+recorded in runs/signoff.csv at 20ecf4a (runs/make_signoff_5.rst). Release
+1.2's figures come from signoff-eco1-3 (lane) and signoff-eco1-4 (strip)
+with the own checks on those runs (runs/eco1.rst). The metal-only change
+adds the goals of 0 cells added, removed, resized or moved at both levels
+and of no strip net rerouted, all met.
 
-| target | bound | release 1.0 | release 1.1 | run (1.1) |
-|---|---|---|---|---|
-| throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | make-signoff-5 sign-off |
-| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | make-signoff-5 sign-off |
-| lane power, workload | at most 14.9 mW | 18.64 mW | 12.64 mW | make-signoff-5 sign-off |
-| lane clock network | at most 4.3 mW | 8.83 mW | 2.94 mW | make-signoff-5 (`make power-split`) |
-| strip power | at most 75.7 mW | 94.68 mW | 64.71 mW | make-signoff-6 sign-off |
-| strip own cells | at most 15.1 mW | 20.12 mW | 14.16 mW | make-signoff-6 (`make power-split`) |
-| strip own clock network | at most 5.3 mW | 10.69 mW | 4.70 mW | make-signoff-6 (`make power-split`) |
-| clock pin slew at typical, every kind | at most 150 ps | 206.6 ps (lane clock gate) | lane: register 74.5, port register 66.4, gate 37.0, memory 34.6 ps; strip: register 133.8, port register 108.9, lane pin 80.2 ps | make-signoff-5, 6 (`make clock-report`) |
-| memory clock advance at slow, A less B | at most 0.1 ns | +0.429 ns | +0.088 ns (A 1.051, B 0.963 ns; at fast 0.428, 0.421 ns) | make-signoff-5 (`make clock-report`) |
-| memory input hold, slow / fast | at least 0.05 ns | 0.291 / 0.067 ns | 0.200 / 0.075 ns | make-signoff-5 (`make lane-memory-hold`) |
-| hold cells in bands A / B | | 274 / 253 | 184 / 132 | make-signoff-5 (`make lane-memory-hold`) |
-| lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.389 / +0.071 ns | make-signoff-5 |
-| strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.434 / +0.100 ns | make-signoff-6 |
-| lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.047 ns | make-signoff-6 (`make clock-report`) |
-| flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | +0.330 / +0.118 ns | make-signoff-6 (`make flat-timing`) |
-| lane utilization, routed | 52% +/- 1 | 52.3% | 51.8% | make-signoff-5 sign-off |
-| lane outline | die area 1,570,000 to 1,600,000 um2 | 1,585,365 um2 | 1,585,365 um2 | make-signoff-5 sign-off |
-| strip outline | 5:1, die area 7,390,000 to 7,530,000 um2 | 7,457,673 um2 | 7,457,673 um2 | make-signoff-6 sign-off |
-| static IR drop | 1.5% per level | 0.15%, 0.62% | 0.09%, 0.44% | make-signoff-5, 6 sign-off |
-| scan | eight chains a level | 8 | 8 | make-signoff-5, 6 (`make check-floorplan-scan`) |
-| DRC, LVS | no marker | clean | clean (the lane with the kit's extra rules, the strip with its main rules) | make-signoff-5, 6 sign-off |
+| target | bound | release 1.0 | release 1.1 | run (1.1) | release 1.2 |
+|---|---|---|---|---|---|
+| throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | make-signoff-5 sign-off | 472.3 Msamples/s |
+| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | make-signoff-5 sign-off | 11 cycles |
+| lane power, workload | at most 14.9 mW | 18.64 mW | 12.64 mW | make-signoff-5 sign-off | 12.65 mW |
+| lane clock network | at most 4.3 mW | 8.83 mW | 2.94 mW | make-signoff-5 (`make power-split`) | 2.94 mW |
+| strip power | at most 75.7 mW | 94.68 mW | 64.71 mW | make-signoff-6 sign-off | 64.75 mW |
+| strip own cells | at most 15.1 mW | 20.12 mW | 14.16 mW | make-signoff-6 (`make power-split`) | 14.16 mW |
+| strip own clock network | at most 5.3 mW | 10.69 mW | 4.70 mW | make-signoff-6 (`make power-split`) | 4.70 mW |
+| clock pin slew at typical, every kind | at most 150 ps | 206.6 ps (lane clock gate) | lane: register 74.5, port register 66.4, gate 37.0, memory 34.6 ps; strip: register 133.8, port register 108.9, lane pin 80.2 ps | make-signoff-5, 6 (`make clock-report`) | lane: register 74.5, port register 66.4, gate 37.0, memory 34.6 ps; strip: register 133.8, port register 108.9, lane pin 80.4 ps |
+| memory clock advance at slow, A less B | at most 0.1 ns | +0.429 ns | +0.088 ns (A 1.051, B 0.963 ns; at fast 0.428, 0.421 ns) | make-signoff-5 (`make clock-report`) | +0.088 ns |
+| memory input hold, slow / fast | at least 0.05 ns | 0.291 / 0.067 ns | 0.200 / 0.075 ns | make-signoff-5 (`make lane-memory-hold`) | 0.200 / 0.075 ns |
+| hold cells in bands A / B | | 274 / 253 | 184 / 132 | make-signoff-5 (`make lane-memory-hold`) | 184 / 132 |
+| lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.389 / +0.071 ns | make-signoff-5 | +0.389 / +0.071 ns |
+| strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.434 / +0.100 ns | make-signoff-6 | +0.434 / +0.100 ns |
+| lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.047 ns | make-signoff-6 (`make clock-report`) | 0.047 ns |
+| flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | +0.330 / +0.118 ns | make-signoff-6 (`make flat-timing`) | +0.523 / +0.103 ns, strip ports judged too |
+| lane utilization, routed | 52% +/- 1 | 52.3% | 51.8% | make-signoff-5 sign-off | 51.8% |
+| lane outline | die area 1,570,000 to 1,600,000 um2 | 1,585,365 um2 | 1,585,365 um2 | make-signoff-5 sign-off | 1,585,365 um2 |
+| strip outline | 5:1, die area 7,390,000 to 7,530,000 um2 | 7,457,673 um2 | 7,457,673 um2 | make-signoff-6 sign-off | 7,457,673 um2 |
+| static IR drop | 1.5% per level | 0.15%, 0.62% | 0.09%, 0.44% | make-signoff-5, 6 sign-off | 0.09%, 0.44% |
+| scan | eight chains a level | 8 | 8 | make-signoff-5, 6 (`make check-floorplan-scan`) | 8 |
+| DRC, LVS | no marker | clean | clean (the lane with the kit's extra rules, the strip with its main rules) | make-signoff-5, 6 sign-off | clean (the strip with its main rules; see open items) |
 
 ## Layout of the repository
 
@@ -93,9 +102,14 @@ simulation (and its failure on a broken reset), the flow of the lane through
 placement with its stage checks, the floorplan and scan target check (and
 its failure on a bad input), the top's placement on the placed lane's views,
 the flat timing script's failure on bad inputs (a truncated SPEF, a
-missing lane, half the period), and `signoff run --early`
-on the placed lane and on the strip placed on the placed lane's views. It
-takes about 20 minutes on 8 cores.
+missing lane, half the period, a beamformer budget one period late), and
+`signoff run --early` on the placed lane and on the strip placed on the
+placed lane's views. For release 1.2 it applies the patches of eco/eco1/ to
+a copy under build/eco1, runs the patched model's self-check, checks the
+committed ECO cases against the patched generator (each with its failure
+on a bad input), and runs `signoff` on both ECO configurations for the
+lock, design, bench and mutant checks. It takes about 20 minutes on 8
+cores.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 their ECO stages, runs `signoff` in full on the lane and then on the top,
@@ -109,8 +123,15 @@ the hold report at every memory input, the power split by kind of cell with
 the release 1.1 limits (each with its failure on a bad input), the
 `scan_en` report in shift (and its failure with `scan_en` held), and the
 hand-off views with their manifest (and the manifest's failure on a moved
-lane pin). It fails if any step fails or a level's run ends in anything
-but SIGNOFF PASS.
+lane pin). It then builds release 1.2 on top (`make eco1-layout`: the
+patched RTL synthesized with the release's script, the floor stage on the
+routed lane, the lane views, the strip's GDS merged again), runs `signoff`
+on both ECO configurations, flat timing on the changed lanes
+(`make flat-timing-eco1`, strip ports judged too) and every own check of
+release 1.2 (`ECO1_CHECKS` in flow/eco1_checks.mk, the clock report and
+the memory hold report included), and hands over the release 1.2 views with
+their manifest (`make eco1-handoff`, into build/handoff_eco1). It fails if
+any step fails or a level's run ends in anything but SIGNOFF PASS.
 
 The flow runs stage by stage: `make lane-synth lane-floorplan lane-place
 lane-cts lane-route lane-gds lane-eco lane-views` for the lane and
@@ -120,6 +141,10 @@ stage repairs the routed database in two passes (flow/eco.tcl), and its
 result is the final one that the views, the top and the sign-off read. Its
 repair pass also balances the memory clock bands of the lane and the lane
 clock pins of the strip.
+The floor of release 1.2 is `make lane-eco1` (flow/rfi_lane/eco1_floor.py
+on the final lane database), `make lane-eco1-bad` shows its routing check
+failing, `make lane-eco1-form-mad0` builds the other form of the floor only
+to time it, and `make eco1-paths` times the changed paths of each form.
 `make lane-picture top-picture` draw the routed layouts, and
 `make lane-memory-hold` reports the hold at every memory input with the
 hold cells in the pin bands. `make handoff` collects the views of both
@@ -137,18 +162,22 @@ Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 signoff/pending lists each open item with its figure.
 
-- The flat timing script judges the lane ports only. The flat session
-  counts the strip's own port budgets from the register at the mean
-  arrival of all registers, the lanes' included, which stands up to
-  0.20 ns (make-signoff-5) before the strip register that the strip's
-  sign-off counts from. In flat-5 the whole design read -0.079 ns of hold
-  at fast at the strip input `bf_data[30]` for that reason; in
-  make-signoff-6 the whole design's worst flat hold is +0.007 ns at fast.
+- `make signoff` was not run from a clean checkout with release 1.2. Its
+  release 1.2 part (`eco1-layout`, the two ECO configurations, flat timing
+  and `ECO1_CHECKS`) was run target by target on the build of
+  make-signoff-7 (runs/eco1.rst), and `--release` was started on both ECO
+  configurations there.
+- `ID` reads the same at releases 1.1 and 1.2: the strip holds no spare
+  gates, so the register map cannot carry a metal revision.
 - The strip's DRC runs the kit's main rules only (`extra_rules = false`, as
   at a release of over 10,000 cells), and takes the lane as a black box once
   the lane's own run has passed; the lane's DRC takes each memory as one.
   No DRC run therefore reads the edges of two memories against each other:
   the 2 um between memories 1 and 2, which top-route-2's DRC showed to be
-  needed (runs/top_drc.rst), is held by the floorplan check.
+  needed (runs/top_drc.rst), is held by the floorplan check. The kit's
+  DRC runner with its extra rules ran on a release 1.2 strip GDS
+  (drc-strip-1): its rule tables found only the memories' off-grid pins and
+  the fill density markers of a strip without fill, and its extra rule
+  deck had not ended after 3 h.
 - The kit's memory layout holds 256 Metal1 pin shapes off the 5 nm grid,
   which the kit's deck marks when it reads the memory (runs/top_drc.rst).
