@@ -172,6 +172,17 @@ cells changed and 0 nets rerouted, 64.747 mW, setup +0.434 ns and hold
 ``make flat-timing-eco1``) passed on those runs. The before and after table
 is in the physical implementation plan, section 8.4.
 
+The release bars then passed on both configurations on the same tree, the
+record check included:
+
+::
+
+    SIGNOFF PASS rfi_lane_eco1: 31 passed; not applicable: lock, rebuilt, levels
+    SIGNOFF PASS rfi_flagger_eco1: 31 passed; not applicable: lock, rebuilt, faults
+
+A CI trial of the landing tree on a clean clone with an empty HOME passed
+in 1,138 s.
+
 The kit's DRC runner with its extra rules (drc-strip-1) was started on the
 strip GDS of make-eco1-2, which differs from release 1.2 only by the wiring
 of one tie net in each lane. Its 38 rule tables ended after 62 min with

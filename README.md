@@ -165,8 +165,8 @@ signoff/pending lists each open item with its figure.
 - `make signoff` was not run from a clean checkout with release 1.2. Its
   release 1.2 part (`eco1-layout`, the two ECO configurations, flat timing
   and `ECO1_CHECKS`) was run target by target on the build of
-  make-signoff-7 (runs/eco1.rst), and `--release` was started on both ECO
-  configurations there.
+  make-signoff-7 (runs/eco1.rst), where `--release` then passed on both
+  ECO configurations, the record check included.
 - `ID` reads the same at releases 1.1 and 1.2: the strip holds no spare
   gates, so the register map cannot carry a metal revision.
 - The strip's DRC runs the kit's main rules only (`extra_rules = false`, as
