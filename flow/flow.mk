@@ -18,20 +18,26 @@ flow-force:
 # Levels
 # ----------------------------------------------------------------------------
 
-LANE_WORK    := $(FLOW_ROOT)/build/rfi_lane
-LANE_RESULTS := $(LANE_WORK)/results/$(ORFS_PLATFORM)/rfi_lane/base
-LANE_STAMPS  := $(LANE_WORK)/stamps
-LANE_DESIGN  ?= designs/rfi_lane.json
+# The product's levels by default; the derivative names its own
+LANE_LEVEL   ?= rfi_lane
+TOP_LEVEL    ?= rfi_flagger
+LANE_FLOW    := rfi_lane
+TOP_FLOW     := rfi_flagger
 
-TOP_WORK     := $(FLOW_ROOT)/build/rfi_flagger
-TOP_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/rfi_flagger/base
+LANE_WORK    := $(FLOW_ROOT)/build/$(LANE_LEVEL)
+LANE_RESULTS := $(LANE_WORK)/results/$(ORFS_PLATFORM)/$(LANE_LEVEL)/base
+LANE_STAMPS  := $(LANE_WORK)/stamps
+LANE_DESIGN  ?= designs/$(LANE_LEVEL).json
+
+TOP_WORK     := $(FLOW_ROOT)/build/$(TOP_LEVEL)
+TOP_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/$(TOP_LEVEL)/base
 TOP_STAMPS   := $(TOP_WORK)/stamps
-TOP_DESIGN   ?= designs/rfi_flagger.json
+TOP_DESIGN   ?= designs/$(TOP_LEVEL).json
 
 # The routed databases after their ECO stage are the final ones
 ECO_VARIANT        := eco
-LANE_FINAL_RESULTS := $(LANE_WORK)/results/$(ORFS_PLATFORM)/rfi_lane/$(ECO_VARIANT)
-TOP_FINAL_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/rfi_flagger/$(ECO_VARIANT)
+LANE_FINAL_RESULTS := $(LANE_WORK)/results/$(ORFS_PLATFORM)/$(LANE_LEVEL)/$(ECO_VARIANT)
+TOP_FINAL_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/$(TOP_LEVEL)/$(ECO_VARIANT)
 
 # The lane views that the top reads: from the placed lane for an early top
 # (CI), from the routed lane for the top's own layout
@@ -75,15 +81,15 @@ define run_stage
 endef
 
 # Scripts of the clock tree stage and after are inputs of those stages alone
-LANE_ROUTE_SCRIPTS := flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl flow/rfi_lane/spares.tcl \
-	flow/rfi_lane/eco_memory_clock.tcl \
-	flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl flow/rfi_lane/final_post.tcl \
+LANE_ROUTE_SCRIPTS := flow/$(LANE_FLOW)/cts_pre.tcl flow/$(LANE_FLOW)/cts_post.tcl flow/$(LANE_FLOW)/spares.tcl \
+	flow/$(LANE_FLOW)/eco_memory_clock.tcl \
+	flow/$(LANE_FLOW)/route_pre.tcl flow/$(LANE_FLOW)/route_post.tcl flow/$(LANE_FLOW)/final_post.tcl \
 	flow/stage_timing.tcl flow/write_views.tcl
 
 # Hooks of the stages up to placement, named one by one so that a script of
 # a later stage never reruns the floorplan
 FLOW_SCRIPTS := $(addprefix flow/,check_constraints.tcl check_macros.tcl check_supply.tcl \
-	fastroute.tcl make_tracks.tcl place_repair.tcl place_report.tcl scan_stitch.tcl \
+	fastroute.tcl make_tracks.tcl memory_bands.tcl place_repair.tcl place_report.tcl scan_stitch.tcl \
 	scan_swap.tcl synth_canonical.tcl synth_report.tcl tapcell.tcl) flow/common.mk
 
 # ----------------------------------------------------------------------------
@@ -108,8 +114,9 @@ $(SRAM_VIEWS)/%.lib: $(FLOW_HOME)/platforms/ihp-sg13g2/lib/%.lib
 # ----------------------------------------------------------------------------
 
 LANE_SYNTH_INPUTS := $(LANE_DESIGN) $(call design_files,$(LANE_DESIGN)) \
-	constraints/rfi_lane.sdc flow/rfi_lane/config.mk flow/common.mk flow/synth_report.tcl flow/synth_canonical.tcl
-LANE_FLOOR_INPUTS := $(LANE_STAMPS)/synth.sha $(filter-out $(LANE_ROUTE_SCRIPTS),$(wildcard flow/rfi_lane/*.tcl)) $(FLOW_SCRIPTS)
+	constraints/rfi_lane.sdc $(sort flow/$(LANE_FLOW)/config.mk flow/$(LANE_LEVEL)/config.mk) flow/common.mk \
+	flow/synth_report.tcl flow/synth_canonical.tcl
+LANE_FLOOR_INPUTS := $(LANE_STAMPS)/synth.sha $(filter-out $(LANE_ROUTE_SCRIPTS),$(wildcard flow/$(LANE_FLOW)/*.tcl)) $(FLOW_SCRIPTS)
 LANE_PLACE_INPUTS := $(LANE_STAMPS)/floorplan.sha
 
 $(LANE_STAMPS)/synth.sha: flow-force
@@ -122,37 +129,37 @@ $(LANE_STAMPS)/place.sha: $(LANE_STAMPS)/floorplan.sha flow-force
 	$(call refresh_hash,$@,$(LANE_PLACE_INPUTS))
 
 $(LANE_STAMPS)/synth.done: $(LANE_STAMPS)/synth.sha $(SRAM_LIBS)
-	$(call run_stage,$(LANE_STAMPS)/synth.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-yosys-canonicalize do-yosys do-1_synth)
+	$(call run_stage,$(LANE_STAMPS)/synth.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-yosys-canonicalize do-yosys do-1_synth)
 	RESULTS=$(LANE_RESULTS) openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
 	  -log $(LANE_WORK)/reports/synth_cells.log flow/synth_report.tcl </dev/null
 	@touch $@
 
 $(LANE_STAMPS)/floorplan.done: $(LANE_STAMPS)/floorplan.sha $(LANE_STAMPS)/synth.done
-	$(call run_stage,$(LANE_STAMPS)/floorplan.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-floorplan)
+	$(call run_stage,$(LANE_STAMPS)/floorplan.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-floorplan)
 	@touch $@
 
 $(LANE_STAMPS)/place.done: $(LANE_STAMPS)/place.sha $(LANE_STAMPS)/floorplan.done
-	$(call run_stage,$(LANE_STAMPS)/place.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-place)
+	$(call run_stage,$(LANE_STAMPS)/place.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-place)
 	@touch $@
 
 # One session a corner, so that each view keeps its own clock-to-output
 $(LANE_STAMPS)/views.done: $(LANE_STAMPS)/place.done flow/mark_estimate.py
 	@mkdir -p $(LANE_VIEWS)
 	for corner in slow fast; do \
-	  $(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
+	  $(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) ABSTRACT_SOURCE=3_place CORNERS=$$corner do-generate_abstract || exit 1; \
 	done
-	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract
-	$(FLOW_PYTHON) flow/mark_estimate.py $(LANE_RESULTS) $(LANE_VIEWS)
+	$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) ABSTRACT_SOURCE=3_place CORNERS= do-generate_abstract
+	$(FLOW_PYTHON) flow/mark_estimate.py $(LANE_LEVEL) $(LANE_RESULTS) $(LANE_VIEWS)
 	@touch $@
 
 # ----------------------------------------------------------------------------
 # Lane, clock tree to GDS
 # ----------------------------------------------------------------------------
 
-LANE_CTS_INPUTS   := $(LANE_STAMPS)/place.sha flow/rfi_lane/cts_pre.tcl flow/rfi_lane/cts_post.tcl \
-	flow/rfi_lane/spares.tcl flow/stage_timing.tcl
-LANE_ROUTE_INPUTS := $(LANE_STAMPS)/cts.sha flow/rfi_lane/route_pre.tcl flow/rfi_lane/route_post.tcl
-LANE_GDS_INPUTS   := $(LANE_STAMPS)/route.sha flow/rfi_lane/final_post.tcl
+LANE_CTS_INPUTS   := $(LANE_STAMPS)/place.sha flow/$(LANE_FLOW)/cts_pre.tcl flow/$(LANE_FLOW)/cts_post.tcl \
+	flow/$(LANE_FLOW)/spares.tcl flow/stage_timing.tcl
+LANE_ROUTE_INPUTS := $(LANE_STAMPS)/cts.sha flow/$(LANE_FLOW)/route_pre.tcl flow/$(LANE_FLOW)/route_post.tcl
+LANE_GDS_INPUTS   := $(LANE_STAMPS)/route.sha flow/$(LANE_FLOW)/final_post.tcl
 LANE_VIEW_INPUTS  := $(LANE_STAMPS)/eco.sha flow/write_views.tcl constraints/rfi_lane.sdc
 LANE_CORNERS      := slow typ fast
 
@@ -169,18 +176,18 @@ $(LANE_STAMPS)/final_views.sha: $(LANE_STAMPS)/eco.sha flow-force
 	$(call refresh_hash,$@,$(LANE_VIEW_INPUTS))
 
 $(LANE_STAMPS)/cts.done: $(LANE_STAMPS)/cts.sha $(LANE_STAMPS)/place.done
-	$(call run_stage,$(LANE_STAMPS)/cts.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-cts)
+	$(call run_stage,$(LANE_STAMPS)/cts.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-cts)
 	@touch $@
 
 # Detailed routing starts only once route_post.tcl accepts the global route
 $(LANE_STAMPS)/route.done: $(LANE_STAMPS)/route.sha $(LANE_STAMPS)/cts.done
-	$(call run_stage,$(LANE_STAMPS)/grt.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-5_1_grt)
-	$(call run_stage,$(LANE_STAMPS)/route.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call run_stage,$(LANE_STAMPS)/grt.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-5_1_grt)
+	$(call run_stage,$(LANE_STAMPS)/route.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 	@touch $@
 
 $(LANE_STAMPS)/gds.done: $(LANE_STAMPS)/gds.sha $(LANE_STAMPS)/route.done
-	$(call run_stage,$(LANE_STAMPS)/finish.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-finish)
-	$(call run_stage,$(LANE_STAMPS)/gds.time,$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) do-gds)
+	$(call run_stage,$(LANE_STAMPS)/finish.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-finish)
+	$(call run_stage,$(LANE_STAMPS)/gds.time,$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) do-gds)
 	@touch $@
 
 # One session a corner, from an SDC without the input driver, which the top
@@ -193,8 +200,8 @@ $(LANE_STAMPS)/final_views.done: $(LANE_STAMPS)/final_views.sha $(LANE_STAMPS)/e
 	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
 	    -log $(LANE_FINAL_VIEWS)/views_$$corner.log flow/write_views.tcl </dev/null || exit 1; \
 	done
-	$(call orfs,rfi_lane,$(LANE_WORK),$(LANE_DESIGN)) FLOW_VARIANT=$(ECO_VARIANT) CORNERS= do-generate_abstract
-	cp $(LANE_FINAL_RESULTS)/rfi_lane.lef $(LANE_FINAL_VIEWS)/rfi_lane.lef
+	$(call orfs,$(LANE_LEVEL),$(LANE_WORK),$(LANE_DESIGN)) FLOW_VARIANT=$(ECO_VARIANT) CORNERS= do-generate_abstract
+	cp $(LANE_FINAL_RESULTS)/$(LANE_LEVEL).lef $(LANE_FINAL_VIEWS)/$(LANE_LEVEL).lef
 	@touch $@
 
 lane-cts:   $(LANE_STAMPS)/cts.done
@@ -212,19 +219,20 @@ lane-place:     $(LANE_STAMPS)/place.done
 lane-abstract:  $(LANE_STAMPS)/views.done
 
 lane-early: $(LANE_STAMPS)/place.done
-	signoff run signoff/rfi_lane.toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/rfi_lane.early
+	signoff run signoff/$(LANE_LEVEL).toml --early $(LANE_RESULTS)/3_place.odb --out build/signoff/$(LANE_LEVEL).early
 
 # ----------------------------------------------------------------------------
 # Top
 # ----------------------------------------------------------------------------
 
 TOP_SYNTH_INPUTS := $(TOP_DESIGN) $(call design_files,$(TOP_DESIGN)) \
-	constraints/rfi_flagger.sdc flow/rfi_flagger/config.mk flow/common.mk flow/synth_report.tcl flow/synth_canonical.tcl
-TOP_ROUTE_SCRIPTS := $(wildcard flow/rfi_flagger/cts_*.tcl flow/rfi_flagger/route_*.tcl flow/rfi_flagger/final_*.tcl \
-	flow/rfi_flagger/eco_*.tcl)
+	constraints/rfi_flagger.sdc $(sort flow/$(TOP_FLOW)/config.mk flow/$(TOP_LEVEL)/config.mk) flow/common.mk \
+	flow/synth_report.tcl flow/synth_canonical.tcl
+TOP_ROUTE_SCRIPTS := $(wildcard flow/$(TOP_FLOW)/cts_*.tcl flow/$(TOP_FLOW)/route_*.tcl flow/$(TOP_FLOW)/final_*.tcl \
+	flow/$(TOP_FLOW)/eco_*.tcl)
 TOP_PLACE_INPUTS := $(TOP_STAMPS)/synth.sha $(LANE_STAMPS)/place.sha \
-	$(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/rfi_flagger/*.tcl)) $(FLOW_SCRIPTS) \
-	$(TOP_LANE_VIEWS)/rfi_lane.lef $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/rfi_lane_$(corner).lib)
+	$(filter-out $(TOP_ROUTE_SCRIPTS),$(wildcard flow/$(TOP_FLOW)/*.tcl)) $(FLOW_SCRIPTS) \
+	$(TOP_LANE_VIEWS)/$(LANE_LEVEL).lef $(foreach corner,slow typ fast,$(TOP_LANE_VIEWS)/$(LANE_LEVEL)_$(corner).lib)
 
 $(TOP_STAMPS)/synth.sha: flow-force
 	$(call refresh_hash,$@,$(TOP_SYNTH_INPUTS))
@@ -234,14 +242,14 @@ $(TOP_STAMPS)/place.sha: $(TOP_STAMPS)/synth.sha $(LANE_STAMPS)/place.sha $(TOP_
 
 # The lane is a black box here, so the top synthesizes without its views
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.sha $(SRAM_LIBS)
-	$(call run_stage,$(TOP_STAMPS)/synth.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) do-yosys-canonicalize do-yosys)
+	$(call run_stage,$(TOP_STAMPS)/synth.time,$(call orfs,$(TOP_LEVEL),$(TOP_WORK),$(TOP_DESIGN)) do-yosys-canonicalize do-yosys)
 	@touch $@
 
 $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.sha $(TOP_STAMPS)/synth.done $(TOP_LANE_DONE)
-	$(call run_stage,$(TOP_STAMPS)/floorplan.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-1_synth do-floorplan)
+	$(call run_stage,$(TOP_STAMPS)/floorplan.time,$(call orfs,$(TOP_LEVEL),$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-1_synth do-floorplan)
 	RESULTS=$(TOP_RESULTS) openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
 	  -log $(TOP_WORK)/reports/synth_cells.log flow/synth_report.tcl </dev/null
-	$(call run_stage,$(TOP_STAMPS)/place.time,$(call orfs,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-place)
+	$(call run_stage,$(TOP_STAMPS)/place.time,$(call orfs,$(TOP_LEVEL),$(TOP_WORK),$(TOP_DESIGN)) RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) do-place)
 	@touch $@
 
 top-synth: $(TOP_STAMPS)/synth.done
@@ -249,8 +257,8 @@ top-place: $(TOP_STAMPS)/place.done
 
 # On the placed strip, with the lane views that its placement read
 top-early: $(TOP_STAMPS)/place.done
-	signoff run signoff/rfi_flagger.toml --early $(TOP_RESULTS)/3_place.odb -D lane_views=$(patsubst $(FLOW_ROOT)/%,%,$(TOP_LANE_VIEWS)) \
-	  --out build/signoff/rfi_flagger.early
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_RESULTS)/3_place.odb -D lane_views=$(patsubst $(FLOW_ROOT)/%,%,$(TOP_LANE_VIEWS)) \
+	  --out build/signoff/$(TOP_LEVEL).early
 
 signoff-early: lane-early top-early
 
@@ -261,18 +269,18 @@ signoff-early: lane-early top-early
 FLOORPLAN_CHECK = openroad -python -no_splash -no_init -threads 1 -exit scripts/check_floorplan.py
 
 check-floorplan: $(LANE_STAMPS)/place.done
-	$(FLOORPLAN_CHECK) --level rfi_lane --odb $(LANE_RESULTS)/3_place.odb \
-	  --settings flow/rfi_lane/config.mk flow/common.mk
+	$(FLOORPLAN_CHECK) --level $(LANE_LEVEL) --odb $(LANE_RESULTS)/3_place.odb \
+	  --settings flow/$(LANE_LEVEL)/config.mk flow/common.mk
 
 # The routed lane, after its ECO, against the utilization target
 check-floorplan-routed: $(LANE_STAMPS)/eco.done
-	$(FLOORPLAN_CHECK) --level rfi_lane --odb $(LANE_FINAL_RESULTS)/6_final.odb \
+	$(FLOORPLAN_CHECK) --level $(LANE_LEVEL) --odb $(LANE_FINAL_RESULTS)/6_final.odb \
 	  --chains $(subst /results/,/reports/,$(LANE_RESULTS))/scan_chains.txt \
-	  --settings flow/rfi_lane/config.mk flow/common.mk
+	  --settings flow/$(LANE_LEVEL)/config.mk flow/common.mk
 
 check-floorplan-top: $(TOP_STAMPS)/place.done
-	$(FLOORPLAN_CHECK) --level rfi_flagger --odb $(TOP_RESULTS)/3_place.odb \
-	  --settings flow/rfi_flagger/config.mk flow/common.mk
+	$(FLOORPLAN_CHECK) --level $(TOP_LEVEL) --odb $(TOP_RESULTS)/3_place.odb \
+	  --settings flow/$(TOP_LEVEL)/config.mk flow/common.mk
 
 # Each stage check must stop on its own kind of bad input
 check-flow-bad: $(LANE_STAMPS)/place.done

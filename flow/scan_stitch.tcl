@@ -216,6 +216,7 @@ namespace eval scan_stitch {
 set block  [ord::get_db_block]
 set db     [ord::get_db]
 set level  $::env(DESIGN_NAME)
+set strip  [info exists ::env(RFI_PARTITION)]
 set micron [$block getDbUnitsPerMicron]
 set chains $::env(RFI_SCAN_CHAINS)
 
@@ -293,7 +294,7 @@ set tail_ends {}
 set head_clocks {}
 set lane_lengths {}
 
-if {$level eq "rfi_flagger"} {
+if {$strip} {
   # Chain j runs u_lane0, u_lane1, the top's segment j, u_lane2, u_lane3.
   # Only the link from u_lane1 to u_lane2 is broken, so every other link is
   # checked as the RTL made it.
@@ -555,7 +556,7 @@ for {set index 0} {$index < $chains} {incr index} {
   set old  [$sink getNet]
   $sink disconnect
   $sink connect $previous_net
-  if {$level ne "rfi_flagger" && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
+  if {!$strip && ![llength [$old getBTerms]] && [llength [$old getITerms]] == 1} {
     set tie [[lindex [$old getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $old

@@ -22,11 +22,11 @@ export SYNTH_BLACKBOXES     = $(RFI_PARTITION)
 export ADDITIONAL_LIBS      = $(RFI_ROOT)/build/flow/kit/$(SRAM_NAME)_typ_1p20V_25C.lib
 export ADDITIONAL_TYP_LIBS  = $(RFI_ROOT)/build/flow/kit/$(SRAM_NAME)_typ_1p20V_25C.lib
 ifneq ($(RFI_LANE_VIEWS),)
-export ADDITIONAL_LEFS      = $(RFI_LANE_VIEWS)/rfi_lane.lef
-export ADDITIONAL_SLOW_LIBS = $(RFI_LANE_VIEWS)/rfi_lane_slow.lib
-export ADDITIONAL_FAST_LIBS = $(RFI_LANE_VIEWS)/rfi_lane_fast.lib
-export ADDITIONAL_TYP_LIBS += $(RFI_LANE_VIEWS)/rfi_lane_typ.lib
-export ADDITIONAL_LIBS     += $(RFI_LANE_VIEWS)/rfi_lane_typ.lib
+export ADDITIONAL_LEFS      = $(RFI_LANE_VIEWS)/$(RFI_PARTITION).lef
+export ADDITIONAL_SLOW_LIBS = $(RFI_LANE_VIEWS)/$(RFI_PARTITION)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(RFI_LANE_VIEWS)/$(RFI_PARTITION)_fast.lib
+export ADDITIONAL_TYP_LIBS += $(RFI_LANE_VIEWS)/$(RFI_PARTITION)_typ.lib
+export ADDITIONAL_LIBS     += $(RFI_LANE_VIEWS)/$(RFI_PARTITION)_typ.lib
 endif
 
 # ----------------------------------------------------------------------------
@@ -44,7 +44,7 @@ export RFI_SOUTH_BAND     = 100.0
 export RFI_STRIP_EDGE     = 10.0
 export RFI_SCAN_CHAINS    = 8
 # Lane chain lengths, from the lane's own stitch
-export RFI_LANE_SCAN_REPORT ?= $(RFI_ROOT)/build/rfi_lane/reports/ihp-sg13g2/rfi_lane/base/scan_chains.txt
+export RFI_LANE_SCAN_REPORT ?= $(RFI_ROOT)/build/$(RFI_PARTITION)/reports/ihp-sg13g2/$(RFI_PARTITION)/base/scan_chains.txt
 
 export RFI_PIN_LAYER_NS   = Metal4
 export RFI_PIN_LAYER_EW   = Metal3
@@ -112,5 +112,5 @@ export RFI_GRT_PLACE_WINDOW      = 1200
 
 export POST_FINAL_REPORT_TCL     = $(RFI_FLOW)/rfi_flagger/final_post.tcl
 # The routed lane's layout is merged into the strip's
-export RFI_LANE_GDS             ?= $(RFI_ROOT)/build/rfi_lane/results/$(PLATFORM)/rfi_lane/eco/6_final.gds
+export RFI_LANE_GDS             ?= $(RFI_ROOT)/build/$(RFI_PARTITION)/results/$(PLATFORM)/$(RFI_PARTITION)/eco/6_final.gds
 export ADDITIONAL_GDS            = $(RFI_LANE_GDS)

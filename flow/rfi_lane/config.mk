@@ -39,6 +39,10 @@ export RFI_MACRO_HALO     = 10.0
 # spacing rule (M2.b) in the merged layout, where the lane's own DRC sees
 # each memory as a black box.
 export RFI_MACRO_GAP      = 2.0
+# Memory column from north to south: memories 0 and 1 face band A, 2 and 3
+# face band B
+export RFI_MEMORY_COUNT   = 4
+export RFI_MEMORY_ORIENTS = R0 MX R0 MX
 export RFI_STRIP_ASPECT   = 5.0
 export RFI_STRIP_CHANNEL  = 40.0
 export RFI_SHARED_COLUMN  = 300.0

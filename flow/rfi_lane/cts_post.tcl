@@ -66,19 +66,12 @@ proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
 }
 
-set memories {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
-    lappend memories [list [$inst getName] $inst]
-  }
-}
-set memories [lmap entry [lsort -dictionary -index 0 $memories] { lindex $entry 1 }]
-if {[llength $memories] != 4} {
-  utl::error FLW 943 "expected 4 memories, found [llength $memories]"
-}
+source $::env(RFI_FLOW)/memory_bands.tcl
+set memories [lane_memories $block $::env(SRAM_NAME) $::env(RFI_MEMORY_COUNT)]
 
-# Memories 0 and 1 face band A, memories 2 and 3 band B
-set bands [dict create A [lrange $memories 0 1] B [lrange $memories 2 3]]
+# The memories that face each pin band, and the band's extent
+set band_gaps [memory_bands $memories [$block getCoreArea]]
+set bands [dict map {band entry} $band_gaps { lindex $entry 0 }]
 
 # ----------------------------------------------------------------------------
 # Clock sinks far from their tree buffer
@@ -236,8 +229,8 @@ dict for {band pair} $bands {
   dict set routes $band [list $registers $chain $count [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
 }
 
-# The band whose route is longest may not reach the planned advance. Both
-# bands then take the advance that it reaches, so that they lead alike.
+# The band whose route is longest may not reach the planned advance. Every
+# band then takes the advance that it reaches, so that they lead alike.
 set common $advance
 dict for {band route} $routes {
   lassign $route registers
@@ -277,7 +270,7 @@ dict for {band route} $routes {
   foreach candidate $::env(RFI_MEMORY_CLOCK_PIN_BUFFERS) {
     if {abs($arrival - $target) <= 0.02} break
     set previous [[[$block findInst memory_clock_${band}_pin0] getMaster] getName]
-    foreach index {0 1} {
+    for {set index 0} {$index < [llength $pair]} {incr index} {
       [$block findInst memory_clock_${band}_pin$index] swapMaster [[ord::get_db] findMaster $candidate]
     }
     set trial [memory_arrival $pair]
@@ -285,7 +278,7 @@ dict for {band route} $routes {
       set arrival $trial
       set pin_master $candidate
     } else {
-      foreach index {0 1} {
+      for {set index 0} {$index < [llength $pair]} {incr index} {
         [$block findInst memory_clock_${band}_pin$index] swapMaster [[ord::get_db] findMaster $previous]
       }
       set arrival [memory_arrival $pair]
@@ -295,7 +288,7 @@ dict for {band route} $routes {
     $band $count $middle $pin_master $arrival $target]
   dict set tap_report $band [list [llength $registers] $band_mean $target $first [expr {$count + $middle + 1}] $arrival]
 }
-utl::info FLW 949 [format "Memory clock advance of both bands: %.3f ns at the slow corner." $common]
+utl::info FLW 949 [format "Memory clock advance of every band: %.3f ns at the slow corner." $common]
 
 # The ECO balances the bands again on the routed lane
 set band_file [open $::env(RESULTS_DIR)/4_cts_bands.txt w]
@@ -433,11 +426,10 @@ close $pin_report
 puts $report [format "memory inputs timed %d, worst hold slow %.3f ns, fast %.3f ns" $timed [dict get $worst slow] [dict get $worst fast]]
 
 # Hold cells in the bands, between the facing memory edges
-set hold_cells [dict create A 0 B 0]
+set hold_cells [dict map {band entry} $band_gaps { expr 0 }]
 set band_boxes {}
-dict for {band pair} $bands {
-  set low  [tcl::mathfunc::min {*}[lmap memory $pair { [$memory getBBox] yMax }]]
-  set high [tcl::mathfunc::max {*}[lmap memory $pair { [$memory getBBox] yMin }]]
+dict for {band entry} $band_gaps {
+  lassign $entry pair low high
   dict set band_boxes $band [list [[lindex $pair 0] getBBox] $low $high]
 }
 foreach inst [$block getInsts] {
@@ -450,7 +442,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-puts $report [format "hold cells in band A %d, band B %d" [dict get $hold_cells A] [dict get $hold_cells B]]
+puts $report "hold cells in [join [lmap {band count} $hold_cells { format {band %s %d} $band $count }] {, }]"
 puts $report ""
 
 source $::env(RFI_FLOW)/stage_timing.tcl

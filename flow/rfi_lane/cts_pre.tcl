@@ -17,8 +17,8 @@ foreach inst [$block getInsts] {
   $clock_pin disconnect
   incr released
 }
-if {$released != 4} {
-  utl::error FLW 941 "expected 4 memory clock pins, released $released"
+if {$released != $::env(RFI_MEMORY_COUNT)} {
+  utl::error FLW 941 "expected $::env(RFI_MEMORY_COUNT) memory clock pins, released $released"
 }
 utl::info FLW 942 "Memory clock pins released from the register tree: $released."
 

@@ -22,14 +22,14 @@ while {[gets $channel line] >= 0} {
 }
 close $channel
 
-set memories [lsort -dictionary [lmap inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne $::env(SRAM_NAME)} continue
-  $inst getName
-}]]
-if {[llength $memories] != 4 || [lsort [dict keys $band_registers]] ne {A B}} {
-  utl::error FLW 993 "memory clock balance: expected 4 memories and bands A and B"
+source $::env(RFI_FLOW)/memory_bands.tcl
+set memories [lane_memories $block $::env(SRAM_NAME) $::env(RFI_MEMORY_COUNT)]
+set band_memories [dict map {band entry} [memory_bands $memories [$block getCoreArea]] {
+  lmap memory [lindex $entry 0] { $memory getName }
+}]
+if {[lsort [dict keys $band_registers]] ne [lsort [dict keys $band_memories]]} {
+  utl::error FLW 993 "memory clock balance: bands [dict keys $band_registers] at the tree, [dict keys $band_memories] in the column"
 }
-set band_memories [dict create A [lrange $memories 0 1] B [lrange $memories 2 3]]
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
@@ -43,13 +43,14 @@ proc band_advance {band} {
   expr {[mean $registers] - [mean $clocks]}
 }
 
-set advance [dict create A [band_advance A] B [band_advance B]]
-set leading [expr {[dict get $advance A] >= [dict get $advance B] ? "A" : "B"}]
-set trailing [expr {$leading eq "A" ? "B" : "A"}]
+# The band that leads most is delayed towards the one that leads least
+set advance [dict map {band names} $band_memories { band_advance $band }]
+set order [lsort -real -decreasing -stride 2 -index 1 $advance]
+set leading [lindex $order 0]
+set trailing [lindex $order end-1]
 set before [dict get $advance $leading]
 set goal [dict get $advance $trailing]
-utl::info FLW 994 [format "Memory clock advance before balance: band A %.3f ns, band B %.3f ns." \
-  [dict get $advance A] [dict get $advance B]]
+utl::info FLW 994 "Memory clock advance before balance: [join [lmap {band value} $advance { format {band %s %.3f ns} $band $value }] {, }]."
 
 # ----------------------------------------------------------------------------
 # Stages on the leading band

@@ -18,6 +18,7 @@ foreach pair $::env(RFI_SCAN_MAP) {
 }
 
 set macro_area 0.0
+set memories   0
 set cell_area  0.0
 set scan_area  0.0
 set db [ord::get_db]
@@ -26,6 +27,7 @@ foreach inst [$block getInsts] {
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
+    if {[$master getName] eq $::env(SRAM_NAME)} { incr memories }
     continue
   }
   # Yosys buffers are removed later in this stage
@@ -67,9 +69,15 @@ set fixed_x  [expr {2 * $::env(RFI_STRIP_CHANNEL) + $::env(RFI_SHARED_COLUMN) + 
 set fixed_y  [expr {$::env(RFI_SOUTH_BAND) + $::env(RFI_STRIP_EDGE)}]
 
 # The macro column and its pin bands must fit
+source $::env(RFI_FLOW)/memory_bands.tcl
 set sram_master [$db findMaster $::env(SRAM_NAME)]
 set sram_height [expr {double([$sram_master getHeight]) / $dbu}]
-set band [expr {($core_height - 4 * $sram_height - $::env(RFI_MACRO_GAP)) / 2.0}]
+set memory_count $::env(RFI_MEMORY_COUNT)
+if {$memories != $memory_count || [llength $::env(RFI_MEMORY_ORIENTS)] != $memory_count} {
+  utl::error FLW 904 "$memories memories of $::env(SRAM_NAME) in the netlist, $memory_count planned"
+}
+lassign [column_layout $::env(RFI_MEMORY_ORIENTS)] bands gaps
+set band [expr {($core_height - $memory_count * $sram_height - $gaps * $::env(RFI_MACRO_GAP)) / $bands}]
 if {$band < 4 * $::env(RFI_MACRO_HALO)} {
   utl::error FLW 902 "pin bands of [format %.1f $band] um are too low for the halos"
 }

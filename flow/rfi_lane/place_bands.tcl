@@ -23,45 +23,18 @@ proc band_is_register {inst} {
   expr {[$inst findITerm CLK] ne "NULL" && ![[$inst getMaster] isBlock]}
 }
 
-set memories {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $::env(SRAM_NAME)} {
-    lappend memories [list [$inst getName] $inst]
-  }
-}
-set memories [lmap entry [lsort -dictionary -index 0 $memories] { lindex $entry 1 }]
-if {[llength $memories] != 4} {
-  utl::error FLW 947 "expected 4 memories of $::env(SRAM_NAME), found [llength $memories]"
-}
+source $::env(RFI_FLOW)/memory_bands.tcl
+set memories [lane_memories $block $::env(SRAM_NAME) $::env(RFI_MEMORY_COUNT)]
 
 set reach [expr {round($::env(RFI_BAND_REACH) * $dbu)}]
 set core  [$block getCoreArea]
-
-# The band of a memory runs from its pin edge to the facing memory's pin edge
-proc band_of {memory memories core} {
-  set box [$memory getBBox]
-  if {[$memory getOrient] eq "R0"} {
-    set low [$core yMin]
-    foreach other $memories {
-      set top [[$other getBBox] yMax]
-      if {$top <= [$box yMin] && $top > $low} { set low $top }
-    }
-    return [list $low [$box yMin]]
-  }
-  set high [$core yMax]
-  foreach other $memories {
-    set bottom [[$other getBBox] yMin]
-    if {$bottom >= [$box yMax] && $bottom < $high} { set high $bottom }
-  }
-  return [list [$box yMax] $high]
-}
 
 set moved 0
 set checked 0
 set report {}
 foreach memory $memories {
   set box [$memory getBBox]
-  lassign [band_of $memory $memories $core] band_low band_high
+  lassign [memory_pin_gap $memory $memories $core] band_low band_high
 
   # Registers wired straight to a signal pin, in the order of the pin's x
   set entries {}

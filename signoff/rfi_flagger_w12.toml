@@ -1,0 +1,126 @@
+# rfi_flagger_w12: sign-off configuration of the top strip at a window of 12
+
+include = "signoff/rfi_flagger_w12.limits.toml"
+design  = "designs/rfi_flagger_w12.json"
+
+# Views of the routed lane
+[vars]
+lane_views = "build/rfi_lane_w12/final_views"
+
+[files]
+synth = "build/rfi_flagger_w12/results/ihp-sg13g2/rfi_flagger_w12/base/1_2_yosys.v"
+odb   = "build/rfi_flagger_w12/results/ihp-sg13g2/rfi_flagger_w12/eco/6_final.odb"
+gds   = "build/rfi_flagger_w12/results/ihp-sg13g2/rfi_flagger_w12/eco/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/rfi_flagger_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rfi_flagger_shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------------
+
+# The strip holds over 10,000 cells, so its DRC runs the kit's main rules,
+# as a release does. The extra rules ran for over 2 h 20 min on 6 threads
+# without an end in the run of top-route-2; the lane runs them in its own
+# sign-off.
+[decks]
+extra_rules = false
+
+# ----------------------------------------------------------------------------
+# Lane partition and memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "rfi_lane_w12"
+lef  = "$lane_views/rfi_lane_w12.lef"
+gds  = "build/rfi_lane_w12/results/ihp-sg13g2/rfi_lane_w12/eco/6_final.gds"
+lib  = { slow = "$lane_views/rfi_lane_w12_slow.lib", typical = "$lane_views/rfi_lane_w12_typ.lib", fast = "$lane_views/rfi_lane_w12_fast.lib" }
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func"]
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also sets the main_reset status synchronizer in the reg_clk domain"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "in scan shift the synchronized resets are held released by scan_en, so the raw resets reach the chains only through the synchronizer stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_register_file.transfer_request", "u_config_sync.transfer_acknowledge"]
+reason = "four-phase configuration handshake: request and acknowledge each pass a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_register_file.transfer_enable", "u_register_file.transfer_bypass", "u_register_file.transfer_k_sample", "u_register_file.transfer_k_channel", "u_register_file.transfer_clear"]
+reason = "transfer data is held stable from the request until the acknowledge returns, and the clk side loads it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_config_sync.snapshot_counters", "u_config_sync.snapshot_synced", "u_config_sync.snapshot_warm"]
+reason = "the counter snapshot is taken under the synchronized request and read in the reg_clk domain only after the synchronized acknowledge"
+
+# ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+# Lockup latches of the scan stitch, one on each side of the reg_clk segment
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches (sg13g2_dllrq_1) hold the last bit of one clock's segment for half a cycle, so that the next clock's first flip-flop never races it in shift"
+
+# Every register of the register file is eight bits wide or less
+[[allow]]
+what   = "unread_input"
+names  = ["reg_wdata[8]", "reg_wdata[9]", "reg_wdata[10]", "reg_wdata[11]", "reg_wdata[12]", "reg_wdata[13]", "reg_wdata[14]", "reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the register map of the interface specification defines no writable field above bit 7, so those write data bits have no load"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, "u_lane2/scan_in[0]" = 0, "u_lane2/scan_in[1]" = 0, "u_lane2/scan_in[2]" = 0, "u_lane2/scan_in[3]" = 0, "u_lane2/scan_in[4]" = 0, "u_lane2/scan_in[5]" = 0, "u_lane2/scan_in[6]" = 0, "u_lane2/scan_in[7]" = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flip-flops replace the plain ones after synthesis and the chains are stitched in the layout, where the top segment of each chain feeds u_lane2, so its scan inputs are held with scan_en for the comparison"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+
+# The chip grid feeds the strip at the west and east ends of its TopMetal2
+# straps. The derivative's feed points are generated from its own routed
+# strip, which is not built yet, so until then the grid is fed over all its
+# top straps.
+[power]
+mode = "func"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "rfi_register_file"
+text   = ["default: begin"]
+reason = "the access state has three codes in two bits, and reset and every transition write one of them, so the fourth code never occurs and the default item that recovers from it cannot be reached"
