@@ -8,7 +8,7 @@ JOBS       ?= 8
 LEVELS     := rfi_lane rfi_flagger
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
-.PHONY: all ci ci-checks pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
+.PHONY: all ci ci-function ci-w12-function ci-flow ci-w12-flow pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
 
 all: ci
 
@@ -26,7 +26,7 @@ cases:
 cases-check:
 	rm -rf build/cases && mkdir -p build/cases
 	$(PYTHON) model/gen_cases.py --out build/cases
-	diff -r -q tests/cases build/cases --exclude='*.def' --exclude='*.mk' --exclude='*.json'
+	diff -r -q tests/cases build/cases --exclude='*.def' --exclude='*.mk' --exclude='*.json' --exclude=w12
 
 # ----------------------------------------------------------------------------
 # Sign-off groups run in CI
@@ -48,11 +48,11 @@ bench:
 # ----------------------------------------------------------------------------
 
 reset-xsim:
-	$(PYTHON) scripts/reset_xsim.py
+	$(PYTHON) scripts/reset_xsim.py --design $(TOP_DESIGN)
 
 # A netlist with the reset of the reg_ack flip-flop cut must fail
 reset-xsim-bad:
-	@if $(PYTHON) scripts/reset_xsim.py --break > build/reset_xsim_bad.log 2>&1; then \
+	@if $(PYTHON) scripts/reset_xsim.py --design $(TOP_DESIGN) --break > build/reset_xsim_bad.log 2>&1; then \
 	  echo "reset_xsim passed on a broken reset"; exit 1; \
 	fi
 	@grep -q "reg_ack = x" build/reset_xsim_bad.log && echo "reset_xsim: broken reset detected"
@@ -63,54 +63,57 @@ reset-xsim-bad:
 -include eco/eco1.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+-include derivative/w12.mk
+-include flow/w12.mk
 
 # ----------------------------------------------------------------------------
 # Flat timing across both levels
 # ----------------------------------------------------------------------------
 
+FLAT_TIMING        = $(PYTHON) scripts/flat_timing.py --lane-level $(LANE_LEVEL) --top-level $(TOP_LEVEL)
 FLAT_STANDIN      := build/flat/standin
 FLAT_STANDIN_ARGS := --clocks ideal --scan-unstitched \
-  --lane-netlist $(FLAT_STANDIN)/rfi_lane/layout/final.v \
-  --top-netlist $(FLAT_STANDIN)/rfi_flagger/layout/final.v \
-  --lane-spef '$(FLAT_STANDIN)/rfi_lane/parasitics/{corner}.spef' \
-  --top-spef '$(FLAT_STANDIN)/rfi_flagger/parasitics/{corner}.spef'
+  --lane-netlist $(FLAT_STANDIN)/$(LANE_LEVEL)/layout/final.v \
+  --top-netlist $(FLAT_STANDIN)/$(TOP_LEVEL)/layout/final.v \
+  --lane-spef '$(FLAT_STANDIN)/$(LANE_LEVEL)/parasitics/{corner}.spef' \
+  --top-spef '$(FLAT_STANDIN)/$(TOP_LEVEL)/parasitics/{corner}.spef'
 
 # Stand-ins from the placed databases, with placement parasitics
 flat-standin: lane-place top-place
-	$(PYTHON) scripts/flat_timing.py --make-stand-ins
+	$(FLAT_TIMING) --make-stand-ins
 
 flat-timing-placed: flat-standin
-	$(PYTHON) scripts/flat_timing.py --threads 4 $(FLAT_STANDIN_ARGS) --out build/flat/placed
+	$(FLAT_TIMING) --threads 4 $(FLAT_STANDIN_ARGS) --out build/flat/placed
 
 # On the sign-off outputs of both levels
 flat-timing:
-	$(PYTHON) scripts/flat_timing.py --threads 4 --corners slow,typ,fast --out build/flat/run
+	$(FLAT_TIMING) --threads 4 --corners slow,typ,fast --out build/flat/run
 
 # On the sign-off outputs of release 1.2
 .PHONY: flat-timing-eco1
 flat-timing-eco1:
-	$(PYTHON) scripts/flat_timing.py --threads 4 --corners slow,typ,fast \
-	  --lane-run build/signoff/rfi_lane_eco1 --top-run build/signoff/rfi_flagger_eco1 --out build/flat/eco1
+	$(FLAT_TIMING) --threads 4 --corners slow,typ,fast --top-config signoff/$(TOP_LEVEL)_eco1.toml \
+	  --lane-run build/signoff/$(LANE_LEVEL)_eco1 --top-run build/signoff/$(TOP_LEVEL)_eco1 --out build/flat/eco1
 
 # A truncated SPEF, a missing lane instance, half the period and a beamformer
 # budget one period late must all fail. The late budget reaches no lane port.
 flat-timing-bad: flat-standin
-	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break spef --modes func --corners slow \
+	@if $(FLAT_TIMING) $(FLAT_STANDIN_ARGS) --break spef --modes func --corners slow \
 	    --out build/flat/bad_spef > build/flat/bad_spef.log 2>&1; then \
 	  echo "flat_timing passed on a truncated SPEF"; exit 1; \
 	fi
 	@grep -q "loaded drivers without parasitics" build/flat/bad_spef.log && echo "flat_timing: truncated SPEF detected"
-	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break lane --modes func --corners slow \
+	@if $(FLAT_TIMING) $(FLAT_STANDIN_ARGS) --break lane --modes func --corners slow \
 	    --out build/flat/bad_lane > build/flat/bad_lane.log 2>&1; then \
 	  echo "flat_timing passed without u_lane2"; exit 1; \
 	fi
 	@grep -q "no instance u_lane2" build/flat/bad_lane.log && echo "flat_timing: missing lane instance detected"
-	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break period --modes func --corners slow \
+	@if $(FLAT_TIMING) $(FLAT_STANDIN_ARGS) --break period --modes func --corners slow \
 	    --out build/flat/bad_period > build/flat/bad_period.log 2>&1; then \
 	  echo "flat_timing passed at half the period"; exit 1; \
 	fi
 	@grep -q "negative port slack" build/flat/bad_period.log && echo "flat_timing: negative port slack detected"
-	@if $(PYTHON) scripts/flat_timing.py $(FLAT_STANDIN_ARGS) --break budget --modes func --corners slow \
+	@if $(FLAT_TIMING) $(FLAT_STANDIN_ARGS) --break budget --modes func --corners slow \
 	    --out build/flat/bad_budget > build/flat/bad_budget.log 2>&1; then \
 	  echo "flat_timing passed with the bf_* budget one period late"; exit 1; \
 	fi
@@ -167,12 +170,29 @@ signoff: lane-views top-eco top-power-sources eco1-layout
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# The top is placed on the placed lane's views here, which keeps CI short
-ci:
-	$(MAKE) --no-print-directory ci-checks TOP_VIEWS=placed
+# Four groups side by side, each in build folders of its own: the function
+# checks of the product and release 1.2, those of the derivative, and the
+# flow of each through placement. The kit's memory views and the derived
+# copy come first, since several groups read them. Each strip is placed on
+# its placed lane's views here, which keeps CI short.
+CI_GROUPS := ci-function ci-w12-function ci-flow ci-w12-flow
 
-ci-checks: model-test cases-check bench eco1-ci reset-xsim reset-xsim-bad lane-place check-flow-bad check-floorplan check-floorplan-bad \
-    top-place check-floorplan-top flat-timing-bad lane-early top-early
+ci: $(SRAM_LIBS) $(W12_TREE)/tree.stamp
+	@mkdir -p build/ci
+	@pids=""; for group in $(CI_GROUPS); do \
+	  $(MAKE) --no-print-directory $$group TOP_VIEWS=placed > build/ci/$$group.log 2>&1 & pids="$$pids $$group:$$!"; \
+	done; \
+	status=0; for entry in $$pids; do \
+	  group=$${entry%%:*}; \
+	  if wait $${entry##*:}; then echo "$$group: pass"; else echo "$$group: FAIL"; tail -n 40 build/ci/$$group.log; status=1; fi; \
+	done; \
+	exit $$status
+
+ci-function: model-test cases-check bench eco1-ci reset-xsim reset-xsim-bad
+ci-w12-function: w12-ci
+ci-flow: lane-place check-flow-bad check-floorplan check-floorplan-bad top-place check-floorplan-top flat-timing-bad \
+    lane-early top-early
+ci-w12-flow: lane-w12-place check-floorplan-w12 lane-w12-early top-w12-place check-floorplan-top-w12 top-w12-early
 
 clean:
 	rm -rf build/*

@@ -486,3 +486,75 @@ runs (runs/eco1.rst).
      - Such a tie takes over one input of an unused spare gate of its set
        from another tie.
      - goals check of the lane's release 1.2 run
+
+6. Findings on the derivative at L = 12
+=======================================
+
+The job of release 1.3 was read against the requirements, the released
+repository and the sign-off tool's help by working concrete cases through
+it before any change was made (rows W1 to W4). Rows W5 and W6 came from its
+own work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 38 8 28 20
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - The generator's directed cases hold at L = 16 only. Its ``ID`` check
+       expects 0x52460110, the MAD-ranking case builds a window of 16, and
+       the MAD floor case's three test samples in 16 time indices leave
+       windows off their planned MAD at 12 (26 of 80 by the derived
+       generator's count), so the derived generator stops before it writes
+       a case.
+     - high
+     - The model patch derives the directed cases again for 12 with every
+       check kept (verification plan, section 1.6).
+     - ``make w12-model-test``, ``w12-cases-check`` and their bad cases
+   * - W2
+     - A hardened block stands in the top with no parameter override, so a
+       parameter set in the lane's synthesis alone leaves the top's lane
+       RTL at 16. Views renamed after sign-off fail the hand-off manifest,
+       and both locked benches instantiate ``rfi_flagger``.
+     - high
+     - The derivation patch sets the lane's default and the top's constant
+       to 12 and renames both modules. The testbench patch changes the
+       instantiated module. No view is renamed after sign-off.
+     - design and bench groups of both derivative configurations
+   * - W3
+     - With the derivative's outline only in its own settings, utilization
+       and the 5:1 strip could move after the freeze and still pass.
+     - medium
+     - The job ends at the derivative's RTL freeze with the outline fixed
+       in the physical plan (section 9.2). It joins the locked limits as
+       ``die_area_um2`` goals before routing.
+     - open until the limits hold the outline
+   * - W4
+     - CI already took 1,138 s, and the derivative's benches, mutants and
+       placement add to it.
+     - medium
+     - CI runs four groups side by side, the function checks and the flow
+       of each product, with coverage and ``--early`` at both derivative
+       levels.
+     - CI of the release 1.3 landing
+   * - W5
+     - The derived copy was written again by every target that read it, so
+       a second target deleted the copy under a running bench.
+     - low
+     - The copy is written once a change of a patch or a source, through a
+       stamp, and only its sources are replaced.
+     - CI, where four groups read the copy
+   * - W6
+     - The product's scripts held four memories, two bands of two and the
+       product's outline as constants, and a derivative with three
+       memories stopped in the floorplan.
+     - high
+     - The scripts take the memory count, the column's orientations and the
+       outline from the level's settings, and find the memories and bands
+       by query. The product's stage outputs were rebuilt with the changed
+       scripts and compared byte for byte.
+     - lane-w12-place-1; ``make product-identity``

@@ -444,7 +444,48 @@ differ from release 1.1's as listed in the table below.
 field for a metal revision, and the strip holds no spare gates to add one,
 so software cannot tell the two releases apart (section 9).
 
-7.4 Estimates
+7.4 Derivative at a window of 12
+--------------------------------
+
+Release 1.3 adds a derivative beside the product, for a chip that needs a
+smaller strip and accepts a window of 12 time indices in place of 16. Both
+take the same beams at the same throughput and latency, with the same
+ports, pin sides, clocks, modes, scan chains, resets and register map, and
+differ as listed in the table below (specification, section 7.1).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - item
+     - product
+     - derivative
+   * - strip, module and macro
+     - ``rfi_flagger``
+     - ``rfi_flagger_w12``
+   * - lane, module and macro
+     - ``rfi_lane``
+     - ``rfi_lane_w12``
+   * - window length
+     - 16
+     - 12
+   * - memories a lane, a strip
+     - 4, 16
+     - 3, 12
+   * - ``ID``
+     - 0x52460110
+     - 0x5246010C
+   * - strip die (um)
+     - 6,106.24 x 1,221.32
+     - 5,368.96 x 1,073.90
+
+Software tells the two apart by the low byte of ``ID``, which is the window
+length. Every view of the derivative (LEF, Liberty, netlist, GDS) carries
+its own module names, so a library can hold both products without a clash.
+The derivative is placed but not yet routed or signed off, and its views
+will be handed off in the form of section 7.2 once it is.
+
+7.5 Estimates
 -------------
 
 Some figures rest on an abstract or on a model at one corner, and are

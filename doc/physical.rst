@@ -1085,3 +1085,293 @@ Power is that of each release's own workload.
 Flat timing now judges the strip's own ports as well, counted from the
 reference registers of the strip's sign-off. Release 1.1's figure in the
 table is that of the same script on make-signoff-7.
+
+9. Derivative at a window length of 12 (release 1.3)
+====================================================
+
+The derivative ``rfi_lane_w12`` keeps 12 entries a window, so it holds
+three memories, and it is built by the product's scripts with its own
+settings (flow/rfi_lane_w12/config.mk and flow/rfi_flagger_w12/config.mk).
+Its strip ``rfi_flagger_w12`` holds four of them. The scripts take the
+memory count, the column's orientations and the outline from those
+settings, and find the memories and their pin bands by query
+(flow/memory_bands.tcl). This section gives what differs from the product
+and the placed figures. Its routing follows once the outline is in the
+locked limits.
+
+9.1 Trial synthesis
+-------------------
+
+The release's synthesis was run with the hierarchy kept on the product at
+release 1.2 and on the derivative (``make synth-units``). The cells of each
+lane unit, buffers aside, are listed in the table below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - unit
+     - rfi_lane cells
+     - rfi_lane_w12 cells
+     - flip-flops
+     - area ratio
+   * - ``rfi_window``
+     - 3,486
+     - 2,868
+     - 256 to 192
+     - 0.791
+   * - ``rfi_statistics``
+     - 2,118
+     - 1,489
+     - 228 to 168
+     - 0.718
+   * - ``rfi_window_store``
+     - 372
+     - 308
+     - 299 to 235
+     - 0.795
+   * - ``sram_512x64`` (per memory)
+     - 148
+     - 148
+     - 141
+     - 1.000
+   * - ``rfi_threshold``
+     - 876
+     - 876
+     - 64
+     - 1.000
+   * - lane top and clock gates
+     - 269
+     - 266
+     - 177
+     - 0.990
+   * - total
+     - 7,717
+     - 6,254
+     - 1,588 to 1,259
+     - 0.759
+
+The window register and the prefetch register lose 4 entries of 16 bits
+each, so the window and the window store shrink by 64 flip-flops apiece.
+The window's logic shrinks by less than a quarter, because its prefix
+network over the entries keeps four levels for 12 entries as for 16, and the
+four sample copies stay. The statistics unit sorts 12 deviations in place of
+16 and shrinks most. The wrapper of each memory, with its read capture
+registers, is unchanged, and there are three of them. The threshold unit and
+the lane's own registers do not depend on the window length. The lane
+clock gates fall from 16 to 13, three a memory.
+
+At the strip every unit is unchanged except the register file, which holds
+``ID``. Its low byte changes from 0x10 to 0x0C, and ABC maps the read
+multiplexer with 40 more cells (682 to 722, 8,671 to 8,867 um2). The strip's
+own logic is 10,786 cells against 10,746.
+
+9.2 Outline
+-----------
+
+The memories are the tightest resource. Three macros of 784.48 x 191.34 um
+cover 450,307 um2, and the lane core follows from 52% utilization over
+cells and memories, as for the product (section 2.1). The routed cell area
+is estimated from the derivative's placed area and the product's growth
+from placement to routing, which includes the tree, the hold and repair
+cells and the spare gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 25 20
+
+   * - term
+     - value
+     - run
+   * - product, placed cell area
+     - 173,727 um2
+     - make-signoff-7
+   * - product, routed cell area after the ECO
+     - 209,973 um2
+     - make-signoff-7
+   * - growth from placement to routing
+     - 1.2087
+     -
+   * - derivative, placed cell area on a trial outline
+     - 136,011 um2
+     - lane-w12-trial
+   * - derivative, routed cell area (estimate)
+     - 164,390 um2
+     -
+   * - cells and memories
+     - 614,697 um2
+     -
+   * - core at 52%
+     - 1,182,110 um2
+     -
+
+The strip's width is four lane dies, two 40 um channels, the 300 um shared
+column and two 10 um edges, and its height is the lane die with the 100 um
+south band and a 10 um north edge. With the lane inset of 4.8 um at the
+sides and 3.78 um at the top and bottom, a strip of 5:1 needs a lane core
+of width
+
+    w = (5 h + 149.4 um) / 4
+
+for a core height h. With w h = 1,182,110 um2 this gives h = 957.6 um.
+Rounded to 253 rows and the width that keeps 5:1 to whole sites, the
+outline is the one in the table below, fixed at the derivative's RTL
+freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - rfi_lane_w12
+     - rfi_lane
+   * - lane core (um)
+     - 1,232.64 x 956.34
+     - 1,416.96 x 1,103.76
+   * - lane die (um)
+     - 1,242.24 x 963.90
+     - 1,426.56 x 1,111.32
+   * - rows and sites
+     - 253 rows of 2,568 sites
+     - 292 rows of 2,952 sites
+   * - strip die (um)
+     - 5,368.96 x 1,073.90 (4.9995:1)
+     - 6,106.24 x 1,221.32 (5.00:1)
+   * - estimated routed utilization
+     - 52.2%
+     - 51.8% measured
+
+The core of 1,178,823 um2 puts the estimated routed cells at 52.1% on the
+trial placement and at 52.2% on the placement of lane-w12-place-1 (136,144
+um2 placed). These are estimates until the derivative is routed, and the
+floorplan check holds the routed lane to 52% within one point as for the
+product.
+
+9.3 Memory column and pin bands
+-------------------------------
+
+Memories 0 and 1 face each other across pin band A, as in the product.
+Memory 2 stands back to back with memory 1, 2 um apart for the Metal2
+spacing rule of section 2.2, and faces band B alone, which reaches the
+core's south edge. The column's orientations are set from north to south
+(``RFI_MEMORY_ORIENTS``), and the two bands share the rest of the height:
+
+    band = (956.34 um - 3 x 191.34 um - 2 um) / 2 = 190.2 um
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 20 50
+
+   * - memory
+     - orientation
+     - lower edge (um)
+     - pins
+   * - 0
+     - R0
+     - 768.78
+     - down, into band A
+   * - 1
+     - MX
+     - 387.28
+     - up, into band A
+   * - 2
+     - R0
+     - 193.94
+     - down, into band B, back to back with memory 1
+
+The logic column east of the memories is 428 um wide. The lane pins stand
+on the south edge within it, in the product's order, so they lie beside
+band B and below the window logic.
+
+9.4 Memory clocks and hold
+--------------------------
+
+The memory and its setup and hold needs are the product's, so each
+memory's ``A_CLK`` is again planned 0.9 ns ahead of its band registers
+(section 5.3). Band A holds two memories and about 275 band registers, band
+B one memory and about 137. The chain of section 5.3 serves both. A band of
+one memory has one pin stage, which its middle stages drive alone, so a
+middle stage is slightly faster there and the pin stage's size again gives
+the finest step. Band B lies about 0.8 mm from the ``clk`` pin and band A
+about 1.3 mm, both shorter than the product's 0.96 and 1.5 mm, so the
+planned advance can be reached in both. The ECO's balance stage then holds
+the bands' advances within 0.05 ns of each other on the routed lane, inside
+the 0.1 ns that the plan allows, and the hold repair keeps every memory
+input at least 0.05 ns at the slow and the fast corner. The scripts find
+the bands as the gaps that the memories' pin edges face, so the
+derivative's band of one memory needs no script of its own.
+
+9.5 Spare gates
+---------------
+
+Spare gate sets stand on the product's 100 um grid outside the memories
+(section 5.4). The grid over the derivative's smaller core holds fewer
+sets, and their count is given with the routed figures.
+
+9.6 Placement
+-------------
+
+The derivative was placed at both levels with scan flip-flops, clock gates,
+5% OCV and the uncertainties in. The figures of the slow corner on the
+placement parasitics are listed in the table below with the product's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - figure
+     - rfi_lane_w12
+     - rfi_lane
+     - runs
+   * - placed cells
+     - 8,154
+     - 10,579
+     - lane-w12-place-1, make-signoff-7
+   * - placed cell area (um2)
+     - 136,144
+     - 173,727
+     -
+   * - utilization placed
+     - 49.7%
+     - 49.5%
+     -
+   * - setup WNS (ns)
+     - -0.015
+     - -0.155
+     -
+   * - scan chains
+     - 8 of 156 to 157
+     - 8 of 197 to 198
+     -
+   * - band registers moved into their band
+     - 55 of 412
+     - 126 of 549
+     -
+   * - global route at placement, overflow
+     - 0
+     - 0
+     - place congestion runs
+   * - global route at placement, usage
+     - 13.83%
+     - 13.83%
+     -
+
+The worst path is the window loop's, from ``window_first[0]`` to the
+window register, as in the product. It is 0.14 ns better, since the window
+holds 12 entries and the logic column is shorter. Global routing of the
+placed lanes (flow/place_congestion.tcl, clocks routed as signals) found no
+overflow in either, with Metal2 at 26.7% and Metal3 at 23.6% of their
+capacity in the derivative (26.2% and 22.1% in the product). The band
+registers stand in their bands at their pins. The first plan was therefore
+kept.
+
+The strip, placed on the placed lane's views (top-w12-place-1), holds
+11,340 cells and 179,119 um2, with a setup WNS of +0.114 ns on the
+configuration counters' path. `signoff run --early` passes on the placed
+lane and on the strip. The pictures show the placed lane and strip.
+
+.. image:: lane_w12_layout.png
+   :width: 60%
+
+.. image:: top_w12_layout.png
+   :width: 100%

@@ -125,7 +125,7 @@ of its four channels is updated:
 
 The time median m of a channel at a time index is the entry at sorted
 position h = floor((L-1)/2), counted from 0, of the window after that
-index's sample has been inserted. For L = 16, h = 7.
+index's sample has been inserted. For L = 16, h = 7, and for L = 12, h = 5.
 
 3.2 Median absolute deviation
 -----------------------------
@@ -137,7 +137,8 @@ A[0] = 0. The MAD is the lower median of all L deviations, the deviation of
 rank h (counted from 0) in ascending order. Because the lists are sorted,
 it equals the minimum of max(A[i], B[h-1-i]) for i = 0 to h-1 and of A[h].
 For L = 16 this is the minimum of max(A[i], B[6-i]) for i = 0 to 6 and of
-A[7]. Pairing A[i] with B[7-i] would return the deviation of rank 8, which
+A[7], and for L = 12 the minimum of max(A[i], B[4-i]) for i = 0 to 4 and of
+A[5]. Pairing A[i] with B[7-i] would return the deviation of rank 8, which
 is wrong: in a window of eight 100s, seven 101s and one 140 the MAD is 0.
 
 3.3 Sample rule
@@ -391,6 +392,55 @@ estimate of about 16,000 cells per lane was made with ``WINDOW_LENGTH`` at
 16, the top of its range, and the built lane has 7,303 cells, buffers and
 ties aside (run lane-route-11), with nothing padded or cut.
 
+7.1 Derivative at L = 12
+------------------------
+
+Release 1.3 adds a derivative at L = 12 beside the product, built from the
+same sources. Its lane ``rfi_lane_w12`` holds three memories and its strip
+``rfi_flagger_w12`` four such lanes. It has release 1.2's sample rule, and
+only what follows from L differs from the product, as listed in the table
+below. Clocks, modes, ports, pin sides, scan chains, resets, the register
+map, the warm-up of two frames, the throughput of four samples a cycle and
+the latency are the product's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - rfi_lane_w12, rfi_flagger_w12
+     - rfi_lane, rfi_flagger
+   * - window length L
+     - 12
+     - 16
+   * - entry deleted at each update
+     - age 11
+     - age 15
+   * - time median h
+     - sorted entry 5
+     - sorted entry 7
+   * - MAD, rank among the L deviations
+     - 5
+     - 7
+   * - memories per lane
+     - 3
+     - 4
+   * - ``ID``
+     - 0x5246010C
+     - 0x52460110
+   * - lane cells, buffers aside (trial synthesis)
+     - 6,254
+     - 7,717
+
+The derivative's RTL, reference model and testbench are not kept as files
+of their own. The build applies the patches of derivative/w12/ to a copy of
+the release sources after those of release 1.2, and the derived generator
+writes the derivative's cases to tests/cases/w12/. The lane's default
+``WINDOW_LENGTH`` and the strip's constant are both 12, since a hardened
+lane stands in the strip without a parameter override. The derivative's
+floorplan, outline and placed figures are given in the Dragonera-RFI
+physical implementation plan, section 9.
+
 8. Floorplan, power and clocking
 ================================
 
@@ -423,3 +473,8 @@ The releases that changed this specification are listed in the table below.
        the counters, the latency, the throughput and the register map,
        ``ID`` included, are unchanged. The change is made in metal only on
        the routed lane of release 1.1.
+   * - 1.3
+     - 3.1, 3.2, 7.1
+     - The derivative at L = 12 is added beside the product, which is
+       unchanged. Its figures at 12 are given where a section gave them
+       for 16.

@@ -166,6 +166,78 @@ each with its counterpart on a bad input.
      - a committed madfloor.case with one expected flag cleared must fail
        the comparison
 
+1.6 Derivative at L = 12 (release 1.3)
+--------------------------------------
+
+The derivative's RTL, model, testbench and cases are derived in the build.
+``make w12-tree`` applies the patches in derivative/w12 to a copy of the
+release sources in build/w12, after those of release 1.2, and a patch that
+needs fuzz stops it. The derived generator writes the derivative's cases to
+tests/cases/w12, which the derived testbench reads by default. The design
+descriptions rfi_lane_w12 and rfi_flagger_w12 name the copy.
+
+The testbench references that held only at L = 16 are listed in the table
+below with their change. The impulse spacing of ``test=flags`` (16 time
+indices) still leaves at most one impulse in a window of 12, and the
+warm-up and latency references do not depend on L.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - reference
+     - change at L = 12
+   * - module under test
+     - ``rfi_flagger_w12``, whose lanes are ``rfi_lane_w12``
+   * - ``ID`` in ``reset_sweep``, ``min_reset`` and ``first_access``
+     - compared with 0x5246010C exactly. The product's bench accepted any
+       length byte from 12 to 16, which a strip at 16 would also pass
+   * - default case folder
+     - tests/cases/w12
+
+The generator's directed cases were derived again for 12, and every check
+they make is kept.
+
+* config.case reads ``ID`` as 0x5246010C, at reset and after a write of
+  0xFFFFFFFF to it.
+* mad.case ends a window of channel 1000 as 98, 98, 99, 100, 100, 100, 101,
+  101, 102, 102, 102, 140. Its median is 100, its sorted deviations are 0,
+  0, 0, 1, 1, 1, 2, 2, 2, 2, 2, 40, so the MAD (rank 5) is 1 and the
+  deviation of rank 6 is 2. The sample 102 at ``K_SAMPLE`` = 0x10 must be
+  flagged, which the rank-6 pairing would not do. 1,266 beats of the case
+  differ under the wrong pairing (999 at L = 16).
+* madfloor.case repeats a pattern of 12 time indices, two test samples and
+  ten background samples: three at the median less the MAD, three at the
+  median and four at the median plus the MAD. Every window then holds that
+  background, so entry 5 is the median and the deviation of rank 5 is the
+  MAD whatever the test samples are. The split of release 1.2 (three test
+  samples in 16) left 26 of its 80 windows with a non-zero MAD off their
+  planned MAD at L = 12, and 30 off the median or the MAD. The new split
+  leaves none of 72, and all 32,768 windows of frames 2 and 3 hold their
+  planned median and MAD.
+
+The checks of the derived model and cases are listed in the table below,
+each with its counterpart on a bad input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - target
+     - check
+   * - ``w12-model-test``
+     - the self-check of the derived model at L = 12, with ``ID`` at
+       0x5246010C and still 0x52460110 at 16
+   * - ``w12-model-test-bad``
+     - the self-check with the MAD one rank high must fail on the directed
+       window
+   * - ``w12-cases-check``
+     - the committed cases in tests/cases/w12 equal those that the derived
+       generator writes
+   * - ``w12-cases-check-bad``
+     - a config.case that still reads the product's ``ID`` must fail the
+       comparison
+
 2. Checks
 =========
 
@@ -443,6 +515,16 @@ run of the faults each one failed ``test=workload`` first, and
      - the zero test on bit 1 alone, a MAD of 4 read as 5
      - MAD 4, ``K_SAMPLE`` 0x10, deviation 5
 
+The derivative's two configurations, run with the groups lock, design,
+bench, mutants and coverage, reach 100% of the lines (154 and 429) and
+branches (41 and 154) of the lane and the strip with the product's
+exclusion. The lane catches 30 of 30 mutants and 16 of 20 in control
+logic, and the strip 29 of 30 and 19 of 20. The survivors are those of
+the table above: the four lost resets of the lane, and at the strip bit 27
+of ``FLAGGED_SAMPLES1`` and the lost reset of ``u_lane0.beat_valid``. An
+earlier run of the same sources drew the fetch gate enable of lane 1 at the
+strip, which survived for the reason given above.
+
 6. Not covered
 ==============
 
@@ -456,7 +538,7 @@ The bench does not cover the following.
   keeps ``reg_req`` high through every reset until the ``reg_ack`` that
   follows it, and lowers it within two periods of ``reg_ack``, which is
   shorter than any reset.
-* Window lengths other than the one built, scan shift and capture, and
+* Window lengths other than 16 and 12, scan shift and capture, and
   ``scan_out``, which is not judged in functional runs.
 * The port latencies of the lane (3 and 7 cycles), which are not visible at
   the top ports.

@@ -82,7 +82,8 @@ lane-eco1-bad: $(LANE_STAMPS)/eco.done
 $(LANE_STAMPS)/eco1_views.done: $(LANE_STAMPS)/eco1.done flow/write_views.tcl constraints/rfi_lane.sdc
 	@mkdir -p $(LANE_ECO1_VIEWS)
 	for corner in $(LANE_CORNERS); do \
-	  RFI_ROOT=$(FLOW_ROOT) RFI_CORNER=$$corner RESULTS=$(LANE_ECO1_RESULTS) VIEWS=$(LANE_ECO1_VIEWS) \
+	  RFI_ROOT=$(FLOW_ROOT) RFI_LEVEL=$(LANE_LEVEL) RFI_VIEWS_SDC=$(FLOW_ROOT)/constraints/rfi_lane.sdc RFI_CORNER=$$corner \
+	    RESULTS=$(LANE_ECO1_RESULTS) VIEWS=$(LANE_ECO1_VIEWS) \
 	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
 	    -log $(LANE_ECO1_VIEWS)/views_$$corner.log flow/write_views.tcl </dev/null || exit 1; \
 	done

@@ -10,16 +10,23 @@
 # Release 1.2 results and work folders
 # ----------------------------------------------------------------------------
 
-ECO1_LANE_SIGNOFF ?= build/signoff/rfi_lane_eco1
-ECO1_TOP_SIGNOFF  ?= build/signoff/rfi_flagger_eco1
+# Release 1.2 of each level has a sign-off configuration and a design
+# description of its own, named after the level
+LANE_LEVEL        ?= rfi_lane
+TOP_LEVEL         ?= rfi_flagger
+ECO1_LANE_NAME    := $(LANE_LEVEL)_eco1
+ECO1_TOP_NAME     := $(TOP_LEVEL)_eco1
+ECO1_LANE_SIGNOFF ?= build/signoff/$(ECO1_LANE_NAME)
+ECO1_TOP_SIGNOFF  ?= build/signoff/$(ECO1_TOP_NAME)
 ECO1_FLAT         ?= build/flat/eco1
 ECO1_HANDOFF      ?= build/handoff_eco1
 ECO1_XSIM_WORK    ?= build/xsim_eco1
-ECO1_TOP_DESIGN   := designs/rfi_flagger_eco1.json
+ECO1_TOP_DESIGN   := designs/$(ECO1_TOP_NAME).json
 
 # Scan, clock, memory hold and scan_en
 ECO1_SETTINGS := CHECK_VARIANT=$(ECO1_VARIANT) LANE_CHECK_VIEWS=$(LANE_ECO1_VIEWS) \
 	LANE_SIGNOFF=$(ECO1_LANE_SIGNOFF) TOP_SIGNOFF=$(ECO1_TOP_SIGNOFF) \
+	LANE_SIGNOFF_CONFIG=signoff/$(ECO1_LANE_NAME).toml TOP_SIGNOFF_CONFIG=signoff/$(ECO1_TOP_NAME).toml \
 	SCAN_WORK=$(FLOW_ROOT)/build/scan_eco1 CLOCK_WORK=$(FLOW_ROOT)/build/clock_eco1 \
 	SCANCHECK_WORK=$(FLOW_ROOT)/build/scancheck_eco1 MEMORY_HOLD_WORK=$(FLOW_ROOT)/build/memory_hold_eco1 \
 	SCAN_EN_WORK=$(FLOW_ROOT)/build/scan_en_eco1
@@ -29,9 +36,9 @@ ECO1_SETTINGS += POWER_LANE=$(ECO1_LANE_SIGNOFF) POWER_TOP=$(ECO1_TOP_SIGNOFF) P
 
 # Hand-off
 ECO1_SETTINGS += HANDOFF=$(ECO1_HANDOFF) HANDOFF_VARIANT=$(ECO1_VARIANT) \
-	HANDOFF_LANE_VIEWS=$(HANDOFF_BUILD)/rfi_lane/eco1_views HANDOFF_FLAT=$(ECO1_FLAT) \
+	HANDOFF_LANE_VIEWS=$(HANDOFF_BUILD)/$(LANE_LEVEL)/eco1_views HANDOFF_FLAT=$(ECO1_FLAT) \
 	HANDOFF_LANE_SIGNOFF=$(ECO1_LANE_SIGNOFF) HANDOFF_TOP_SIGNOFF=$(ECO1_TOP_SIGNOFF) \
-	HANDOFF_LANE_CONFIG=signoff/rfi_lane_eco1.toml HANDOFF_TOP_CONFIG=signoff/rfi_flagger_eco1.toml
+	HANDOFF_LANE_CONFIG=signoff/$(ECO1_LANE_NAME).toml HANDOFF_TOP_CONFIG=signoff/$(ECO1_TOP_NAME).toml
 
 # ----------------------------------------------------------------------------
 # Checks of release 1.1 on release 1.2
@@ -53,9 +60,9 @@ eco1-check-floorplan-top: check-floorplan-top
 
 # The routed lane of release 1.2 against the utilization target
 eco1-check-floorplan-routed: $(LANE_STAMPS)/$(ECO1_VARIANT).done
-	$(FLOORPLAN_CHECK) --level rfi_lane --odb $(LANE_ECO1_RESULTS)/6_final.odb \
+	$(FLOORPLAN_CHECK) --level $(LANE_LEVEL) --odb $(LANE_ECO1_RESULTS)/6_final.odb \
 	  --chains $(subst /results/,/reports/,$(LANE_RESULTS))/scan_chains.txt \
-	  --settings flow/rfi_lane/config.mk flow/common.mk
+	  --settings $(LANE_SETTINGS)
 
 # ----------------------------------------------------------------------------
 # Reset simulation of the changed sources

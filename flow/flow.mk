@@ -196,7 +196,8 @@ $(LANE_STAMPS)/gds.done: $(LANE_STAMPS)/gds.sha $(LANE_STAMPS)/route.done
 $(LANE_STAMPS)/final_views.done: $(LANE_STAMPS)/final_views.sha $(LANE_STAMPS)/eco.done
 	@mkdir -p $(LANE_FINAL_VIEWS)
 	for corner in $(LANE_CORNERS); do \
-	  RFI_ROOT=$(FLOW_ROOT) RFI_CORNER=$$corner RESULTS=$(LANE_FINAL_RESULTS) VIEWS=$(LANE_FINAL_VIEWS) \
+	  RFI_ROOT=$(FLOW_ROOT) RFI_LEVEL=$(LANE_LEVEL) RFI_VIEWS_SDC=$(FLOW_ROOT)/constraints/rfi_lane.sdc RFI_CORNER=$$corner \
+	    RESULTS=$(LANE_FINAL_RESULTS) VIEWS=$(LANE_FINAL_VIEWS) \
 	    openroad -no_splash -no_init -threads $(FLOW_CORES) -exit \
 	    -log $(LANE_FINAL_VIEWS)/views_$$corner.log flow/write_views.tcl </dev/null || exit 1; \
 	done

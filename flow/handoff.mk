@@ -14,23 +14,31 @@ HANDOFF_FLAT         ?= $(HANDOFF_BUILD)/flat/run
 HANDOFF_THREADS      := 3
 PYTHON               ?= python3
 
-# Release 1.1 by default. The manifest takes each level's database and the
-# lane views under the strip from the sign-off configurations, and fails
-# unless the copies below are those files.
+# The product's levels and release 1.1 by default. The manifest takes each
+# level's name, database, mode SDCs and the lane views under the strip from
+# the sign-off configurations, and fails unless the copies below are those
+# files.
+LANE_LEVEL           ?= rfi_lane
+TOP_LEVEL            ?= rfi_flagger
 HANDOFF_VARIANT      ?= eco
-HANDOFF_LANE_VIEWS   ?= $(HANDOFF_BUILD)/rfi_lane/final_views
-HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/rfi_lane
-HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_BUILD)/signoff/rfi_flagger
-HANDOFF_LANE_CONFIG  ?= signoff/rfi_lane.toml
-HANDOFF_TOP_CONFIG   ?= signoff/rfi_flagger.toml
+HANDOFF_LANE_VIEWS   ?= $(HANDOFF_BUILD)/$(LANE_LEVEL)/final_views
+HANDOFF_LANE_SIGNOFF ?= $(HANDOFF_BUILD)/signoff/$(LANE_LEVEL)
+HANDOFF_TOP_SIGNOFF  ?= $(HANDOFF_BUILD)/signoff/$(TOP_LEVEL)
+HANDOFF_LANE_CONFIG  ?= signoff/$(LANE_LEVEL).toml
+HANDOFF_TOP_CONFIG   ?= signoff/$(TOP_LEVEL).toml
+
+# Lane budgets: every set is shipped, and the last is the one that the
+# lane's sign-off configuration states
+HANDOFF_BUDGETS       ?= constraints/budgets/$(LANE_LEVEL)_v1.csv constraints/budgets/$(LANE_LEVEL)_v2.csv
+HANDOFF_BUDGET_CONFIG ?= signoff/$(LANE_LEVEL).toml
 
 # Run names of the signed-off databases, for the manifest and the pin table
 LANE_RUN ?=
 TOP_RUN  ?=
 
 handoff_results = $(HANDOFF_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(HANDOFF_VARIANT)
-HANDOFF_LANE_RESULTS := $(call handoff_results,rfi_lane)
-HANDOFF_TOP_RESULTS  := $(call handoff_results,rfi_flagger)
+HANDOFF_LANE_RESULTS := $(call handoff_results,$(LANE_LEVEL))
+HANDOFF_TOP_RESULTS  := $(call handoff_results,$(TOP_LEVEL))
 HANDOFF_WORK         := $(HANDOFF)/work
 HANDOFF_BAD          := $(HANDOFF)-bad
 HANDOFF_CORNERS      := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C
@@ -39,18 +47,20 @@ HANDOFF_MANIFEST      = $(PYTHON) scripts/handoff_manifest.py --build $(HANDOFF_
 	--constraints $(HANDOFF_CONSTRAINTS) --flat $(HANDOFF_FLAT) \
 	--lane-config $(HANDOFF_LANE_CONFIG) --top-config $(HANDOFF_TOP_CONFIG) \
 	--lane-signoff $(HANDOFF_LANE_SIGNOFF) --top-signoff $(HANDOFF_TOP_SIGNOFF) \
-	--lane-run $(LANE_RUN) --top-run $(TOP_RUN)
+	--lane-run $(LANE_RUN) --top-run $(TOP_RUN) --budgets $(HANDOFF_BUDGETS)
 
 # ----------------------------------------------------------------------------
 # Copies of the signed-off files
 # ----------------------------------------------------------------------------
 
-# $(call handoff_copy,LEVEL,SIGNOFF) ships the level's layout, the parasitics
-# that its sign-off run extracted and the constraints that it read
+# $(call handoff_copy,LEVEL,SIGNOFF,CONFIG) ships the level's layout, the
+# parasitics that its sign-off run extracted and the mode constraints that
+# its configuration names, as LEVEL_MODE.sdc
 define handoff_copy
 	cp $(call handoff_results,$(1))/6_final.gds $(HANDOFF)/$(1)/$(1).gds
 	cp $(call handoff_results,$(1))/6_final.sdc $(HANDOFF)/$(1)/$(1)_flow.sdc
-	cp $(HANDOFF_CONSTRAINTS)/$(1)_func.sdc $(HANDOFF_CONSTRAINTS)/$(1)_shift.sdc $(HANDOFF)/$(1)/
+	set -o pipefail; $(PYTHON) scripts/levels.py --mode-sdcs $(3) --constraints $(HANDOFF_CONSTRAINTS) | \
+	  while read mode sdc; do cp $$sdc $(HANDOFF)/$(1)/$(1)_$$mode.sdc || exit 1; done
 	for pair in $(HANDOFF_CORNERS); do \
 	  cp $(2)/parasitics/$${pair#*:}.spef $(HANDOFF)/$(1)/$(1)_$${pair%%:*}.spef || exit 1; \
 	done
@@ -74,27 +84,29 @@ endef
 handoff:
 	@test -n "$(HANDOFF)" || { echo "handoff: HANDOFF is empty"; exit 1; }
 	@test -n "$(LANE_RUN)" -a -n "$(TOP_RUN)" || { echo "handoff: name the signed-off runs, LANE_RUN=... TOP_RUN=..."; exit 1; }
-	rm -rf $(HANDOFF)/rfi_lane $(HANDOFF)/rfi_flagger $(HANDOFF)/flat $(HANDOFF)/budgets $(HANDOFF_WORK) $(HANDOFF)/MANIFEST
-	mkdir -p $(HANDOFF)/rfi_lane $(HANDOFF)/rfi_flagger $(HANDOFF)/flat $(HANDOFF)/budgets $(HANDOFF_WORK)
+	rm -rf $(HANDOFF)/$(LANE_LEVEL) $(HANDOFF)/$(TOP_LEVEL) $(HANDOFF)/flat $(HANDOFF)/budgets $(HANDOFF_WORK) $(HANDOFF)/MANIFEST
+	mkdir -p $(HANDOFF)/$(LANE_LEVEL) $(HANDOFF)/$(TOP_LEVEL) $(HANDOFF)/flat $(HANDOFF)/budgets $(HANDOFF_WORK)
 
-	$(call handoff_copy,rfi_lane,$(HANDOFF_LANE_SIGNOFF))
-	$(call handoff_copy,rfi_flagger,$(HANDOFF_TOP_SIGNOFF))
-	cp $(HANDOFF_LANE_VIEWS)/rfi_lane.lef $(foreach corner,slow typ fast,$(HANDOFF_LANE_VIEWS)/rfi_lane_$(corner).lib) $(HANDOFF)/rfi_lane/
+	$(call handoff_copy,$(LANE_LEVEL),$(HANDOFF_LANE_SIGNOFF),$(HANDOFF_LANE_CONFIG))
+	$(call handoff_copy,$(TOP_LEVEL),$(HANDOFF_TOP_SIGNOFF),$(HANDOFF_TOP_CONFIG))
+	cp $(HANDOFF_LANE_VIEWS)/$(LANE_LEVEL).lef $(foreach corner,slow typ fast,$(HANDOFF_LANE_VIEWS)/$(LANE_LEVEL)_$(corner).lib) \
+	  $(HANDOFF)/$(LANE_LEVEL)/
 
-	$(call handoff_netlists,rfi_lane)
-	$(call handoff_netlists,rfi_flagger)
-	RFI_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb RFI_HANDOFF_DIR=$(HANDOFF)/rfi_flagger RFI_HANDOFF_STEP=abstract \
-	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/rfi_flagger_abstract.log flow/write_handoff.tcl </dev/null
+	$(call handoff_netlists,$(LANE_LEVEL))
+	$(call handoff_netlists,$(TOP_LEVEL))
+	RFI_ODB=$(HANDOFF_TOP_RESULTS)/6_final.odb RFI_HANDOFF_DIR=$(HANDOFF)/$(TOP_LEVEL) RFI_HANDOFF_STEP=abstract \
+	  $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/$(TOP_LEVEL)_abstract.log flow/write_handoff.tcl </dev/null
 	for corner in slow typ fast; do \
-	  RFI_ROOT=$(CURDIR) RFI_LEVEL=rfi_flagger RFI_CORNER=$$corner RFI_LANE_VIEWS=$(HANDOFF)/rfi_lane \
+	  RFI_ROOT=$(CURDIR) RFI_LEVEL=$(TOP_LEVEL) RFI_VIEWS_SDC=$(CURDIR)/constraints/rfi_flagger.sdc RFI_CORNER=$$corner \
+	    RFI_PARTITION=$(LANE_LEVEL) RFI_LANE_VIEWS=$(HANDOFF)/$(LANE_LEVEL) \
 	    RESULTS=$(HANDOFF_TOP_RESULTS) VIEWS=$(HANDOFF_WORK) \
 	    $(HANDOFF_SESSION) -log $(HANDOFF_WORK)/views_$$corner.log flow/write_views.tcl </dev/null || exit 1; \
-	  cp $(HANDOFF_WORK)/rfi_flagger_$$corner.lib $(HANDOFF)/rfi_flagger/ || exit 1; \
+	  cp $(HANDOFF_WORK)/$(TOP_LEVEL)_$$corner.lib $(HANDOFF)/$(TOP_LEVEL)/ || exit 1; \
 	done
 
 	cp $(HANDOFF_FLAT)/flat_timing.txt $(foreach run,func_slow func_fast shift_slow shift_fast,$(HANDOFF_FLAT)/$(run).log) $(HANDOFF)/flat/
-	$(PYTHON) scripts/check_budgets.py --budget constraints/budgets/rfi_lane_v2.csv
-	cp constraints/budgets/rfi_lane_v1.csv constraints/budgets/rfi_lane_v2.csv $(HANDOFF)/budgets/
+	$(PYTHON) scripts/check_budgets.py --budget $(lastword $(HANDOFF_BUDGETS)) --config $(HANDOFF_BUDGET_CONFIG)
+	cp $(HANDOFF_BUDGETS) $(HANDOFF)/budgets/
 
 	$(HANDOFF_MANIFEST) --handoff $(HANDOFF)
 
@@ -104,12 +116,13 @@ handoff-bad: handoff
 	rm -rf $(HANDOFF_BAD)
 	cp -al $(HANDOFF) $(HANDOFF_BAD)
 	perl -pe 'if (!$$moved && s/RECT\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)\s+([\d.]+)/sprintf("RECT  %.3f %s %.3f %s", $$1 + 0.48, $$2, $$3 + 0.48, $$4)/e) { $$moved = 1 }' \
-	  $(HANDOFF)/rfi_lane/rfi_lane.lef > $(HANDOFF_BAD)/rfi_lane.lef.moved
-	mv $(HANDOFF_BAD)/rfi_lane.lef.moved $(HANDOFF_BAD)/rfi_lane/rfi_lane.lef
-	@! cmp -s $(HANDOFF)/rfi_lane/rfi_lane.lef $(HANDOFF_BAD)/rfi_lane/rfi_lane.lef || { echo "handoff-bad: the abstract was not changed"; exit 1; }
+	  $(HANDOFF)/$(LANE_LEVEL)/$(LANE_LEVEL).lef > $(HANDOFF_BAD)/$(LANE_LEVEL).lef.moved
+	mv $(HANDOFF_BAD)/$(LANE_LEVEL).lef.moved $(HANDOFF_BAD)/$(LANE_LEVEL)/$(LANE_LEVEL).lef
+	@! cmp -s $(HANDOFF)/$(LANE_LEVEL)/$(LANE_LEVEL).lef $(HANDOFF_BAD)/$(LANE_LEVEL)/$(LANE_LEVEL).lef || \
+	  { echo "handoff-bad: the abstract was not changed"; exit 1; }
 	@if $(HANDOFF_MANIFEST) --handoff $(HANDOFF_BAD) > $(HANDOFF_BAD).log 2>&1; then \
 	  cat $(HANDOFF_BAD).log; echo "handoff-bad: the moved pin was accepted"; exit 1; fi
-	@grep -q "^FAIL rfi_lane/rfi_lane.lef differs from .*/rfi_lane.lef that the strip's sign-off read$$" $(HANDOFF_BAD).log || \
+	@grep -q "^FAIL $(LANE_LEVEL)/$(LANE_LEVEL).lef differs from .*/$(LANE_LEVEL).lef that the strip's sign-off read$$" $(HANDOFF_BAD).log || \
 	  { cat $(HANDOFF_BAD).log; echo "handoff-bad: failed for another reason"; exit 1; }
 	@test ! -e $(HANDOFF_BAD)/MANIFEST || { echo "handoff-bad: a manifest was written"; exit 1; }
 	@grep "^FAIL\|^handoff:" $(HANDOFF_BAD).log
@@ -121,13 +134,14 @@ handoff-bad: handoff
 
 # The strip's database gives the lanes' orientations. With PIN_TOP_ODB empty
 # the table states those of the floorplan.
-PIN_TOP_ODB ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
+PIN_TOP_ODB   ?= $(HANDOFF_TOP_RESULTS)/6_final.odb
+LANE_PINS_DOC ?= doc/lane_pins.rst
 
 lane-pins:
 	@test -n "$(LANE_RUN)" || { echo "lane-pins: name the run of the lane database, LANE_RUN=..."; exit 1; }
-	openroad -python -no_splash -no_init -threads 1 -exit scripts/pin_order.py \
+	openroad -python -no_splash -no_init -threads 1 -exit scripts/pin_order.py --level $(LANE_LEVEL) \
 	  --odb $(HANDOFF_LANE_RESULTS)/6_final.odb $(if $(PIN_TOP_ODB),--top-odb $(PIN_TOP_ODB)) \
-	  --run $(LANE_RUN) --out doc/lane_pins.rst
+	  --run $(LANE_RUN) --out $(LANE_PINS_DOC)
 
 check-budgets:
-	$(PYTHON) scripts/check_budgets.py --budget constraints/budgets/rfi_lane_v2.csv
+	$(PYTHON) scripts/check_budgets.py --budget $(lastword $(HANDOFF_BUDGETS)) --config $(HANDOFF_BUDGET_CONFIG)

@@ -5,6 +5,8 @@
 # Run by scripts/memory_hold.py after the shared procedures, which read the
 # design and open the rows file
 
+source $bands_script
+
 set dbu [$block getDbUnitsPerMicron]
 
 # ----------------------------------------------------------------------------
@@ -21,29 +23,20 @@ proc is_hold_cell {inst} {
 # Memories and bands
 # ----------------------------------------------------------------------------
 
-# Memories 0 and 1 face band A, memories 2 and 3 band B
-set names {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro} { lappend names [$inst getName] }
-}
-set memories [lmap name [lsort -dictionary $names] { $block findInst $name }]
-if {[llength $memories] != 4} {
-  error "expected 4 memories of $macro, found [llength $memories]"
-}
-set bands [dict create A [lrange $memories 0 1] B [lrange $memories 2 3]]
-dict for {band pair} $bands {
-  foreach memory $pair { dict set band_of $memory $band }
+set memories [lane_memories $block $macro $memory_count]
+set bands [memory_bands $memories [$block getCoreArea]]
+dict for {band entry} $bands {
+  foreach memory [lindex $entry 0] { dict set band_of $memory $band }
+  puts $rows "band $band [llength [lindex $entry 0]]"
 }
 
-# A band is the gap between its two memories, out to 20 um east of them
+# A band is the gap that its memories face, out to 20 um east of them
 proc band_at {inst} {
   global bands dbu
   set box [$inst getBBox]
-  dict for {band pair} $bands {
-    lassign $pair first second
-    set low  [expr {min([[$first getBBox] yMax], [[$second getBBox] yMax])}]
-    set high [expr {max([[$first getBBox] yMin], [[$second getBBox] yMin])}]
-    set east [expr {max([[$first getBBox] xMax], [[$second getBBox] xMax]) + 20 * $dbu}]
+  dict for {band entry} $bands {
+    lassign $entry members low high
+    set east [expr {[tcl::mathfunc::max {*}[lmap memory $members { [$memory getBBox] xMax }]] + 20 * $dbu}]
     if {[$box yMin] >= $low && [$box yMax] <= $high && [$box xMin] <= $east} { return $band }
   }
   return outside

@@ -5,15 +5,18 @@
 .PHONY: power-split power-split-report power-split-bad
 
 # These targets read the sign-off outputs as they stand and run no sign-off.
+# Each run's report names its level.
+LANE_LEVEL  ?= rfi_lane
+TOP_LEVEL   ?= rfi_flagger
 POWER_RUNS  ?= build/signoff
-POWER_LANE  ?= $(POWER_RUNS)/rfi_lane
-POWER_TOP   ?= $(POWER_RUNS)/rfi_flagger
+POWER_LANE  ?= $(POWER_RUNS)/$(LANE_LEVEL)
+POWER_TOP   ?= $(POWER_RUNS)/$(TOP_LEVEL)
 POWER_WORK  ?= build/power
 POWER_SPLIT  = $(PYTHON) scripts/power_split.py --lane $(POWER_LANE) --top $(POWER_TOP)
 
 # Release targets in mW, the same at release 1.2
-POWER_LIMITS := --limit rfi_lane:total=14.9 --limit rfi_lane:clock=4.3 \
-  --limit rfi_flagger:total=75.7 --limit rfi_flagger:own=15.1 --limit rfi_flagger:own_clock=5.3
+POWER_LIMITS ?= --limit $(LANE_LEVEL):total=14.9 --limit $(LANE_LEVEL):clock=4.3 \
+  --limit $(TOP_LEVEL):total=75.7 --limit $(TOP_LEVEL):own=15.1 --limit $(TOP_LEVEL):own_clock=5.3
 
 # ----------------------------------------------------------------------------
 # Split and limits
@@ -28,7 +31,7 @@ power-split-report:
 # The lane's instances.tsv without its first clock tree buffer must miss
 # sign-off's power_mw. A buffer is dropped because a fill cell row carries no
 # power and would not show.
-POWER_BAD := $(POWER_WORK)/bad/rfi_lane
+POWER_BAD := $(POWER_WORK)/bad/$(LANE_LEVEL)
 
 power-split-bad:
 	@test -s $(POWER_LANE)/power/instances.tsv || { echo "missing result: $(POWER_LANE)/power/instances.tsv"; exit 1; }
@@ -38,7 +41,7 @@ power-split-bad:
 	  $(POWER_LANE)/power/instances.tsv > $(POWER_BAD)/power/instances.tsv
 	@if $(PYTHON) scripts/power_split.py --lane-only --lane $(POWER_BAD) --out $(POWER_WORK)/bad > $(POWER_WORK)/bad.log 2>&1; then \
 	  cat $(POWER_WORK)/bad.log; echo "power-split-bad: the short instances.tsv was accepted"; exit 1; fi
-	@grep -q "^power_split: FAIL (rfi_lane: the sum over kinds, .* differs from sign-off's power_mw" $(POWER_WORK)/bad.log || \
+	@grep -q "^power_split: FAIL ($(LANE_LEVEL): the sum over kinds, .* differs from sign-off's power_mw" $(POWER_WORK)/bad.log || \
 	  { cat $(POWER_WORK)/bad.log; echo "power-split-bad: failed for another reason"; exit 1; }
 	@cat $(POWER_WORK)/bad.log
 	@echo "power-split-bad: short instances.tsv refused as expected"

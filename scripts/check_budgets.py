@@ -119,7 +119,7 @@ def show(values):
 def main():
     parser = argparse.ArgumentParser(description="Compare a lane budget file with a sign-off configuration")
     parser.add_argument("--budget", required=True)
-    parser.add_argument("--config", default="signoff/rfi_lane.toml")
+    parser.add_argument("--config", required=True, help="the lane's sign-off configuration")
     args = parser.parse_args()
 
     try:

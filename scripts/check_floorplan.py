@@ -10,36 +10,31 @@ import sys
 
 import odb
 
-# Floorplan targets of the specification. The outlines are fixed at RTL
-# freeze; the routed lane is held to 52% within one point (the physical plan,
-# section 2.1, gives the reason).
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from levels import (ROOT, LevelError, count, expanded, faces_down, memory_bands, number, partition, read_settings,
+                    setting, signoff_config)
+
+# Floorplan targets of the specification. The routed lane is held to 52%
+# within one point (the physical plan, section 2.1, gives the reason).
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.01
-LANE_CORE_UM = (1416.96, 1103.76)
-STRIP_DIE_UM = (6106.24, 1221.32)
 STRIP_ASPECT = 5.0
 ASPECT_TOLERANCE = 0.01
 CHANNEL_MAX_UM = 40.0
-SRAM = "RM_IHPSG13_1P_512x64_c2_bm_bist"
-PARTITION = "rfi_lane"
-LAYERS = {
-    "rfi_lane": {"MIN_ROUTING_LAYER": "Metal2", "MAX_ROUTING_LAYER": "Metal5",
-                 "supply": "TopMetal1"},
-    "rfi_flagger": {"MIN_ROUTING_LAYER": "Metal2", "MAX_ROUTING_LAYER": "TopMetal1",
-                    "supply": "TopMetal2"},
-}
-LANE_ORIENTS = ["R0", "MX", "R0", "MX"]
-STRIP_ORIENTS = ["R0", "R0", "MY", "MY"]
-LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
 SCAN_CHAINS = 8
+
+# Signal routing starts on Metal2 at every level. The top layers are the
+# sign-off configuration's.
+BOTTOM_ROUTING_LAYER = "Metal2"
+
+# Four lanes in every strip, placed as the strip floorplan places them
+LANES = ("u_lane0", "u_lane1", "u_lane2", "u_lane3")
+STRIP_ORIENTS = ["R0", "R0", "MY", "MY"]
 
 TRANSPARENT = re.compile(r"^sg13g2_(buf_|dlygate)")
 CLOCK_REPEATER = re.compile(r"^sg13g2_(buf_|inv_|dlygate)")
 CLOCK_GATE = re.compile(r"^sg13g2_s?lgcp_")
 LATCH = re.compile(r"^sg13g2_dl[lh]")
-
-ASSIGNMENT = re.compile(r"^export\s+(\w+)\s*([?+]?)=\s*(.*)$")
-ACCEPTED = re.compile(r"^(#.*|include\s+\S+|ifn?eq\s*\(.*\)|ifn?def\s+\w+|else|endif)$")
 
 
 class Report:
@@ -52,45 +47,14 @@ class Report:
             self.failures += 1
 
 
-def read_settings(paths):
-    """Variables of the flow's make files; any other kind of line is refused."""
-    settings = {}
-    for path in paths:
-        try:
-            lines = open(path).read().split("\n")
-        except OSError as error:
-            sys.exit(f"ERROR cannot read settings {path}: {error}")
-        pending = ""
-        for number, line in enumerate(lines, 1):
-            line = pending + line.strip()
-            if line.endswith("\\"):
-                pending = line[:-1] + " "
-                continue
-            pending = ""
-            if not line:
-                continue
-            match = ASSIGNMENT.match(line)
-            if match:
-                name, kind, value = match.group(1), match.group(2), " ".join(match.group(3).split())
-                if kind == "+" and name in settings:
-                    value = f"{settings[name]} {value}"
-                settings[name] = value
-            elif not ACCEPTED.match(line):
-                sys.exit(f"ERROR {path}:{number}: unparsed settings line: {line}")
-    return settings
-
-
-def setting(settings, name):
-    if name not in settings:
-        sys.exit(f"ERROR setting {name} is missing")
-    return settings[name]
-
-
-def number(settings, name):
-    try:
-        return float(setting(settings, name))
-    except ValueError:
-        sys.exit(f"ERROR setting {name} is not a number: {settings[name]}")
+def routing_limits(path):
+    """Top signal and supply layers of the level's sign-off configuration."""
+    routing = signoff_config(path).get("routing", {})
+    missing = [key for key in ("top_layer", "top_supply_layer") if key not in routing]
+    if missing:
+        raise LevelError(f"{path} gives no [routing] {', '.join(missing)}")
+    return {"MIN_ROUTING_LAYER": BOTTOM_ROUTING_LAYER, "MAX_ROUTING_LAYER": routing["top_layer"],
+            "supply": routing["top_supply_layer"]}
 
 
 def load_block(path):
@@ -147,8 +111,7 @@ def in_synchronizer(name):
 # Checks for both levels
 # ----------------------------------------------------------------------------
 
-def check_routing(report, block, settings, level):
-    wanted = LAYERS[level]
+def check_routing(report, block, settings, wanted):
     misses = [f"{key} = {settings.get(key)}" for key in ("MIN_ROUTING_LAYER", "MAX_ROUTING_LAYER")
               if settings.get(key) != wanted[key]]
     report.result("routing", not misses,
@@ -293,7 +256,7 @@ def clock_domain(iterm):
     return None
 
 
-def chain_loads(net):
+def chain_loads(net, lane):
     """Scan inputs, latch inputs, lane scan inputs and ports that a net reaches
     through buffers and delay cells."""
     found = []
@@ -316,12 +279,12 @@ def chain_loads(net):
                 found.append(("flop", iterm))
             elif LATCH.match(master) and pin == "D":
                 found.append(("latch", iterm))
-            elif master == PARTITION and pin.startswith("scan_in["):
+            elif master == lane and pin.startswith("scan_in["):
                 found.append(("lane", iterm))
     return found
 
 
-def trace_chain(block, index, seen):
+def trace_chain(block, index, seen, lane):
     """Elements of chain index from its scan_in port to its scan_out port."""
     elements = []
     port = block.findBTerm(f"scan_in[{index}]")
@@ -332,7 +295,7 @@ def trace_chain(block, index, seen):
     while True:
         if net is None:
             return elements, f"no net after {where}"
-        loads = chain_loads(net)
+        loads = chain_loads(net, lane)
         links = [(kind, item) for kind, item in loads
                  if kind != "port" or item.getName().startswith("scan_out[")]
         if len(links) != 1:
@@ -385,9 +348,10 @@ def check_chains(report, block, settings, scan, plain, paths):
         ports += 1
     outputs = sum(block.findBTerm(f"scan_out[{index}]") is not None for index in range(ports))
     level = block.getName()
+    lane = partition(settings)
     try:
         chain_report = read_chain_report(paths["chains"], level)
-        lane_report = read_chain_report(paths["lane_chains"], PARTITION) if level != PARTITION else None
+        lane_report = read_chain_report(paths["lane_chains"], lane) if lane else None
     except ChainError as error:
         report.result("chains", False, str(error))
         return
@@ -400,7 +364,7 @@ def check_chains(report, block, settings, scan, plain, paths):
     seen = set()
     traced, breaks = [], []
     for index in range(ports):
-        elements, fault = trace_chain(block, index, seen)
+        elements, fault = trace_chain(block, index, seen, lane)
         traced.append(elements)
         if fault:
             breaks.append(f"chain {index}: {fault}")
@@ -424,7 +388,7 @@ def check_chains(report, block, settings, scan, plain, paths):
                      if lane_lengths else ""))
 
     # Lane order at the top
-    if level != PARTITION:
+    if lane:
         misordered = []
         for index, elements in enumerate(traced):
             kinds = [element["kind"] for element in elements]
@@ -525,7 +489,7 @@ def check_chains(report, block, settings, scan, plain, paths):
     for index in range(ports):
         port = block.findBTerm(f"scan_out[{index}]")
         source = driver_through_buffers(port.getNet()) if port else None
-        if source is not None and source.getInst().getMaster().getName() != PARTITION:
+        if source is not None and source.getInst().getMaster().getName() != lane:
             port_drivers.append(plain_name(source.getInst().getName()))
     bad_ends = [name for name in ends + port_drivers if name in first or name in stages]
     report.result("chain ends", not bad_ends and len(ends) >= ports,
@@ -543,16 +507,24 @@ def is_routed(block):
                if net.getSigType() not in ("POWER", "GROUND"))
 
 
+def dictionary_order(name):
+    return [int(part) if part.isdigit() else part.lower() for part in re.split(r"(\d+)", name)]
+
+
 def check_lane(report, block, settings):
     wanted = (number(settings, "RFI_LANE_CORE_WIDTH"), number(settings, "RFI_LANE_CORE_HEIGHT"))
-    report.result("outline", wanted == LANE_CORE_UM,
-                  f"setting {wanted[0]:.2f} x {wanted[1]:.2f} um, fixed core "
-                  f"{LANE_CORE_UM[0]:.2f} x {LANE_CORE_UM[1]:.2f} um")
+    site = next(iter(block.getRows())).getSite()
+    steps = (site.getWidth(), site.getHeight())
+    on_grid = all(round(size * block.getDbUnitsPerMicron()) % step == 0 for size, step in zip(wanted, steps))
+    report.result("outline", on_grid,
+                  f"setting {wanted[0]:.2f} x {wanted[1]:.2f} um, on the site grid of "
+                  f"{microns(block, steps[0]):.2f} x {microns(block, steps[1]):.2f} um")
     core = block.getCoreArea()
     measured = (round(microns(block, core.dx()), 2), round(microns(block, core.dy()), 2))
-    report.result("outline", measured == LANE_CORE_UM,
+    report.result("outline", measured == wanted,
                   f"database core {measured[0]:.2f} x {measured[1]:.2f} um")
     core_area = microns(block, core.dx()) * microns(block, core.dy())
+    sram = setting(settings, "SRAM_NAME")
     cells = macros = 0.0
     memories = []
     for inst in block.getInsts():
@@ -560,7 +532,7 @@ def check_lane(report, block, settings):
         area = microns(block, master.getWidth()) * microns(block, master.getHeight())
         if master.isBlock():
             macros += area
-            if master.getName() == SRAM:
+            if master.getName() == sram:
                 memories.append(inst)
         elif not master.isFiller():
             cells += area
@@ -576,15 +548,16 @@ def check_lane(report, block, settings):
                       f"placed {figure}, at most {100 * (UTILIZATION + UTILIZATION_TOLERANCE):.0f} "
                       f"before the tree and repair; the routed database is held to the target")
 
-    if len(memories) != 4:
-        report.result("macros", False, f"{len(memories)} memories, wanted 4")
+    memory_count = count(settings, "RFI_MEMORY_COUNT")
+    if len(memories) != memory_count:
+        report.result("macros", False, f"{len(memories)} memories, wanted {memory_count}")
         return
 
-    # North to south: R0 pins down, MX pins up, back to back, R0, MX
+    # Memory column, north to south
     column = sorted(memories, key=lambda inst: -inst.getBBox().yMax())
     orients = [inst.getOrient() for inst in column]
-    report.result("macros", orients == LANE_ORIENTS,
-                  f"orientations north to south {orients}, wanted {LANE_ORIENTS}")
+    planned = setting(settings, "RFI_MEMORY_ORIENTS").split()
+    report.result("macros", orients == planned, f"orientations north to south {orients}, wanted {planned}")
     west = {inst.getBBox().xMin() for inst in column}
     report.result("macros", west == {core.xMin()},
                   f"column at x = {sorted(microns(block, x) for x in west)} um, core edge at "
@@ -595,14 +568,29 @@ def check_lane(report, block, settings):
         pin = inst.findITerm("A_DOUT[0]").getBBox()
         facing.append("down" if pin.yMin() == box.yMin() else
                       "up" if pin.yMax() == box.yMax() else "side")
-    report.result("macros", facing == ["down", "up", "down", "up"],
+    report.result("macros", facing == ["down" if faces_down(orient) else "up" for orient in orients],
                   f"pin edges north to south {facing}")
-    band_a = microns(block, column[0].getBBox().yMin() - column[1].getBBox().yMax())
-    back = microns(block, column[1].getBBox().yMin() - column[2].getBBox().yMax())
-    band_b = microns(block, column[2].getBBox().yMin() - column[3].getBBox().yMax())
+
+    # Pin bands and back-to-back gaps, north to south
     halo = number(settings, "RFI_MACRO_HALO")
-    report.result("macros", band_a > 2 * halo and band_b > 2 * halo and 0 <= back <= halo,
-                  f"pin band A {band_a:.1f} um, back to back {back:.1f} um, pin band B {band_b:.1f} um")
+    entries = [{"name": inst.getName(), "orient": inst.getOrient(),
+                "y_min": inst.getBBox().yMin(), "y_max": inst.getBBox().yMax()}
+               for inst in sorted(memories, key=lambda inst: dictionary_order(inst.getName()))]
+    bands = {(low, high): letter for letter, _, low, high in memory_bands(entries, (core.yMin(), core.yMax()))}
+    edges = [core.yMax()] + [y for inst in column for y in (inst.getBBox().yMax(), inst.getBBox().yMin())] \
+        + [core.yMin()]
+    gaps, spaced = [], True
+    for index in range(0, len(edges), 2):
+        high, low = edges[index], edges[index + 1]
+        size = microns(block, high - low)
+        if (low, high) in bands:
+            gaps.append(f"pin band {bands.pop((low, high))} {size:.1f} um")
+            spaced &= size > 2 * halo
+        elif 0 < index < len(edges) - 2:
+            gaps.append(f"back to back {size:.1f} um")
+            spaced &= 0 <= size <= halo
+    report.result("macros", spaced and not bands,
+                  ", ".join(gaps) + (f", {len(bands)} bands off the column" if bands else ""))
 
     # Halos: no row and no cell within a memory's keep-out
     halo_dbu = int(round(halo * block.getDbUnitsPerMicron()))
@@ -644,7 +632,7 @@ def check_lane(report, block, settings):
         if nets != {"VDD", "VSS"}:
             uncovered.append(inst.getName())
     report.result("grid", not uncovered,
-                  f"Metal5 straps of VDD and VSS over {4 - len(uncovered)} of 4 memories")
+                  f"Metal5 straps of VDD and VSS over {len(memories) - len(uncovered)} of {len(memories)} memories")
 
     # Signal pins on the south edge, within the logic column
     die = block.getDieArea()
@@ -666,23 +654,23 @@ def check_lane(report, block, settings):
 # ----------------------------------------------------------------------------
 
 def check_strip(report, block, settings):
+    wanted = (number(settings, "RFI_STRIP_WIDTH"), number(settings, "RFI_STRIP_HEIGHT"))
     die = block.getDieArea()
     measured = (round(microns(block, die.dx()), 2), round(microns(block, die.dy()), 2))
-    report.result("outline", measured == STRIP_DIE_UM,
-                  f"die {measured[0]:.2f} x {measured[1]:.2f} um, fixed "
-                  f"{STRIP_DIE_UM[0]:.2f} x {STRIP_DIE_UM[1]:.2f} um")
+    report.result("outline", measured == wanted,
+                  f"die {measured[0]:.2f} x {measured[1]:.2f} um, setting "
+                  f"{wanted[0]:.2f} x {wanted[1]:.2f} um")
     aspect = die.dx() / die.dy()
     report.result("aspect", abs(aspect / STRIP_ASPECT - 1) <= ASPECT_TOLERANCE,
                   f"{microns(block, die.dx()):.1f} x {microns(block, die.dy()):.1f} um, "
                   f"{aspect:.3f}:1")
 
     lanes = sorted((inst for inst in block.getInsts()
-                    if inst.getMaster().getName() == PARTITION),
+                    if inst.getMaster().getName() == partition(settings)),
                    key=lambda inst: inst.getBBox().xMin())
     names = [inst.getName() for inst in lanes]
-    wanted_names = [f"u_lane{index}" for index in range(4)]
-    report.result("lanes", names == wanted_names, f"west to east {names}")
-    if len(lanes) != 4:
+    report.result("lanes", names == list(LANES), f"west to east {names}")
+    if len(lanes) != len(LANES):
         return
     orients = [inst.getOrient() for inst in lanes]
     report.result("lanes", orients == STRIP_ORIENTS,
@@ -723,29 +711,42 @@ def check_strip(report, block, settings):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--level", choices=sorted(LAYERS), required=True)
+    parser.add_argument("--level", required=True, help="the level's design name")
     parser.add_argument("--odb", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
+    parser.add_argument("--signoff-config", help="sign-off configuration with the level's top layers "
+                        "(default: signoff/LEVEL.toml)")
     parser.add_argument("--chains", help="chain report of the stitch (default: beside the database's reports)")
     parser.add_argument("--lane-chains", help="the lane's chain report, at the top (default: RFI_LANE_SCAN_REPORT)")
     parser.add_argument("--scan-only", action="store_true", help="the scan and chain checks alone")
     args = parser.parse_args()
 
-    settings = read_settings(args.settings)
-    paths = {"chains": args.chains or chain_report_path(args.odb), "lane_chains": args.lane_chains}
-    if args.level != PARTITION and not paths["lane_chains"]:
-        root = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
-        paths["lane_chains"] = setting(settings, "RFI_LANE_SCAN_REPORT").replace("$(RFI_ROOT)", root)
-    block = load_block(args.odb)
-    report = Report()
-    print(f"{'Scan chains' if args.scan_only else 'Floorplan'} of {block.getName()} from {args.odb}")
-    if not args.scan_only:
-        check_routing(report, block, settings, args.level)
-    scan, plain = check_scan(report, block)
-    check_chains(report, block, settings, scan, plain, paths)
-    if not args.scan_only:
-        check_level = check_lane if args.level == PARTITION else check_strip
-        check_level(report, block, settings)
+    try:
+        settings = read_settings(args.settings)
+        if setting(settings, "DESIGN_NAME") != args.level:
+            sys.exit(f"ERROR the settings are those of {settings['DESIGN_NAME']}, not of {args.level}")
+        lane = partition(settings)
+        paths = {"chains": args.chains or chain_report_path(args.odb), "lane_chains": args.lane_chains}
+        if lane and not paths["lane_chains"]:
+            paths["lane_chains"] = expanded(settings, "RFI_LANE_SCAN_REPORT")
+        routing = None
+        if not args.scan_only:
+            routing = routing_limits(args.signoff_config or ROOT / "signoff" / f"{args.level}.toml")
+        block = load_block(args.odb)
+        if block.getName() != args.level:
+            sys.exit(f"ERROR {args.odb} holds {block.getName()}, not {args.level}")
+
+        report = Report()
+        print(f"{'Scan chains' if args.scan_only else 'Floorplan'} of {block.getName()} from {args.odb}")
+        if not args.scan_only:
+            check_routing(report, block, settings, routing)
+        scan, plain = check_scan(report, block)
+        check_chains(report, block, settings, scan, plain, paths)
+        if not args.scan_only:
+            check_level = check_strip if lane else check_lane
+            check_level(report, block, settings)
+    except LevelError as error:
+        sys.exit(f"ERROR {error}")
     print(f"{report.failures} failed")
     sys.exit(1 if report.failures else 0)
 

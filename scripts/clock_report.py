@@ -8,22 +8,21 @@ import re
 import sys
 from pathlib import Path
 
-from signoff_sessions import (CORNERS, MACRO, MODES, NUMBER, CheckError, annotation_result, check_annotated,
-                              check_clocks, check_counts, clean, fail, finish_session, mode_constraints,
-                              parasitics_pattern, platform, read_annotation, report_header, require_file,
-                              require_openroad, session_rows, signoff_parasitics, spef_divider, start_session,
-                              stop_sessions, tree_defaults)
+from levels import LevelError
+from signoff_sessions import (CORNERS, MODES, NUMBER, CheckError, annotation_result, check_annotated, check_clocks,
+                              check_counts, clean, fail, finish_session, level_setup, parasitics_pattern, platform,
+                              read_annotation, report_header, require_file, require_openroad, session_rows,
+                              signoff_parasitics, spef_divider, start_session, stop_sessions, tree_defaults)
 
-ROOT      = Path(__file__).resolve().parent.parent
-LEVELS    = ("rfi_lane", "rfi_flagger")
-PARTITION = "rfi_lane"
+ROOT  = Path(__file__).resolve().parent.parent
+BANDS = ROOT / "flow" / "memory_bands.tcl"
+
+# Lanes in every strip
+LANE_COUNT = 4
 
 # Project target for the slew at every clock pin, typical corner
 SLEW_LIMIT_PS = 150.0
 SLEW_CORNER   = "typ"
-
-# Clocks whose port registers every level must show
-CLOCKS = {"rfi_lane": ("clk",), "rfi_flagger": ("clk", "reg_clk")}
 
 ARRIVAL_CORNERS  = ("slow", "fast")
 REGISTER_CORNERS = ("slow", "typ", "fast")
@@ -45,6 +44,8 @@ KINDS = {
 # One session a corner, so that every arrival and slew read from a pin belongs
 # to that corner alone.
 SESSION = r"""
+source $bands_script
+
 # ----------------------------------------------------------------------------
 # Cell kinds
 # ----------------------------------------------------------------------------
@@ -242,14 +243,17 @@ proc emit_arrivals {} {
   }
 
   # Memories and their band registers, as the clock tree stage found them
+  global memory_count
   set memories {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $macro} { lappend memories [list [$inst getName] $inst] }
+  set band_of [dict create]
+  if {$memory_count > 0} {
+    set memories [lane_memories $block $macro $memory_count]
+    dict for {band entry} [memory_bands $memories [$block getCoreArea]] {
+      foreach memory [lindex $entry 0] { dict set band_of $memory $band }
+    }
   }
-  set memories [lmap entry [lsort -dictionary -index 0 $memories] { lindex $entry 1 }]
-  set index 0
   foreach memory $memories {
-    set band [expr {$index < 2 ? "A" : "B"}]
+    set band [dict get $band_of $memory]
     emit memory $band $memory A_CLK
     foreach pin [$memory getITerms] {
       if {[$pin getSigType] ne "SIGNAL" || [$pin getNet] eq "NULL" || [[$pin getMTerm] getName] eq "A_CLK"} continue
@@ -277,7 +281,6 @@ proc emit_arrivals {} {
         set frontier $next
       }
     }
-    incr index
   }
   if {[info exists band_registers]} {
     dict for {band members} $band_registers {
@@ -351,13 +354,13 @@ close $rows
 """
 
 
-def run_corner(openroad, corner, arguments, work):
+def run_corner(openroad, corner, level, arguments, work):
     cells, memory, _ = CORNERS[corner]
     libraries = [require_file(platform() / "lib" / cells, "cell Liberty")]
-    if arguments.level == PARTITION:
-        libraries.append(require_file(platform() / "lib" / f"{MACRO}_{memory}.lib", "memory Liberty"))
+    if level["partition"]:
+        libraries.append(require_file(Path(arguments.lane_views) / f"{level['partition']}_{corner}.lib", "lane view"))
     else:
-        libraries.append(require_file(Path(arguments.lane_views) / f"{PARTITION}_{corner}.lib", "lane view"))
+        libraries.append(require_file(platform() / "lib" / f"{level['macro']}_{memory}.lib", "memory Liberty"))
 
     if arguments.estimate:
         parasitics = "estimate"
@@ -377,9 +380,11 @@ def run_corner(openroad, corner, arguments, work):
         "divider": divider,
         "rc_settings": platform() / "setRC.tcl",
         "rows_file": rows,
-        "macro": MACRO,
-        "partition": PARTITION,
-        "clock_ports": " ".join(CLOCKS[arguments.level]),
+        "bands_script": require_file(BANDS, "memory band procedures"),
+        "macro": level["macro"],
+        "memory_count": level["memories"],
+        "partition": level["partition"] or "",
+        "clock_ports": " ".join(level["clocks"]),
         "break_gate": (arguments.gate or "first") if arguments.break_input == "gate" else "",
     }
     process, log = start_session(openroad, corner, settings, SESSION, work, "clock_report.py")
@@ -529,7 +534,7 @@ def arrival_section(level, corners, views):
     table = "  {:<18} {:<6} {:>6} {:>8} {:>8} {:>8} {:>8}"
     lines.append(table.format("group", "corner", "count", "mean", "min", "max", "skew"))
     for corner, result in corners.items():
-        for clock in CLOCKS[level]:
+        for clock in level["clocks"]:
             for direction in ("input", "output"):
                 late = port_registers(result, clock, direction)
                 if late:
@@ -537,7 +542,7 @@ def arrival_section(level, corners, views):
                                               *(f"{value:.3f}" for value in spread(late))))
     lines.append("")
 
-    if level == PARTITION:
+    if not level["partition"]:
         lines += lane_sections(corners, views)
     else:
         lines.append("Lane clock pins, late rise arrival and offset from the mean of the clk port registers (ns)")
@@ -606,20 +611,23 @@ def lane_sections(corners, views):
             advance[(band, corner)] = mean(registers) - mean(clocks)
             lines.append(band_table.format(band, corner, len(registers), f"{mean(registers):.3f}",
                                            f"{mean(clocks):.3f}", f"{advance[(band, corner)]:.3f}"))
-    lines.append(f"  band A less band B at slow: {advance[('A', 'slow')] - advance[('B', 'slow')]:+.3f}")
+    bands = sorted({band for band, _ in advance})
+    for band in bands[1:]:
+        lines.append(f"  band {bands[0]} less band {band} at slow: "
+                     f"{advance[(bands[0], 'slow')] - advance[(band, 'slow')]:+.3f}")
     lines.append("")
     return lines
 
 
 def summary(level, corners):
-    lines = [f"Clock insertion delay and skew at the port registers of {level} (ns)"]
+    lines = [f"Clock insertion delay and skew at the port registers of {level['name']} (ns)"]
     table = "  {:<12} {:<8} {:<6} {:>9} {:>8} {:>8} {:>8} {:>8}"
     lines.append(table.format("level", "clock", "corner", "registers", "min", "mean", "max", "skew"))
-    for clock in CLOCKS[level]:
+    for clock in level["clocks"]:
         for corner, result in corners.items():
             late = port_registers(result, clock)
             centre, low, high, skew = spread(late)
-            lines.append(table.format(level, clock, corner, len(late),
+            lines.append(table.format(level["name"], clock, corner, len(late),
                                       *(f"{value:.3f}" for value in (low, centre, high, skew))))
     return lines
 
@@ -649,7 +657,7 @@ def pin_listing(level, corners):
 def judge(level, corners, estimate):
     for corner, result in corners.items():
         for mode in MODES:
-            check_clocks(result, corner, mode, CLOCKS[level])
+            check_clocks(result, corner, mode, level["clocks"])
         if not estimate:
             for mode in MODES:
                 check_annotated(result, corner, mode)
@@ -661,10 +669,10 @@ def judge(level, corners, estimate):
         if strays:
             fail(f"{len(strays)} port registers reach no clock port (first {strays[0]})")
         found = sorted({row["clock"] for row in ports})
-        missing = [clock for clock in CLOCKS[level] if clock not in found]
+        missing = [clock for clock in level["clocks"] if clock not in found]
         if missing:
             fail(f"no port register of {', '.join(missing)} at the {corner} corner")
-        unknown = [clock for clock in found if clock not in CLOCKS[level]]
+        unknown = [clock for clock in found if clock not in level["clocks"]]
         if unknown:
             fail(f"port registers of an unexpected clock {', '.join(unknown)}")
         for clock in found:
@@ -672,18 +680,18 @@ def judge(level, corners, estimate):
                 fail(f"{clock} reaches its port registers without a clock buffer: no clock tree (ideal clock)")
         if not arrivals(result, "register"):
             fail(f"no register clock pin found at the {corner} corner")
-        if level == PARTITION:
+        if not level["partition"]:
             memories = arrivals(result, "memory")
-            if len(memories) != 4:
-                fail(f"{len(memories)} memory clock pins found, 4 expected")
-            for band in ("A", "B"):
+            if len(memories) != level["memories"]:
+                fail(f"{len(memories)} memory clock pins found, {level['memories']} expected")
+            for band in sorted({row["group"] for row in memories}):
                 if not arrivals(result, "band", band):
                     fail(f"no band register found for band {band}")
-        elif len(arrivals(result, "lane")) != 4:
-            fail("4 lane clock pins expected at the top")
+        elif len(arrivals(result, "lane")) != LANE_COUNT:
+            fail(f"{LANE_COUNT} lane clock pins expected at the top")
         for mode in MODES:
             kinds = {row["kind"] for row in result["slews"] if row["mode"] == mode}
-            expected = {"register", "memory"} if level == PARTITION else {"register", "lane"}
+            expected = {"register", "lane"} if level["partition"] else {"register", "memory"}
             if not expected <= kinds:
                 fail(f"no clock pin slew of {', '.join(sorted(expected - kinds))} at the {corner} corner in {mode}")
 
@@ -704,13 +712,17 @@ def judge_slew(corners):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock latency, skew and clock-pin slew of a routed level.")
-    parser.add_argument("--level", choices=LEVELS, required=True)
+    parser.add_argument("--level", required=True, help="the level's design name")
+    parser.add_argument("--settings", nargs="+", required=True, help="the level's flow settings")
+    parser.add_argument("--signoff-config", help="the level's sign-off configuration, which gives its design "
+                        "description and mode SDCs (default: ROOT/signoff/LEVEL.toml)")
     parser.add_argument("--root", default=str(ROOT),
                         help="tree whose build and constraints are read (default: this checkout)")
     parser.add_argument("--odb", help="routed database (default: the level's ECO result)")
     parser.add_argument("--signoff", help="sign-off output folder (default: ROOT/build/signoff/LEVEL)")
     parser.add_argument("--constraints", help="folder of the mode SDCs (default: ROOT/constraints)")
-    parser.add_argument("--lane-views", help="folder of the lane's timing views (default: ROOT/build/rfi_lane/final_views)")
+    parser.add_argument("--lane-views", help="folder of the lane's timing views "
+                        "(default: ROOT/build/LANE/final_views)")
     parser.add_argument("--estimate", action="store_true",
                         help="placement estimates in place of the sign-off SPEF")
     parser.add_argument("--break", dest="break_input", choices=["gate"],
@@ -719,12 +731,11 @@ def main():
     parser.add_argument("--work", help="work folder (default build/clock/LEVEL in this checkout)")
     arguments = parser.parse_args()
 
-    level = arguments.level
-    root = tree_defaults(arguments, level)
-    arguments.lane_views = arguments.lane_views or str(root / "build" / PARTITION / "final_views")
-    work = Path(arguments.work or ROOT / "build" / "clock" / level).resolve()
-    out = work / f"clock_{level}.txt"
-    listing = work / f"clock_pins_{level}.txt"
+    name = arguments.level
+    root = tree_defaults(arguments, name)
+    work = Path(arguments.work or ROOT / "build" / "clock" / name).resolve()
+    out = work / f"clock_{name}.txt"
+    listing = work / f"clock_pins_{name}.txt"
     sessions = {}
     try:
         if arguments.break_input and not arguments.estimate:
@@ -732,17 +743,19 @@ def main():
         if arguments.gate and not arguments.break_input:
             fail("--gate is only used with --break gate")
         openroad = require_openroad()
-        arguments.mode_sdc = mode_constraints(arguments.constraints, level)
+        level = level_setup(arguments, root)
+        lane = level["partition"] or name
+        arguments.lane_views = arguments.lane_views or str(root / "build" / lane / "final_views")
         views = {}
-        if level == PARTITION:
+        if not level["partition"]:
             for corner in CORNERS:
-                path = Path(arguments.lane_views) / f"{PARTITION}_{corner}.lib"
+                path = Path(arguments.lane_views) / f"{lane}_{corner}.lib"
                 views[corner] = (path, view_insertion(path))
         work.mkdir(parents=True, exist_ok=True)
         out.unlink(missing_ok=True)
         listing.unlink(missing_ok=True)
 
-        sessions = {corner: run_corner(openroad, corner, arguments, work) for corner in CORNERS}
+        sessions = {corner: run_corner(openroad, corner, level, arguments, work) for corner in CORNERS}
         corners = {}
         for corner, (process, rows, log) in sessions.items():
             finish_session(corner, process, log)
@@ -752,7 +765,7 @@ def main():
 
         judge(level, corners, arguments.estimate)
         parasitics = "placement estimate" if arguments.estimate else parasitics_pattern(arguments.signoff)
-        lines = report_header(f"Clock report of {level}", arguments, parasitics, corners[SLEW_CORNER]["periods"],
+        lines = report_header(f"Clock report of {name}", arguments, parasitics, corners[SLEW_CORNER]["periods"],
                               "clock_report.py", (" (arrivals and slew)", " (slew)"))
         if corners[SLEW_CORNER]["break"]:
             pin, tree, root_net = corners[SLEW_CORNER]["break"]
@@ -765,18 +778,18 @@ def main():
         lines += slew_section(corners) + arrival_section(level, corners, views) + summary(level, corners)
         lines.append("")
         out.write_text("\n".join(lines))
-        listing.write_text("\n".join(pin_listing(level, corners)) + "\n")
+        listing.write_text("\n".join(pin_listing(name, corners)) + "\n")
         print("\n".join(lines))
         if corners[SLEW_CORNER]["break"]:
             print(f"break: {corners[SLEW_CORNER]['break'][0]} on net {corners[SLEW_CORNER]['break'][2]}")
         judge_slew(corners)
-    except (CheckError, OSError) as error:
+    except (CheckError, LevelError, OSError) as error:
         print(f"clock_report: FAIL ({error})")
         return 1
     finally:
         stop_sessions(sessions)
 
-    print(f"clock_report: PASS ({level}, report in {out})")
+    print(f"clock_report: PASS ({name}, report in {out})")
     return 0
 
 

@@ -11,6 +11,8 @@ import subprocess
 import sys
 from pathlib import Path
 
+from levels import LevelError, signoff_config
+
 SESSION = Path(__file__).resolve().parent / "flat_timing.tcl"
 
 LANES = ["u_lane0", "u_lane1", "u_lane2", "u_lane3"]
@@ -26,9 +28,8 @@ MODES = ["func", "shift"]
 # is held released by scan_en.
 NO_PATH = {("func", "scan_*"), ("shift", "rst_n")}
 
-LANE_ODB = "build/rfi_lane/results/ihp-sg13g2/rfi_lane/base/3_place.odb"
-TOP_ODB = "build/rfi_flagger/results/ihp-sg13g2/rfi_flagger/base/3_place.odb"
-LANE_VIEW = "build/rfi_lane/views/rfi_lane_{corner}.lib"
+PLACED_ODB = "build/{level}/results/ihp-sg13g2/{level}/base/3_place.odb"
+LANE_VIEW = "build/{level}/views/{level}_{corner}.lib"
 
 
 class FlatError(Exception):
@@ -71,6 +72,8 @@ def base_environment(args, corner):
         raise FlatError("FLOW_HOME is not set")
     environment["FLAT_CORNER"] = corner
     environment["FLAT_MEMORY_VIEWS"] = str(Path(args.memory_views).resolve())
+    environment["FLAT_LANE"] = args.lane_level
+    environment["FLAT_TOP"] = args.top_level
     return environment
 
 
@@ -81,7 +84,8 @@ def base_environment(args, corner):
 def make_stand_ins(args):
     openroad = need_tool("openroad")
     out = Path(args.stand_in_dir)
-    for level, odb in (("rfi_lane", LANE_ODB), ("rfi_flagger", TOP_ODB)):
+    for level in (args.lane_level, args.top_level):
+        odb = PLACED_ODB.format(level=level)
         need_file(odb, "placed database")
         (out / level / "layout").mkdir(parents=True, exist_ok=True)
         (out / level / "parasitics").mkdir(parents=True, exist_ok=True)
@@ -90,8 +94,8 @@ def make_stand_ins(args):
             environment["FLAT_STEP"] = "stand_in"
             environment["FLAT_ODB"] = str(Path(odb).resolve())
             environment["FLAT_SPEF"] = str((out / level / "parasitics" / f"{CORNERS[corner]}.spef").resolve())
-            if level == "rfi_flagger":
-                view = Path(LANE_VIEW.format(corner=corner)).resolve()
+            if level == args.top_level:
+                view = Path(LANE_VIEW.format(level=args.lane_level, corner=corner)).resolve()
                 need_file(view, "lane timing view")
                 environment["FLAT_VIEW"] = str(view)
             if corner == args.corners[0]:
@@ -130,8 +134,8 @@ def break_input(args, out):
             cut, count = re.subn(r"-period 8\.47 \[get_ports clk\]", "-period 4.235 [get_ports clk]", text)
             if count != 1:
                 raise FlatError(f"no clk period of 8.47 ns to halve in {source}")
-            (bad / f"rfi_flagger_{mode}.sdc").write_text(cut)
-        args.sdc = str(bad / "rfi_flagger_{mode}.sdc")
+            (bad / f"{args.top_level}_{mode}.sdc").write_text(cut)
+        args.sdc = str(bad / f"{args.top_level}_{{mode}}.sdc")
     elif args.break_input == "budget":
         # The beamformer setup budget one clk period late, which only the
         # strip's own ports see
@@ -146,13 +150,13 @@ def break_input(args, out):
                                       r"\g<1>12.27\2", text)
                 if count != 1:
                     raise FlatError(f"no beamformer budget of 3.8 ns to move in {source}")
-            (bad / f"rfi_flagger_{mode}.sdc").write_text(text)
-        args.sdc = str(bad / "rfi_flagger_{mode}.sdc")
+            (bad / f"{args.top_level}_{mode}.sdc").write_text(text)
+        args.sdc = str(bad / f"{args.top_level}_{{mode}}.sdc")
     else:
         source = Path(args.top_netlist)
         need_file(source, "top netlist")
         text = source.read_text()
-        cut = re.sub(r"\n\s*rfi_lane u_lane2 \(.*?\);", "", text, count=1, flags=re.S)
+        cut = re.sub(rf"\n\s*{re.escape(args.lane_level)} u_lane2 \(.*?\);", "", text, count=1, flags=re.S)
         if cut == text:
             raise FlatError(f"no instance u_lane2 to remove in {source}")
         (bad / "top_without_u_lane2.v").write_text(cut)
@@ -392,12 +396,30 @@ def instance_table(results):
 # Main
 # ----------------------------------------------------------------------------
 
+def sdc_pattern(args):
+    """The strip's mode SDCs as one pattern over {mode}, from its sign-off
+    configuration."""
+    config = signoff_config(args.top_config or f"signoff/{args.top_level}.toml")
+    files = {}
+    for mode in config.get("mode", []):
+        if len(mode.get("sdc", [])) != 1:
+            raise FlatError(f"{config['path']}: mode {mode.get('name')} needs one SDC file")
+        files[mode.get("name")] = mode["sdc"][0]
+    if "func" not in files:
+        raise FlatError(f"{config['path']} has no mode func")
+    pattern = files["func"].replace("func", "{mode}")
+    if any(pattern.format(mode=mode) != path for mode, path in files.items()):
+        raise FlatError(f"the SDCs of {config['path']} differ by more than the mode name, give --sdc")
+    return pattern
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Flat timing of rfi_flagger with four rfi_lane instances")
-    parser.add_argument("--lane-run", default="build/signoff/rfi_lane",
-                        help="sign-off run folder of the lane")
-    parser.add_argument("--top-run", default="build/signoff/rfi_flagger",
-                        help="sign-off run folder of the strip, which also gives the reference registers")
+    parser = argparse.ArgumentParser(description="Flat timing of a strip with its four lane instances")
+    parser.add_argument("--lane-level", required=True, help="the lane's design name")
+    parser.add_argument("--top-level", required=True, help="the strip's design name")
+    parser.add_argument("--lane-run", help="sign-off run folder of the lane (default: build/signoff/LANE)")
+    parser.add_argument("--top-run", help="sign-off run folder of the strip, which also gives the reference "
+                        "registers (default: build/signoff/TOP)")
     parser.add_argument("--lane-netlist", help="default: LANE_RUN/layout/final.v")
     parser.add_argument("--top-netlist", help="default: TOP_RUN/layout/final.v")
     parser.add_argument("--lane-spef", help="default: LANE_RUN/parasitics/{corner}.spef")
@@ -413,7 +435,9 @@ def main():
     parser.add_argument("--make-stand-ins", action="store_true",
                         help="write netlists and placement parasitics from the placed databases")
     parser.add_argument("--stand-in-dir", default="build/flat/standin")
-    parser.add_argument("--sdc", default="constraints/rfi_flagger_{mode}.sdc")
+    parser.add_argument("--sdc", help="strip SDC of each {mode} (default: the mode SDCs of the strip's "
+                        "sign-off configuration)")
+    parser.add_argument("--top-config", help="the strip's sign-off configuration (default: signoff/TOP.toml)")
     parser.add_argument("--break", dest="break_input", choices=["spef", "lane", "period", "budget"],
                         help="run on a truncated lane SPEF, a top netlist without u_lane2, "
                              "constraints at half the period, or the bf_* setup budget "
@@ -421,6 +445,8 @@ def main():
     args = parser.parse_args()
     args.corners = args.corners.split(",")
     args.modes = args.modes.split(",")
+    args.lane_run = args.lane_run or f"build/signoff/{args.lane_level}"
+    args.top_run = args.top_run or f"build/signoff/{args.top_level}"
     args.lane_netlist = args.lane_netlist or f"{args.lane_run}/layout/final.v"
     args.top_netlist = args.top_netlist or f"{args.top_run}/layout/final.v"
     args.lane_spef = args.lane_spef or f"{args.lane_run}/parasitics/{{corner}}.spef"
@@ -434,6 +460,7 @@ def main():
         if args.make_stand_ins:
             make_stand_ins(args)
             return 0
+        args.sdc = args.sdc or sdc_pattern(args)
 
         out = Path(args.out)
         out.mkdir(parents=True, exist_ok=True)
@@ -470,7 +497,7 @@ def main():
         for mode in args.modes:
             for corner in args.corners:
                 sdc = session_sdc(Path(args.sdc.format(mode=mode)), references[(mode, corner)],
-                                  out / "sdc" / f"rfi_flagger_{mode}_{corner}.sdc")
+                                  out / "sdc" / f"{args.top_level}_{mode}_{corner}.sdc")
                 environment = base_environment(args, corner)
                 environment.update({
                     "FLAT_STEP": "time",
@@ -502,7 +529,7 @@ def main():
         if negative:
             raise FlatError(f"negative port slack in {len(negative)} groups: " + "; ".join(negative[:8]))
         return 0
-    except FlatError as error:
+    except (FlatError, LevelError) as error:
         print(f"flat timing FAILED: {error}", file=sys.stderr)
         return 1
 

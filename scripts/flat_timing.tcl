@@ -44,13 +44,13 @@ if {$step eq "stand_in"} {
 
 read_verilog $::env(FLAT_LANE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
-link_design rfi_flagger
+link_design $::env(FLAT_TOP)
 
 set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
 foreach lane $lanes {
   set cell [get_cells -quiet $lane]
-  if {![llength $cell] || [get_property $cell ref_name] ne "rfi_lane"} {
-    error "FLAT-ERROR no instance $lane of rfi_lane"
+  if {![llength $cell] || [get_property $cell ref_name] ne $::env(FLAT_LANE)} {
+    error "FLAT-ERROR no instance $lane of $::env(FLAT_LANE)"
   }
   if {![llength [get_cells -quiet $lane/*]]} {
     error "FLAT-ERROR $lane is a black box"

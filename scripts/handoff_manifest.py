@@ -16,13 +16,10 @@ import tomllib
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-LANE, TOP = "rfi_lane", "rfi_flagger"
-LEVELS = (LANE, TOP)
 CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 # The sign-off configuration names the typical corner in full
 CONFIG_CORNERS = {"slow": "slow", "typ": "typical", "fast": "fast"}
 FLAT_FILES = ["flat_timing.txt", "func_slow.log", "func_fast.log", "shift_slow.log", "shift_fast.log"]
-BUDGETS = ["rfi_lane_v1.csv", "rfi_lane_v2.csv"]
 WORK = "work"
 MANIFEST = "MANIFEST"
 # The record check's own bounds: 2% of a figure, or of the period for a slack
@@ -56,14 +53,15 @@ class Paths:
 # Expected files
 # ----------------------------------------------------------------------------
 
-def expected_files(setups, flat):
+def expected_files(setups, flat, budgets):
     """Shipped path, logical source or the session that writes it, level, kind."""
     files = []
+    lane, top = setups
 
     def add(path, source, level, kind, written=None):
         files.append({"path": path, "source": source, "written": written, "level": level, "kind": kind})
 
-    for level in LEVELS:
+    for level in setups:
         setup = setups[level]
         add(f"{level}/{level}.gds", setup["gds"], level, "gds")
         add(f"{level}/{level}.v", None, level, "verilog", "write_verilog, flow/write_handoff.tcl")
@@ -71,24 +69,24 @@ def expected_files(setups, flat):
             "write_verilog -include_pwr_gnd, flow/write_handoff.tcl")
         for corner, name in CORNERS.items():
             add(f"{level}/{level}_{corner}.spef", f"{setup['signoff']}/parasitics/{name}.spef", level, "spef")
-        for mode in ("func", "shift"):
-            add(f"{level}/{level}_{mode}.sdc", f"constraints/{level}_{mode}.sdc", level, "sdc")
+        for mode, sdc in setup["modes"].items():
+            add(f"{level}/{level}_{mode}.sdc", sdc, level, "sdc")
         add(f"{level}/{level}_flow.sdc", f"{setup['results']}/6_final.sdc", level, "sdc")
 
     # The lane views are the ones that the strip's configuration names
-    views = setups[TOP]["views"]
-    add(f"{LANE}/{LANE}.lef", views["lef"], LANE, "lef")
+    views = setups[top]["views"]
+    add(f"{lane}/{lane}.lef", views["lef"], lane, "lef")
     for corner in CORNERS:
-        add(f"{LANE}/{LANE}_{corner}.lib", views[corner], LANE, "liberty")
-    add(f"{TOP}/{TOP}.lef", None, TOP, "lef", "write_abstract_lef, flow/write_handoff.tcl")
+        add(f"{lane}/{lane}_{corner}.lib", views[corner], lane, "liberty")
+    add(f"{top}/{top}.lef", None, top, "lef", "write_abstract_lef, flow/write_handoff.tcl")
     for corner in CORNERS:
-        add(f"{TOP}/{TOP}_{corner}.lib", None, TOP, "liberty",
+        add(f"{top}/{top}_{corner}.lib", None, top, "liberty",
             f"write_timing_model, flow/write_views.tcl, corner {corner} alone")
 
     for name in FLAT_FILES:
         add(f"flat/{name}", f"{flat}/{name}", None, "flat timing")
-    for name in BUDGETS:
-        add(f"budgets/{name}", f"constraints/budgets/{name}", LANE, "budget")
+    for budget in budgets:
+        add(f"budgets/{Path(budget).name}", budget, lane, "budget")
     return files
 
 
@@ -161,10 +159,10 @@ def read_config(path):
         raise RuntimeError(f"cannot read {path}: {error}")
 
 
-def lane_macro(config_path, config):
-    macros = [macro for macro in config.get("macro", []) if macro.get("name") == LANE]
+def lane_macro(config_path, config, lane):
+    macros = [macro for macro in config.get("macro", []) if macro.get("name") == lane]
     if len(macros) != 1:
-        raise RuntimeError(f"{config_path} has {len(macros)} [[macro]] entries named {LANE}")
+        raise RuntimeError(f"{config_path} has {len(macros)} [[macro]] entries named {lane}")
     variables = config.get("vars", {})
     macro = macros[0]
     views = {"lef": macro.get("lef"), "gds": macro.get("gds")}
@@ -172,15 +170,39 @@ def lane_macro(config_path, config):
         views[corner] = macro.get("lib", {}).get(name)
     missing = [key for key, value in views.items() if not value]
     if missing:
-        raise RuntimeError(f"{config_path}: the {LANE} macro gives no {', '.join(missing)}")
+        raise RuntimeError(f"{config_path}: the {lane} macro gives no {', '.join(missing)}")
     try:
         return {key: expand(value, variables) for key, value in views.items()}
     except KeyError as error:
-        raise RuntimeError(f"{config_path}: unknown variable {error} in the {LANE} macro")
+        raise RuntimeError(f"{config_path}: unknown variable {error} in the {lane} macro")
 
 
-def level_setup(level, config_path, run, paths):
-    """Name, database and GDS of a level as its sign-off configuration gives them."""
+def design_top(config_path, config):
+    if not config.get("design"):
+        raise RuntimeError(f"{config_path} names no design description")
+    try:
+        top = json.loads((ROOT / config["design"]).read_text()).get("top")
+    except (OSError, ValueError) as error:
+        raise RuntimeError(f"cannot read {config['design']}: {error}")
+    if not top:
+        raise RuntimeError(f"{config['design']} names no top")
+    return top
+
+
+def mode_constraints(config_path, config):
+    modes = {}
+    for mode in config.get("mode", []):
+        if not mode.get("name") or len(mode.get("sdc", [])) != 1:
+            raise RuntimeError(f"{config_path}: every mode needs a name and one SDC file")
+        modes[mode["name"]] = mode["sdc"][0]
+    if not modes:
+        raise RuntimeError(f"{config_path} defines no mode")
+    return modes
+
+
+def level_setup(config_path, run, paths, lane=None):
+    """Level, sign-off name, database, GDS and mode SDCs of a level as its
+    sign-off configuration gives them, and for a strip the views of its lane."""
     config = read_config(config_path)
     variables = config.get("vars", {})
     files = config.get("files", {})
@@ -194,9 +216,10 @@ def level_setup(level, config_path, run, paths):
     except KeyError as error:
         raise RuntimeError(f"{config_path}: unknown variable {error}")
     signoff = paths.logical(run)
-    return {"name": name, "database": database, "gds": gds,
+    return {"level": design_top(config_path, config), "name": name, "database": database, "gds": gds,
+            "modes": mode_constraints(config_path, config),
             "results": database.rsplit("/", 1)[0], "signoff": signoff, "report": f"{signoff}/report.json",
-            "views": lane_macro(config_path, config) if level == TOP else None}
+            "views": lane_macro(config_path, config, lane) if lane else None}
 
 
 # ----------------------------------------------------------------------------
@@ -238,7 +261,7 @@ def check_copies(checks, handoff, files, paths):
 
 
 def check_signoff(checks, paths, setups, reports):
-    for level in LEVELS:
+    for level in setups:
         setup = setups[level]
         data = reports.get(level)
         if not isinstance(data, dict):
@@ -282,10 +305,11 @@ def check_inputs(checks, handoff, files, reports):
 
 def check_levels(checks, handoff, paths, setups, reports):
     """The lane views under the strip are the shipped ones, byte for byte."""
-    views = setups[TOP]["views"]
-    shipped = {"lef": f"{LANE}/{LANE}.lef", "gds": f"{LANE}/{LANE}.gds"}
-    shipped.update({corner: f"{LANE}/{LANE}_{corner}.lib" for corner in CORNERS})
-    recorded = reports[TOP].get("inputs", {}) if isinstance(reports.get(TOP), dict) else {}
+    lane, top = setups
+    views = setups[top]["views"]
+    shipped = {"lef": f"{lane}/{lane}.lef", "gds": f"{lane}/{lane}.gds"}
+    shipped.update({corner: f"{lane}/{lane}_{corner}.lib" for corner in CORNERS})
+    recorded = reports[top].get("inputs", {}) if isinstance(reports.get(top), dict) else {}
     misses = 0
     for key, logical in views.items():
         ours = handoff / shipped[key]
@@ -302,7 +326,7 @@ def check_levels(checks, handoff, paths, setups, reports):
 
 
 def check_netlists(checks, handoff, paths, setups):
-    for level in LEVELS:
+    for level in setups:
         signoff = setups[level]["signoff"]
         for ours, theirs in ((f"{level}.v", "final.v"), (f"{level}_pg.v", "final.pg.v")):
             shipped = handoff / level / ours
@@ -322,7 +346,7 @@ def check_record(checks, setups, reports):
     except OSError as error:
         checks.check(False, "", f"cannot read the runs record: {error}")
         return
-    for level in LEVELS:
+    for level in setups:
         data = reports.get(level)
         if not isinstance(data, dict):
             continue
@@ -368,7 +392,7 @@ def write_manifest(handoff, files, paths, setups, runs, reports, checks):
     # Neither the sign-off report nor the runs record names a run
     source_of_names = "command line (LANE_RUN, TOP_RUN), figures checked against runs/signoff.csv"
     levels = {}
-    for level in LEVELS:
+    for level in setups:
         figures = reports[level].get("figures", {})
         levels[level] = {
             "run": runs[level],
@@ -418,12 +442,13 @@ def main():
     parser.add_argument("--build", default="build")
     parser.add_argument("--constraints", default="constraints")
     parser.add_argument("--flat", default="build/flat/run")
-    parser.add_argument("--lane-config", default=f"signoff/{LANE}.toml")
-    parser.add_argument("--top-config", default=f"signoff/{TOP}.toml")
-    parser.add_argument("--lane-signoff", default=f"build/signoff/{LANE}", help="sign-off output folder of the lane")
-    parser.add_argument("--top-signoff", default=f"build/signoff/{TOP}", help="sign-off output folder of the strip")
+    parser.add_argument("--lane-config", required=True, help="sign-off configuration of the lane")
+    parser.add_argument("--top-config", required=True, help="sign-off configuration of the strip")
+    parser.add_argument("--lane-signoff", required=True, help="sign-off output folder of the lane")
+    parser.add_argument("--top-signoff", required=True, help="sign-off output folder of the strip")
     parser.add_argument("--lane-run", required=True)
     parser.add_argument("--top-run", required=True)
+    parser.add_argument("--budgets", nargs="+", required=True, help="lane budget files, as project paths")
     args = parser.parse_args()
 
     handoff = Path(args.handoff)
@@ -431,26 +456,29 @@ def main():
         print(f"handoff_manifest: ERROR no hand-off folder {handoff}", file=sys.stderr)
         return 1
     (handoff / MANIFEST).unlink(missing_ok=True)
-    runs = {LANE: args.lane_run.strip(), TOP: args.top_run.strip()}
     paths = Paths(args.build, args.constraints)
     try:
-        setups = {LANE: level_setup(LANE, args.lane_config, args.lane_signoff, paths),
-                  TOP: level_setup(TOP, args.top_config, args.top_signoff, paths)}
+        lane = level_setup(args.lane_config, args.lane_signoff, paths)
+        top = level_setup(args.top_config, args.top_signoff, paths, lane["level"])
+        if lane["level"] == top["level"]:
+            raise RuntimeError(f"{args.lane_config} and {args.top_config} both describe {lane['level']}")
+        setups = {lane["level"]: lane, top["level"]: top}
     except RuntimeError as error:
         print(f"FAIL {error}")
         print("handoff: FAIL, the sign-off configurations cannot be read, no manifest written")
         return 1
+    runs = {lane["level"]: args.lane_run.strip(), top["level"]: args.top_run.strip()}
     checks = Checks()
     for level, run in runs.items():
         checks.check(bool(run), f"{level}: run {run}", f"{level}: no run name")
 
-    files = expected_files(setups, paths.logical(args.flat))
+    files = expected_files(setups, paths.logical(args.flat), args.budgets)
     check_present(checks, handoff, files)
     for entry in files:
         path = handoff / entry["path"]
         entry["sha256"] = sha256(path) if path.is_file() else None
 
-    reports = {level: read_json(paths.actual(setups[level]["report"])) for level in LEVELS}
+    reports = {level: read_json(paths.actual(setups[level]["report"])) for level in setups}
     check_signoff(checks, paths, setups, reports)
     check_copies(checks, handoff, files, paths)
     check_inputs(checks, handoff, files, reports)
@@ -469,7 +497,7 @@ def main():
         return 1
     for text in checks.passed:
         print(f"PASS {text}")
-    print(f"handoff: PASS, {len(files)} files from {runs[LANE]} and {runs[TOP]} at {describe}, "
+    print(f"handoff: PASS, {len(files)} files from {runs[lane['level']]} and {runs[top['level']]} at {describe}, "
           f"manifest {handoff / MANIFEST}")
     return 0
 

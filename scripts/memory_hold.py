@@ -8,16 +8,15 @@ import re
 import sys
 from pathlib import Path
 
-from signoff_sessions import (CORNERS, MACRO, MODES, NUMBER, CheckError, annotation_result, check_annotated,
-                              check_clocks, check_counts, clean, fail, finish_session, mode_constraints,
-                              parasitics_pattern, platform, read_annotation, report_header, require_file,
-                              require_openroad, session_rows, signoff_parasitics, spef_divider, start_session,
-                              stop_sessions, tree_defaults)
+from levels import LevelError
+from signoff_sessions import (CORNERS, MODES, NUMBER, CheckError, annotation_result, check_annotated, check_clocks,
+                              check_counts, clean, fail, finish_session, level_setup, parasitics_pattern, platform,
+                              read_annotation, report_header, require_file, require_openroad, session_rows,
+                              signoff_parasitics, spef_divider, start_session, stop_sessions, tree_defaults)
 
 ROOT    = Path(__file__).resolve().parent.parent
 SESSION = ROOT / "flow" / "memory_hold.tcl"
-LEVEL   = "rfi_lane"
-BANDS   = ("A", "B")
+BANDS   = ROOT / "flow" / "memory_bands.tcl"
 
 HOLD_CORNERS = ("slow", "fast")
 
@@ -36,10 +35,10 @@ PATHS = {
 # Sessions
 # ----------------------------------------------------------------------------
 
-def run_corner(openroad, corner, arguments, work):
+def run_corner(openroad, corner, level, arguments, work):
     cells, memory, _ = CORNERS[corner]
     libraries = [require_file(platform() / "lib" / cells, "cell Liberty").resolve(),
-                 require_file(platform() / "lib" / f"{MACRO}_{memory}.lib", "memory Liberty").resolve()]
+                 require_file(platform() / "lib" / f"{level['macro']}_{memory}.lib", "memory Liberty").resolve()]
     parasitics = signoff_parasitics(arguments.signoff, corner)
     rows = work / f"{corner}.rows"
     rows.unlink(missing_ok=True)
@@ -50,7 +49,9 @@ def run_corner(openroad, corner, arguments, work):
         "divider": spef_divider(parasitics),
         "func_sdc": arguments.mode_sdc["func"],
         "shift_sdc": arguments.mode_sdc["shift"],
-        "macro": MACRO,
+        "bands_script": require_file(BANDS, "memory band procedures"),
+        "macro": level["macro"],
+        "memory_count": level["memories"],
         "rows_file": rows,
     }
     body = f"source {{{require_file(SESSION, 'session script')}}}\n"
@@ -58,14 +59,17 @@ def run_corner(openroad, corner, arguments, work):
     return process, rows, log
 
 
-HOLD_RE = re.compile(rf"^hold (func|shift) ([AB]) (\S+) (?:{NUMBER}|none (tied|driven))$")
-CELL_RE = re.compile(r"^cell (A|B|outside) (\S+) (\S+) (none|[a-z_]+(?:,[a-z_]+)*)$")
+BAND_RE = re.compile(r"^band ([A-Z]) (\d+)$")
+HOLD_RE = re.compile(rf"^hold (func|shift) ([A-Z]) (\S+) (?:{NUMBER}|none (tied|driven))$")
+CELL_RE = re.compile(r"^cell ([A-Z]|outside) (\S+) (\S+) (none|[a-z_]+(?:,[a-z_]+)*)$")
 
 
 def read_rows(path, log):
-    result = {"hold": {}, "cells": [], **annotation_result()}
+    result = {"bands": [], "hold": {}, "cells": [], **annotation_result()}
     for number, line in enumerate(session_rows(path, log), 1):
-        if match := HOLD_RE.match(line):
+        if match := BAND_RE.match(line):
+            result["bands"].append(match.group(1))
+        elif match := HOLD_RE.match(line):
             mode, band, pin, slack, driver = match.groups()
             result["hold"][(mode, clean(pin))] = (band, driver if slack is None else float(slack))
         elif match := CELL_RE.match(line):
@@ -78,6 +82,8 @@ def read_rows(path, log):
         elif not read_annotation(result, line):
             fail(f"{path}:{number}: unparsed line: {line}")
 
+    if not result["bands"]:
+        fail(f"{path} names no pin band, see {log}")
     for mode in MODES:
         check_counts(result, mode, path, log)
     return result
@@ -87,16 +93,16 @@ def read_rows(path, log):
 # Checks and report
 # ----------------------------------------------------------------------------
 
-def judge(corners):
+def judge(level, corners):
     for corner, result in corners.items():
         for mode in MODES:
-            check_clocks(result, corner, mode, ("clk",))
+            check_clocks(result, corner, mode, level["clocks"])
             check_annotated(result, corner, mode)
             timed = [slack for (row_mode, _), (_, slack) in result["hold"].items()
                      if row_mode == mode and not isinstance(slack, str)]
             if not timed:
                 fail(f"no memory input is timed for hold at the {corner} corner in {mode}")
-            for band in BANDS:
+            for band in result["bands"]:
                 if not any(row_mode == mode and row_band == band
                            for (row_mode, _), (row_band, _) in result["hold"].items()):
                     fail(f"no memory input of band {band} at the {corner} corner in {mode}")
@@ -108,15 +114,15 @@ def path_class(kinds):
     return next(kind for kind in PATHS if kind in kinds)
 
 
-def report(corners, arguments):
+def report(level, corners, arguments):
     first = next(iter(corners.values()))
-    lines = report_header(f"Memory input hold of {LEVEL}", arguments, parasitics_pattern(arguments.signoff),
+    lines = report_header(f"Memory input hold of {level['name']}", arguments, parasitics_pattern(arguments.signoff),
                           first["periods"], "memory_hold.py") + [""]
 
     lines.append("Worst hold slack at the memory inputs by band (ns)")
     table = "  {:<5} {:<6} {:<6} {:>6} {:>6} {:>9} {:>9}  {}"
     lines.append(table.format("band", "corner", "mode", "timed", "tied", "untimed", "worst", "worst input"))
-    for band in BANDS:
+    for band in first["bands"]:
         for corner, result in corners.items():
             for mode in MODES:
                 pins = {pin: slack for (row_mode, pin), (row_band, slack) in result["hold"].items()
@@ -130,9 +136,9 @@ def report(corners, arguments):
     lines.append("")
 
     lines.append("Hold cells by band and by the path they serve")
-    bands = BANDS + ("outside",)
+    bands = first["bands"] + ["outside"]
     table = "  {:<22}" + " {:>8}" * len(bands)
-    lines.append(table.format("path to", *(f"band {band}" if band in BANDS else band for band in bands)))
+    lines.append(table.format("path to", *(f"band {band}" if band in first["bands"] else band for band in bands)))
     for kind, label in PATHS.items():
         counts = [sum(1 for cell in first["cells"] if cell["band"] == band and path_class(cell["kinds"]) == kind)
                   for band in bands]
@@ -181,36 +187,42 @@ def report(corners, arguments):
 
 def main():
     parser = argparse.ArgumentParser(description="Hold at the memory inputs and hold cells of the final lane.")
+    parser.add_argument("--level", required=True, help="the lane's design name")
+    parser.add_argument("--settings", nargs="+", required=True, help="the lane's flow settings")
+    parser.add_argument("--signoff-config", help="the lane's sign-off configuration, which gives its design "
+                        "description and mode SDCs (default: ROOT/signoff/LEVEL.toml)")
     parser.add_argument("--root", default=str(ROOT),
                         help="tree whose build and constraints are read (default: this checkout)")
     parser.add_argument("--odb", help="routed database (default: the lane's ECO result)")
-    parser.add_argument("--signoff", help="sign-off output folder (default: ROOT/build/signoff/rfi_lane)")
+    parser.add_argument("--signoff", help="sign-off output folder (default: ROOT/build/signoff/LEVEL)")
     parser.add_argument("--constraints", help="folder of the mode SDCs (default: ROOT/constraints)")
     parser.add_argument("--work", help="work folder (default build/memory_hold in this checkout)")
     arguments = parser.parse_args()
 
-    tree_defaults(arguments, LEVEL)
+    root = tree_defaults(arguments, arguments.level)
     work = Path(arguments.work or ROOT / "build" / "memory_hold").resolve()
-    out = work / f"{LEVEL}.rpt"
+    out = work / f"{arguments.level}.rpt"
     sessions = {}
     try:
         openroad = require_openroad()
-        arguments.mode_sdc = mode_constraints(arguments.constraints, LEVEL)
+        level = level_setup(arguments, root)
+        if level["partition"]:
+            fail(f"{arguments.level} places {level['partition']}, memories are checked in the lane")
         work.mkdir(parents=True, exist_ok=True)
         out.unlink(missing_ok=True)
 
-        sessions = {corner: run_corner(openroad, corner, arguments, work) for corner in HOLD_CORNERS}
+        sessions = {corner: run_corner(openroad, corner, level, arguments, work) for corner in HOLD_CORNERS}
         corners = {}
         for corner, (process, rows, log) in sessions.items():
             finish_session(corner, process, log)
             corners[corner] = read_rows(rows, log)
 
-        judge(corners)
-        lines = report(corners, arguments)
+        judge(level, corners)
+        lines = report(level, corners, arguments)
         out.write_text("\n".join(lines) + "\n")
         end = lines.index("Hold slack at every memory input (ns)")
         print("\n".join(lines[:end]))
-    except (CheckError, OSError) as error:
+    except (CheckError, LevelError, OSError) as error:
         print(f"memory_hold: FAIL ({error})")
         return 1
     finally:

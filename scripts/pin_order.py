@@ -11,11 +11,11 @@ from pathlib import Path
 
 import odb
 
-PARTITION = "rfi_lane"
 SUPPLY = ("POWER", "GROUND")
 DIRECTIONS = {"INPUT": "in", "OUTPUT": "out", "INOUT": "inout"}
 BIT = re.compile(r"^(.*)\[(\d+)\]$")
-# The strip's orientations, stated when no strip database is given
+# The four lanes as the strip floorplan places them, stated when no strip
+# database is given
 ORIENTATIONS = {"u_lane0": "R0", "u_lane1": "R0", "u_lane2": "MY", "u_lane3": "MY"}
 TOLERANCE = 0.001
 
@@ -217,12 +217,12 @@ def placement(instances):
     return ", ".join(parts[:-1]) + " and " + parts[-1] if len(parts) > 1 else parts[0]
 
 
-def write_table(path, run, database_name, read_from, rows, supply_rows, orientations, instances,
+def write_table(path, lane, run, database_name, read_from, rows, supply_rows, orientations, instances,
                 width, height):
     signal_bits = sum(item["count"] for item in rows)
     straps = sum(item["count"] for item in supply_rows)
     introduction = (
-        f"The pins of ``{PARTITION}`` in run {run} are listed in the tables below, on a die of "
+        f"The pins of ``{lane}`` in run {run} are listed in the tables below, on a die of "
         f"{width:,.2f} x {height:,.2f} um. The strip places {placement(instances)} ({read_from}). "
         "Offsets are those of the shape's center in the placed footprint, along the south and "
         "north edges from its west corner and along the west and east edges from its south "
@@ -249,6 +249,7 @@ def write_table(path, run, database_name, read_from, rows, supply_rows, orientat
 
 def main():
     parser = argparse.ArgumentParser(description="Table of the lane's pins in R0 and as placed in the strip")
+    parser.add_argument("--level", required=True, help="the lane's design name")
     parser.add_argument("--odb", required=True, help="routed lane database")
     parser.add_argument("--top-odb", help="strip database, for the lanes' orientations")
     parser.add_argument("--run", required=True, help="run name of the lane database")
@@ -259,8 +260,8 @@ def main():
         if not args.run.strip():
             raise PinError("no run name")
         block = load(args.odb, "lane database")
-        if block.getName() != PARTITION:
-            raise PinError(f"{args.odb} holds {block.getName()}, not {PARTITION}")
+        if block.getName() != args.level:
+            raise PinError(f"{args.odb} holds {block.getName()}, not {args.level}")
         scale = block.getDbUnitsPerMicron()
         die = block.getDieArea()
         if die.xMin() != 0 or die.yMin() != 0:
@@ -270,9 +271,9 @@ def main():
         if args.top_odb:
             top = load(args.top_odb, "strip database")
             instances = {inst.getName(): inst.getOrient() for inst in top.getInsts()
-                         if inst.getMaster().getName() == PARTITION}
+                         if inst.getMaster().getName() == args.level}
             if not instances:
-                raise PinError(f"no {PARTITION} instance in {args.top_odb}")
+                raise PinError(f"no {args.level} instance in {args.top_odb}")
             read_from = "read from the strip database"
         else:
             instances = dict(ORIENTATIONS)
@@ -286,7 +287,7 @@ def main():
         if signal_bits + supply_pins != len(shapes):
             raise PinError(f"{len(shapes)} pins, {signal_bits + supply_pins} in the table")
 
-        signal_bits, straps = write_table(args.out, args.run, Path(args.odb).name, read_from, rows,
+        signal_bits, straps = write_table(args.out, args.level, args.run, Path(args.odb).name, read_from, rows,
                                           supply_rows, orientations, instances, width, height)
         print(f"pin_order: {signal_bits} signal pins in {len(rows)} rows, {supply_pins} supply pins "
               f"with {straps} straps, orientations {' '.join(orientations)}, written to {args.out}")

@@ -11,8 +11,7 @@ import sys
 from collections import Counter
 from pathlib import Path
 
-LANE   = "rfi_lane"
-TOP    = "rfi_flagger"
+# Lanes in every strip
 COPIES = 4
 
 # The sum over kinds is compared with sign-off's power_mw to 1 uW, far above
@@ -44,7 +43,7 @@ KINDS = [
     ("scan",         "scan flip-flops",             None,                                    r"sg13g2_sdf.*",                    False, True),
     ("flop",         "flip-flops and latches",      None,                                    r"sg13g2_(dfr|dlh|dll).*",          False, True),
     ("memory",       "memories",                    None,                                    r"RM_IHPSG13_.*",                   False, True),
-    ("lane",         "lanes",                       None,                                    LANE,                               False, False),
+    ("lane",         "lanes",                       None,                                    None,                               False, False),
     ("hold",         "hold cells",                  r"(eco_)?hold_?\d+",                     r"sg13g2_dlygate.*",                False, True),
     ("fill",         "fill, decap and antenna",     None,                                    r"sg13g2_(fill|decap|antennanp).*", False, False),
     ("spare",        "spare cells and their ties",  r"spare_.*",                             None,                               False, False),
@@ -70,18 +69,20 @@ def fail(message):
     raise SplitError(message)
 
 
-def matches(rule, instance, master):
-    _, _, name_pattern, master_pattern, _, _ = rule
+def matches(rule, instance, master, lane):
+    key, _, name_pattern, master_pattern, _, _ = rule
+    if key == "lane":
+        return lane is not None and master == lane
     return bool((name_pattern and re.fullmatch(name_pattern, instance))
                 or (master_pattern and re.fullmatch(master_pattern, master)))
 
 
-def kind_of(instance, master):
-    found = [rule[0] for rule in KINDS if matches(rule, instance, master)]
+def kind_of(instance, master, lane):
+    found = [rule[0] for rule in KINDS if matches(rule, instance, master, lane)]
     if len(found) > 1:
         fail(f"instance {instance} ({master}) matches more than one kind: {', '.join(TITLES[key] for key in found)}")
     if not found:
-        found = [rule[0] for rule in FALLBACKS if matches(rule, instance, master)][:1]
+        found = [rule[0] for rule in FALLBACKS if matches(rule, instance, master, lane)][:1]
     if not found:
         fail(f"instance {instance} has a master of no kind: {master}")
     return found[0]
@@ -102,6 +103,8 @@ def read_report(folder):
     power = report.get("figures", {}).get("power_mw")
     if not isinstance(power, (int, float)) or not math.isfinite(power):
         fail(f"{path} has no power_mw figure (sign-off's power check did not give one)")
+    if not isinstance(report.get("top"), str) or not report["top"]:
+        fail(f"{path} names no top level")
     return report
 
 
@@ -157,26 +160,30 @@ def block_power_note(report, block):
 # Split of one level
 # ----------------------------------------------------------------------------
 
-def split_level(name, folder, lane=None):
+def split_level(folder, lane=None):
+    """Power by kind of one level. The level's name is the top of its
+    sign-off report, and a strip is split with its lane's result."""
     report = read_report(folder)
     rows = read_instances(folder)
+    name = report["top"]
+    lane_name = lane["name"] if lane is not None else None
     signoff_mw = report["figures"]["power_mw"]
 
     # Sign-off adds the lane run's power_mw to each lane row of the top's
     # instances.tsv, and says so in a note of its power check.
     added_mw, liberty_mw = 0.0, []
     if lane is not None:
-        noted = block_power_note(report, LANE)
+        noted = block_power_note(report, lane_name)
         if noted is not None:
             if float(f"{lane['signoff_mw']:.4g}") != noted:
-                fail(f"{folder}/report.json counts each {LANE} with {noted} mW, "
+                fail(f"{folder}/report.json counts each {lane_name} with {noted} mW, "
                      f"and {lane['folder']}/report.json gives power_mw {lane['signoff_mw']:.6g}")
             added_mw = lane["signoff_mw"]
 
     kinds = {key: {"count": 0, "mw": 0.0, "masters": Counter()} for key in ORDER}
     lane_instances = []
     for instance, (master, milliwatts) in rows.items():
-        key = kind_of(instance, master)
+        key = kind_of(instance, master, lane_name)
         if key == "lane":
             liberty_mw.append(milliwatts)
             milliwatts += added_mw
@@ -190,15 +197,13 @@ def split_level(name, folder, lane=None):
         fail(f"{name}: the sum over kinds, {total_mw:.4f} mW, differs from sign-off's power_mw "
              f"{signoff_mw:.4f} mW by {total_mw - signoff_mw:+.4f} mW (tolerance {TOLERANCE_MW} mW)")
     if lane is not None and len(lane_instances) != COPIES:
-        fail(f"{name}: {len(lane_instances)} instances of {LANE}, expected {COPIES}")
-    if lane is None and lane_instances:
-        fail(f"{name}: instances of {LANE} at the lane level")
+        fail(f"{name}: {len(lane_instances)} instances of {lane_name}, expected {COPIES}")
 
     own_mw = total_mw - kinds["lane"]["mw"]
     own_clock_mw = sum(kinds[key]["mw"] for key in CLOCK_KINDS)
     clock_mw = own_clock_mw + (COPIES * lane["figures"]["clock"] if lane is not None else 0.0)
     return {
-        "name": name, "folder": folder, "report": report, "kinds": kinds,
+        "name": name, "lane": lane_name, "folder": folder, "report": report, "kinds": kinds,
         "signoff_mw": signoff_mw, "total_mw": total_mw, "count": len(rows),
         "lane_instances": lane_instances, "lane_added_mw": added_mw, "lane_liberty_mw": liberty_mw,
         "figures": {"total": signoff_mw, "own": own_mw, "clock": clock_mw, "own_clock": own_clock_mw},
@@ -221,7 +226,7 @@ def kind_row(level, key):
     kind = level["kinds"][key]
     listed = masters_text(kind["masters"]) if key in LISTED_MASTERS else ""
     if key == "lane" and level["lane_added_mw"]:
-        listed = f"{kind['count']} x {LANE} at {level['lane_added_mw']:.2f} mW"
+        listed = f"{kind['count']} x {level['lane']} at {level['lane_added_mw']:.2f} mW"
     return [TITLES[key], f"{kind['count']:,}", f"{kind['mw']:.3f}", share(kind["mw"], level["total_mw"]), listed]
 
 
@@ -248,15 +253,15 @@ def strip_table(top):
     each = [milliwatts for _, milliwatts in top["lane_instances"]]
     lanes_mw = sum(each)
     if max(each) - min(each) <= TOLERANCE_MW:
-        lane_row = f"{COPIES} x {LANE} at {each[0]:.2f} mW"
+        lane_row = f"{COPIES} x {top['lane']} at {each[0]:.2f} mW"
     else:
-        lane_row = f"{COPIES} x {LANE} ({', '.join(f'{value:.2f}' for value in each)} mW)"
+        lane_row = f"{COPIES} x {top['lane']} ({', '.join(f'{value:.2f}' for value in each)} mW)"
     rows = [
         ["strip own cells", f"{top['figures']['own']:.2f}"],
         [lane_row, f"{lanes_mw:.2f}"],
         ["total", f"{top['total_mw']:.2f}"],
-        [f"sign-off power_mw of {TOP}", f"{top['signoff_mw']:.2f}"],
-        [f"clock network of {TOP} own cells", f"{top['figures']['own_clock']:.2f}"],
+        [f"sign-off power_mw of {top['name']}", f"{top['signoff_mw']:.2f}"],
+        [f"clock network of {top['name']} own cells", f"{top['figures']['own_clock']:.2f}"],
         [f"clock network with the lanes", f"{top['figures']['clock']:.2f}"],
     ]
     return ["figure", "mW"], rows
@@ -271,7 +276,7 @@ def lane_source(top, lane):
                 f"({lane['folder']}/report.json), which sign-off adds to the lane row of the top's instances.tsv "
                 f"({liberty_text} from the lane's Liberty).")
     return (f"Each lane instance counts with its row in the top's instances.tsv ({liberty_text}), because the top's "
-            f"report.json notes no run power for {LANE}.")
+            f"report.json notes no run power for {lane['name']}.")
 
 
 # ----------------------------------------------------------------------------
@@ -312,7 +317,7 @@ def sections(levels, lane, top):
     found = []
     if top is not None:
         header, rows = strip_table(top)
-        found.append((f"{TOP} total", [lane_source(top, lane)], header, rows))
+        found.append((f"{top['name']} total", [lane_source(top, lane)], header, rows))
     for level in levels:
         header, rows = level_table(level)
         found.append((level_heading(level), [], header, rows))
@@ -357,8 +362,6 @@ def parse_limit(text):
     if not found:
         fail(f"limit {text!r} is not LEVEL:FIGURE=MW")
     level, figure, value = found[1], found[2], found[3]
-    if level not in (LANE, TOP):
-        fail(f"limit {text!r}: no level {level}")
     if figure not in FIGURES:
         fail(f"limit {text!r}: no figure {figure} (figures: {', '.join(FIGURES)})")
     try:
@@ -387,8 +390,8 @@ def judge(limits, levels):
 
 def main():
     parser = argparse.ArgumentParser(description="Sum sign-off's power of each instance by kind of cell, at both levels.")
-    parser.add_argument("--lane", default=f"build/signoff/{LANE}", help="sign-off output folder of the lane")
-    parser.add_argument("--top", default=f"build/signoff/{TOP}", help="sign-off output folder of the strip")
+    parser.add_argument("--lane", required=True, help="sign-off output folder of the lane")
+    parser.add_argument("--top", help="sign-off output folder of the strip")
     parser.add_argument("--lane-only", action="store_true", help="read the lane's run alone")
     parser.add_argument("--limit", action="append", default=[], metavar="LEVEL:FIGURE=MW",
                         help=f"fail when the figure is above MW; figures: {', '.join(FIGURES)}")
@@ -401,10 +404,12 @@ def main():
 
     try:
         limits = [parse_limit(text) for text in arguments.limit]
-        lane = split_level(LANE, Path(arguments.lane))
+        if not arguments.lane_only and not arguments.top:
+            fail("give the strip's run with --top, or --lane-only")
+        lane = split_level(Path(arguments.lane))
         top = None
         if not arguments.lane_only:
-            top = split_level(TOP, Path(arguments.top), lane)
+            top = split_level(Path(arguments.top), lane)
         levels = [lane] + ([top] if top else [])
         judged, over = judge(limits, levels)
     except SplitError as error:

@@ -2,11 +2,12 @@
 # scan_en_report.tcl    scan_en paths in shift from sign-off's run
 # ----------------------------------------------------------------------------
 
-# Reads the layout, views and parasitics that sign-off's run of a level left
-# in its output folder, with the shift constraints, one corner a session.
-set run    $::env(RFI_SIGNOFF_RUN)
-set corner $::env(RFI_CORNER)
-set sdc    $::env(RFI_SHIFT_SDC)
+# Reads the layout, views, parasitics and shift constraints that sign-off's
+# run of a level recorded, one corner a session. RFI_SHIFT_SDC replaces the
+# run's constraints, and RFI_PARTITION names the lane at the top.
+set run       $::env(RFI_SIGNOFF_RUN)
+set corner    $::env(RFI_CORNER)
+set partition $::env(RFI_PARTITION)
 
 set command [glob -nocomplain $run/timing/shift/$corner/sta.tcl]
 if {$command eq ""} {
@@ -18,8 +19,15 @@ set text [read $source]
 close $source
 if {![regexp {set ::so::libs \[list ([^\]]*)\]} $text -> libraries] ||
     ![regexp {set ::so::odb "([^"]+)"} $text -> database] ||
-    ![regexp {set ::so::spef "([^"]+)"} $text -> parasitics]} {
-  puts "ERROR scan_en report: $command does not name its libraries, layout and parasitics"
+    ![regexp {set ::so::spef "([^"]+)"} $text -> parasitics] ||
+    ![regexp {set ::so::sdc \[list ([^\]]*)\]} $text -> constraints]} {
+  puts "ERROR scan_en report: $command does not name its libraries, layout, parasitics and constraints"
+  exit 1
+}
+set constraints [lmap file $constraints { string trim $file "\"" }]
+if {[info exists ::env(RFI_SHIFT_SDC)]} { set constraints [list $::env(RFI_SHIFT_SDC)] }
+if {![llength $constraints]} {
+  puts "ERROR scan_en report: no shift constraints"
   exit 1
 }
 foreach library $libraries {
@@ -30,7 +38,7 @@ foreach library $libraries {
   }
   read_liberty $library
 }
-foreach file [list $database $parasitics $sdc] {
+foreach file [list $database $parasitics {*}$constraints] {
   if {![file exists $file]} {
     puts "ERROR scan_en report: missing $file"
     exit 1
@@ -41,7 +49,7 @@ sta::set_path_divider [lindex [exec grep -m1 DIVIDER $parasitics] 1]
 read_spef $parasitics
 sta::set_path_divider /
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach file $constraints { read_sdc $file }
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -54,7 +62,7 @@ proc endpoint_kind {pin} {
   set port [get_property $pin lib_pin_name]
   if {[string match sg13g2_*lgcp* $cell]} { return "clock gate $port" }
   if {[string match RM_IHPSG13_* $cell]} { return "memory $port" }
-  if {$cell eq "rfi_lane"} { return "lane $port" }
+  if {$cell eq $::partition} { return "lane $port" }
   if {$port eq "RESET_B"} { return "reset pin" }
   if {$port eq "SCE"} { return "scan flip-flop SCE" }
   return "$cell $port"

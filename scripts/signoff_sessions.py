@@ -8,9 +8,10 @@ import shutil
 import subprocess
 from pathlib import Path
 
+from levels import clock_ports, count, design, mode_constraints, partition, read_settings, setting, signoff_config
+
 ROOT       = Path(__file__).resolve().parent.parent
 PROCEDURES = ROOT / "scripts" / "signoff_sessions.tcl"
-MACRO      = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 TIMEOUT    = 1800
 THREADS    = 1
 
@@ -62,9 +63,19 @@ def tree_defaults(arguments, level):
     return root
 
 
-def mode_constraints(folder, level):
-    return {mode: require_file(Path(folder) / f"{level}_{mode}.sdc", f"{mode} constraints").resolve()
-            for mode in MODES}
+def level_setup(arguments, root):
+    """Clocks, lane partition and memories of the level, from its sign-off
+    configuration, design description and flow settings."""
+    settings = read_settings(arguments.settings)
+    config = signoff_config(arguments.signoff_config or root / "signoff" / f"{arguments.level}.toml", root)
+    lane = partition(settings)
+    arguments.mode_sdc = mode_constraints(config, arguments.constraints, root)
+    missing = [mode for mode in MODES if mode not in arguments.mode_sdc]
+    if missing:
+        fail(f"{config['path']} defines no mode {', '.join(missing)}")
+    return {"name": arguments.level, "clocks": clock_ports(design(config, arguments.level, root)),
+            "partition": lane, "memories": 0 if lane else count(settings, "RFI_MEMORY_COUNT"),
+            "macro": setting(settings, "SRAM_NAME")}
 
 
 def signoff_parasitics(signoff, corner):
