@@ -292,7 +292,7 @@ status.
    * - 0x00
      - ``ID``
      - RO
-     - 0x5246_01LL, LL = the window length (0x10 for 16)
+     - 0x5246_01LL, LL = the window length (0x10 for 16, 0x0C for 12)
    * - 0x04
      - ``CONTROL``
      - RW

@@ -1305,8 +1305,9 @@ derivative's band of one memory needs no script of its own.
 ---------------
 
 Spare gate sets stand on the product's 100 um grid outside the memories
-(section 5.4). The grid over the derivative's smaller core holds fewer
-sets, and their count is given with the routed figures.
+(section 5.4). The grid over the derivative's smaller core holds 72 sets
+(1,512 cells with their ties) against the product's 82, in the clock tree
+stage of lane-w12-cts-0.
 
 9.6 Placement
 -------------
@@ -1350,7 +1351,7 @@ placement parasitics are listed in the table below with the product's.
    * - global route at placement, overflow
      - 0
      - 0
-     - place congestion runs
+     - place-congestion-1
    * - global route at placement, usage
      - 13.83%
      - 13.83%
@@ -1375,3 +1376,20 @@ lane and on the strip. The pictures show the placed lane and strip.
 
 .. image:: top_w12_layout.png
    :width: 100%
+
+9.7 Clock tree trial
+--------------------
+
+The clock tree stage was run once on the placed derivative
+(lane-w12-cts-0), ahead of routing, to try the memory clock scripts on a
+band of one memory. Both bands reached the planned advance of 0.900 ns on
+the placement estimate: band A with 3 repeaters, 2 middle stages and
+``buf_2`` pin stages, band B with 2 repeaters, 6 middle stages and a
+``buf_1`` pin stage, 0.04 ns later than its target. After the tree and
+repair the lane holds 166,373 um2 of cells, 52.3% of the core (the
+product's lane held 51.6% at this stage and 51.8% routed), with a setup
+WNS of +0.304 ns and a hold WNS of +0.041 ns at slow. The memory inputs
+hold 0.041 ns at slow and 0.058 ns at fast on the estimate, with 57 hold
+cells in band A and 125 in band B. The slow figure is under the 0.05 ns
+planned, and routing and the ECO's repair are yet to come, so it is left
+to the routed figures.

@@ -607,3 +607,63 @@ that measures them has run.
      - 16,562
      -
      - eco1.rst
+   * - w12-units-1
+     - both
+     - trial synthesis by unit, product at release 1.2 against the derivative: lane 7,717 to 6,254 cells, strip 10,746 to 10,786
+     -
+     -
+     -
+     -
+     -
+     -
+     - w12.rst
+   * - lane-w12-trial
+     - lane
+     - rfi_lane_w12 placed on a trial outline of 1,243.68 x 963.90 um; its placed area sets the outline
+     - +0.018
+     - 0.000
+     -
+     -
+     -
+     - 136,011
+     - w12.rst
+   * - lane-w12-place-1
+     - lane
+     - rfi_lane_w12 placed on the fixed outline of 1,232.64 x 956.34 um, 49.7%; --early passes; global route at placement 0 overflow
+     - -0.015
+     - -0.015
+     -
+     - 0
+     -
+     - 136,144
+     - w12.rst
+   * - top-w12-place-1
+     - top
+     - rfi_flagger_w12 placed on the placed lane's views, 5,368.96 x 1,073.90 um; --early passes
+     - +0.114
+     - 0.000
+     -
+     -
+     -
+     - 179,119
+     - w12.rst
+   * - lane-w12-cts-0
+     - lane
+     - clock tree stage on lane-w12-place-1, ahead of routing: both memory bands at 0.900 ns advance, 72 spare sets, 52.3%
+     - +0.304
+     - 0.000
+     - +0.041
+     -
+     -
+     - 166,373
+     - w12.rst
+   * - identity-1
+     - both
+     - product rebuilt with the generalized scripts, lane to its final views and strip to placement: 19 of 19 stage outputs equal make-signoff-8's
+     -
+     -
+     -
+     -
+     -
+     -
+     - w12.rst

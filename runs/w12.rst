@@ -48,6 +48,12 @@ below.
      - strip of 5,368.96 x 1,073.90 um placed on the placed lane's views:
        11,340 cells, 179,119 um2, setup WNS +0.114 ns.
        ``signoff run --early`` passes.
+   * - lane-w12-cts-0
+     - the clock tree stage on lane-w12-place-1, ahead of routing, to try
+       the memory clock scripts on a band of one memory: both bands at the
+       planned 0.900 ns advance, 72 spare sets, 166,373 um2 of cells
+       (52.3%), setup +0.304 ns, hold +0.041 ns, memory input hold 0.041 /
+       0.058 ns at slow / fast on the placement estimate.
    * - identity-1
      - the product rebuilt in that tree with the changed scripts, lane to
        its final views and strip to placement, against the clean build of
