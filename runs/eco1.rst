@@ -195,9 +195,11 @@ after 3 h.
 5. Not run, and notes
 =====================
 
-- ``make signoff`` from a clean checkout with release 1.2 was not run. The
-  release 1.2 results come from the targets of ``make signoff`` run one by
-  one in the build tree of make-signoff-7.
+- ``make signoff`` from a clean checkout with release 1.2 was not run when
+  the release landed. The release 1.2 results come from the targets of
+  ``make signoff`` run one by one in the build tree of make-signoff-7.
+  make-signoff-8 later ran it on a clean checkout of 14f7bcb, with every
+  figure equal (runs/make_signoff_8.rst).
 - While the stage was developed, a timing script placed in
   flow/rfi_lane/ matched the floorplan stage's input pattern in that build
   tree, and make reran the release lane's floorplan and placement and the

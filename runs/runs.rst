@@ -607,6 +607,16 @@ that measures them has run.
      - 16,562
      -
      - eco1.rst
+   * - make-signoff-8
+     - both
+     - ``make signoff JOBS=8`` on a clean checkout of 14f7bcb (release 1.2), empty HOME; SIGNOFF PASS on all four configurations, every own check of both releases passes, 11,360 s, figures equal to the README's
+     - +0.389 (lane), +0.434 (top)
+     - 0.000
+     - +0.071 (lane), +0.100 (top)
+     - 0
+     - 0
+     - 209,973 (lane)
+     - make_signoff_8.rst
    * - w12-units-1
      - both
      - trial synthesis by unit, product at release 1.2 against the derivative: lane 7,717 to 6,254 cells, strip 10,746 to 10,786

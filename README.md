@@ -26,6 +26,17 @@ at release 1.0. The RTL of release 1.1 is frozen at commit 92a267a, and the
 change of release 1.2 stands as patches in eco/eco1/ that make applies to a
 copy.
 
+Release 1.3 is under way: a derivative at a window length of 12,
+`rfi_lane_w12` with three memories and its strip `rfi_flagger_w12`, built
+from the same sources by the patches of derivative/w12/ and by the
+product's scripts with its own settings. It is placed at both levels on its
+fixed outline (1,232.64 x 956.34 um lane core, 5,368.96 x 1,073.90 um
+strip), with its function signed off to the groups lock, design, bench,
+mutants and coverage, and `--early` passing at both levels. Its routing and
+sign-off follow once the outline is in the locked limits.
+
+![Placed rfi_lane_w12 (run lane-w12-place-1): three memories in the west column, memory 2 alone facing band B at the south edge](doc/lane_w12_layout.png)
+
 ## Releases
 
 Only the branch reaches chip integration, so each release is named by its
@@ -35,7 +46,9 @@ commit.
 |---|---|---|---|---|---|---|---|
 | 1.0 | fcf3d9c | make-signoff-2 (clean checkout of 6157fad, which fcf3d9c extends by its record only), repeated on fcf3d9c by make-signoff-3 | 18.64 mW | 94.68 mW | +0.216 / +0.067 ns | +0.409 / +0.029 ns | +0.083 / +0.072 ns (flat-3, slow and fast; flat-6 adds typical) |
 | 1.1 | 20ecf4a (later commits change documents and run records only) | make-signoff-7 (clean checkout of 20ecf4a), with the figures of make-signoff-5 (lane) and make-signoff-6 (strip) | 12.64 mW | 64.71 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.330 / +0.118 ns (three corners, lane ports) |
-| 1.2 | the commit that records signoff-eco1-3 and 4 in runs/signoff.csv (see the closing record, runs/eco1.rst) | signoff-eco1-3 (lane) and signoff-eco1-4 (strip) on make-eco1-3, built on the databases of make-signoff-7 | 12.65 mW | 64.75 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.523 / +0.103 ns (three corners, lane and strip ports) |
+| 1.2 | 14f7bcb | make-signoff-8 (clean checkout of 14f7bcb, every figure equal to signoff-eco1-3 and 4 on make-eco1-3) | 12.65 mW | 64.75 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.523 / +0.103 ns (three corners, lane and strip ports) |
+
+| 1.3 | under way | placed at both levels (lane-w12-place-1, top-w12-place-1); not routed or signed off | | | | | |
 
 ## Targets and results
 
@@ -48,7 +61,9 @@ Release 1.1's lane figures come from make-signoff-5 and its strip figures
 from make-signoff-6, which rebuilt the strip on the same tree; both were
 recorded in runs/signoff.csv at 20ecf4a (runs/make_signoff_5.rst). Release
 1.2's figures come from signoff-eco1-3 (lane) and signoff-eco1-4 (strip)
-with the own checks on those runs (runs/eco1.rst). The metal-only change
+with the own checks on those runs (runs/eco1.rst), and make-signoff-8
+repeated every one of them from a clean checkout of 14f7bcb
+(runs/make_signoff_8.rst). The metal-only change
 adds the goals of 0 cells added, removed, resized or moved at both levels
 and of no strip net rerouted, all met.
 
@@ -76,6 +91,23 @@ and of no strip net rerouted, all met.
 | scan | eight chains a level | 8 | 8 | make-signoff-5, 6 (`make check-floorplan-scan`) | 8 |
 | DRC, LVS | no marker | clean | clean (the lane with the kit's extra rules, the strip with its main rules) | make-signoff-5, 6 sign-off | clean (the strip with its main rules; see open items) |
 
+The derivative of release 1.3 is judged against the same specification with
+its own locked limits. The table below holds what part of it is built, up
+to placement (runs/w12.rst). Figures before routing are estimates.
+
+| target | bound | rfi_lane_w12 | rfi_flagger_w12 | run |
+|---|---|---|---|---|
+| throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | bench group of both configurations |
+| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | bench group |
+| coverage, lines and branches | 100% | 154 / 41 of 154 / 41 | 429 / 154 of 429 / 154 | coverage group |
+| mutants caught, all and control | the tool's bars | 30 of 30, 16 of 20 | 29 of 30, 19 of 20 | mutants group |
+| cells | at most 13,000 and 22,000 | 5,618 synthesized | 10,786 own, by unit | w12-synth-1, w12-units-1 |
+| lane utilization, routed | 52% +/- 1 | 52.2% estimated (49.7% placed, 52.3% after the tree) | | lane-w12-place-1, lane-w12-cts-0 |
+| strip outline | 5:1, channels at most 40 um | | 5,368.96 x 1,073.90 um, 4.9995:1, 40 um | top-w12-place-1 |
+| setup at placement, slow | within about 5% of the period | -0.015 ns | +0.114 ns | lane-w12-place-1, top-w12-place-1 |
+| scan | eight chains a level | 8 (156 to 157) | 8 (812 to 813) | `make check-floorplan-w12 check-floorplan-top-w12` |
+| `signoff run --early` | pass | pass | pass | lane-w12-place-1, top-w12-place-1 |
+
 ## Layout of the repository
 
 | folder | content |
@@ -90,6 +122,7 @@ and of no strip net rerouted, all met.
 | scripts/ | the project's own checks: floorplan and scan targets, four-state reset simulation |
 | signoff/ | sign-off configurations and the specification's limits |
 | designs/ | design descriptions of both levels for the sign-off |
+| derivative/ | patches and make targets of the derivative at a window length of 12 |
 | runs/ | the table of runs and a record of each run that decided something |
 
 ## Building and testing
@@ -108,8 +141,16 @@ placed lane's views. For release 1.2 it applies the patches of eco/eco1/ to
 a copy under build/eco1, runs the patched model's self-check, checks the
 committed ECO cases against the patched generator (each with its failure
 on a bad input), and runs `signoff` on both ECO configurations for the
-lock, design, bench and mutant checks. It takes about 20 minutes on 8
-cores.
+lock, design, bench and mutant checks. For the derivative of release 1.3
+it builds the derived copy under build/w12, runs its model's self-check and
+checks the cases in tests/cases/w12 against the derived generator (each
+with its failure on a bad input), runs `signoff` on both derivative
+configurations for the lock, design, bench, mutant and coverage checks,
+and runs the derivative's flow through placement with the floorplan and
+scan target checks and `signoff run --early` on its placed lane and strip.
+The function checks and the flow of each product run as four groups side
+by side, with a log each in build/ci. A CI trial of 55c35db on a clean
+clone with an empty HOME took 609 s, beside another run of 8 threads.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 their ECO stages, runs `signoff` in full on the lane and then on the top,
@@ -132,6 +173,14 @@ release 1.2 (`ECO1_CHECKS` in flow/eco1_checks.mk, the clock report and
 the memory hold report included), and hands over the release 1.2 views with
 their manifest (`make eco1-handoff`, into build/handoff_eco1). It fails if
 any step fails or a level's run ends in anything but SIGNOFF PASS.
+
+The derivative's flow runs through the product's targets with its own
+levels (`make lane-w12-synth lane-w12-place lane-w12-abstract
+top-w12-place`, or any product target with `LANE_LEVEL=rfi_lane_w12
+TOP_LEVEL=rfi_flagger_w12`). `make synth-units` compares the cells of each
+unit of the product and the derivative, and `make product-identity
+REFERENCE=other/build` compares the product's stage outputs with those of
+another build.
 
 The flow runs stage by stage: `make lane-synth lane-floorplan lane-place
 lane-cts lane-route lane-gds lane-eco lane-views` for the lane and
@@ -162,11 +211,14 @@ Icarus Verilog 13, KLayout, Python 3 and the IHP SG13G2 kit in `$PDK_ROOT`.
 
 signoff/pending lists each open item with its figure.
 
-- `make signoff` was not run from a clean checkout with release 1.2. Its
-  release 1.2 part (`eco1-layout`, the two ECO configurations, flat timing
-  and `ECO1_CHECKS`) was run target by target on the build of
-  make-signoff-7 (runs/eco1.rst), where `--release` then passed on both
-  ECO configurations, the record check included.
+- Release 1.3 (the derivative) is placed but not routed or signed off. Its
+  outline is fixed in the physical plan (section 9.2) and its flow
+  settings, and is not yet in its locked limits as `die_area_um2` goals.
+  Its routed utilization, memory clock advance and memory input hold are
+  estimates or plans until it is routed (on the clock tree trial,
+  lane-w12-cts-0, memory input hold read 0.041 ns at slow on the placement
+  estimate, under the 0.05 ns planned). Its lane scan-out budget is the
+  product's v2 figure, which flat timing of the derivative must confirm.
 - `ID` reads the same at releases 1.1 and 1.2: the strip holds no spare
   gates, so the register map cannot carry a metal revision.
 - The strip's DRC runs the kit's main rules only (`extra_rules = false`, as
