@@ -149,8 +149,8 @@ configurations for the lock, design, bench, mutant and coverage checks,
 and runs the derivative's flow through placement with the floorplan and
 scan target checks and `signoff run --early` on its placed lane and strip.
 The function checks and the flow of each product run as four groups side
-by side, with a log each in build/ci. A CI trial of 55c35db on a clean
-clone with an empty HOME took 609 s, beside another run of 8 threads.
+by side, with a log each in build/ci. A CI trial of 0c883ff on a clean
+clone with an empty HOME took 697 s.
 
 `make signoff` rebuilds both levels from a clean checkout to GDS, with
 their ECO stages, runs `signoff` in full on the lane and then on the top,
