@@ -271,6 +271,9 @@ An access is a four-phase handshake on ``reg_clk``. The host sets
 ``reg_req`` and holds all four until it sees ``reg_ack`` high. It then lowers
 ``reg_req``, and the flagger lowers ``reg_ack`` after it sees ``reg_req``
 low. The host starts the next access only after it has seen ``reg_ack`` low.
+``reg_ack`` rises within 20 periods of ``reg_clk`` after ``reg_req`` rises,
+or after the release of a reset that the access meets, and falls on the
+first edge of ``reg_clk`` at which ``reg_req`` is low.
 Addresses are byte addresses of 32-bit words and are decoded in full. An
 address that the map does not list, an unaligned one included, reads 0, and a write to it is ignored, with a normal acknowledge.
 
@@ -377,7 +380,10 @@ Accesses are served as follows.
 
 A configuration change therefore takes effect for every beat that enters
 ``bf_`` after ``reg_ack`` rises. A beat that enters while the access is in
-progress may be processed with either value.
+progress may be processed with either value. The ``clk`` copy loads on one
+edge and each field acts at its own pipeline stage, so a beat that is still
+in the pipeline at that edge may be processed with the old or the new value
+of each field.
 
 3.4 Requests that meet
 ----------------------
@@ -454,7 +460,8 @@ first beat with ``bf_sof`` while ``enable`` is 1. That beat is the first
 accepted beat, and from it on every beat is accepted and counted in groups
 and frames. For the first two frames (16 spectra) after synchronization,
 warm-up, samples pass unchanged and every flag is 0. ``STATUS.synced`` is 1
-from the first accepted beat, and ``STATUS.warm`` from the end of warm-up.
+from two cycles after the first accepted beat is present at ``bf_``, and
+``STATUS.warm`` from two cycles after the last beat of the second frame.
 Writing ``enable`` as 0 drops synchronization: beats are discarded until
 ``enable`` is 1 again and the next ``bf_sof`` arrives, and warm-up starts
 again.
@@ -476,6 +483,10 @@ The beat that carries the error is accepted and processed.
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in its own domain. The minimum length of either reset, alone or
 together, is 160 ns (four periods of ``reg_clk``, section 5 of the plan).
+
+The push that follows the release of either reset loads the ``clk`` copy
+within 200 ns of that release, or of the later release when both resets
+were low.
 
 .. list-table::
    :header-rows: 1

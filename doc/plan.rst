@@ -242,8 +242,9 @@ with k_channel the unsigned 4.4 value in ``K_CHANNEL``.
 A sample is flagged when either rule flags it. ``pk_flag[i]`` is that flag,
 and a flagged sample is replaced by its frequency median f on ``pk_data``
 unless ``bypass`` is 1, in which case every sample passes unchanged and the
-flags are still sent. During warm-up, and while ``enable`` is 0, every flag
-is 0, every sample passes unchanged and no flag is counted.
+flags are still sent. During warm-up every flag is 0, every sample passes
+unchanged and no flag is counted. While ``enable`` is 0 no beat is accepted
+(interface specification, section 4.1).
 Frame errors are counted whenever the flagger is synchronized, warm-up
 included.
 ``FLAGGED_SAMPLESn`` counts the samples of lane n flagged by the sample rule
