@@ -8,7 +8,7 @@ JOBS       ?= 8
 LEVELS     := rfi_lane rfi_flagger
 CI_CHECKS  ?= lock,design,bench,mutants,coverage
 
-.PHONY: all ci ci-function ci-w12-function ci-flow ci-w12-flow pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
+.PHONY: all ci ci-function ci-eco2-function ci-w12-function ci-flow ci-w12-flow pictures flat-standin flat-timing-placed flat-timing flat-timing-bad model-test cases cases-check bench reset-xsim reset-xsim-bad signoff-early signoff clean
 
 all: ci
 
@@ -63,6 +63,8 @@ reset-xsim-bad:
 -include eco/eco1.mk
 -include flow/eco1.mk
 -include flow/eco1_checks.mk
+-include eco/eco2.mk
+-include flow/eco2_checks.mk
 -include derivative/w12.mk
 -include flow/w12.mk
 
@@ -138,20 +140,20 @@ pictures: lane-place top-place
 # Full sign-off
 # ----------------------------------------------------------------------------
 
-# Both levels to GDS with their ECOs, then release 1.2's metal-only change on
-# top of them, the command on each level of both releases (a lane before its
-# strip, since the strip's levels check reads the lane's run), then the
-# project's own checks of both releases. Every step runs, and the target
-# fails if any of them failed or a run ends in anything but SIGNOFF PASS. The
-# hand-off views come last, from the databases that passed.
-SIGNOFF_CHECKS := scan-shift scan-shift-bad reset-xsim reset-xsim-bad flat-timing \
-	check-floorplan check-floorplan-routed check-floorplan-top check-floorplan-scan \
-	clock-report clock-report-bad lane-memory-hold lane-memory-hold-bad power-split power-split-bad \
-	scan-en-report scan-en-report-bad handoff handoff-bad
-SIGNOFF_LEVELS := $(LEVELS) rfi_lane_eco1 rfi_flagger_eco1
+# The lane to GDS with its ECO stage and release 1.2's metal-only change on
+# it, the mended strip on that lane's views from synthesis to GDS with its
+# ECO stage, then the command on both configurations, lane before strip,
+# since the strip's levels check reads the lane's run. The project's own
+# checks of both levels follow. Every step runs, and the target fails if any
+# of them failed or a run ends in anything but SIGNOFF PASS. The hand-off
+# views come last, from the databases that passed. Releases 1.1 and 1.2, whose
+# strip the mended one replaces, are built and signed off by the same target
+# at commit 14f7bcb.
+SIGNOFF_LEVELS := rfi_lane_eco1 $(ECO2_LEVEL)
+SIGNOFF_CHECKS := check-floorplan eco1-check-floorplan-routed $(ECO2_CHECKS)
 SIGNOFF_RUN    ?= make-signoff
 
-signoff: lane-views top-eco top-power-sources eco1-layout
+signoff: lane-eco1-synth lane-eco1-views eco2-layout eco2-power-sources
 	@mkdir -p build/signoff
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
@@ -160,7 +162,7 @@ signoff: lane-views top-eco top-power-sources eco1-layout
 	  tail -n 1 build/signoff/$$level.log; \
 	  tail -n 1 build/signoff/$$level.log | grep -q "^SIGNOFF PASS" || status=1; \
 	done; \
-	for check in $(SIGNOFF_CHECKS) flat-timing-eco1 $(ECO1_CHECKS); do \
+	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check LANE_RUN=$(SIGNOFF_RUN) TOP_RUN=$(SIGNOFF_RUN) > build/signoff/$$check.log 2>&1 \
 	    && echo "$$check: pass" || { echo "$$check: FAIL (build/signoff/$$check.log)"; status=1; }; \
 	done; \
@@ -170,14 +172,14 @@ signoff: lane-views top-eco top-power-sources eco1-layout
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-# Four groups side by side, each in build folders of its own: the function
-# checks of the product and release 1.2, those of the derivative, and the
-# flow of each through placement. The kit's memory views and the derived
-# copy come first, since several groups read them. Each strip is placed on
-# its placed lane's views here, which keeps CI short.
-CI_GROUPS := ci-function ci-w12-function ci-flow ci-w12-flow
+# Five groups side by side, each in build folders of its own: the function
+# checks of the product and release 1.2, those of the mended strip, those of
+# the derivative, and the flow of each through placement. The kit's memory
+# views and the patched copies come first, since several groups read them.
+# Each strip is placed on its placed lane's views here, which keeps CI short.
+CI_GROUPS := ci-function ci-eco2-function ci-w12-function ci-flow ci-w12-flow
 
-ci: $(SRAM_LIBS) $(W12_TREE)/tree.stamp
+ci: $(SRAM_LIBS) $(ECO2_TREE)/tree.stamp $(W12_TREE)/tree.stamp
 	@mkdir -p build/ci
 	@pids=""; for group in $(CI_GROUPS); do \
 	  $(MAKE) --no-print-directory $$group TOP_VIEWS=placed > build/ci/$$group.log 2>&1 & pids="$$pids $$group:$$!"; \
@@ -189,9 +191,10 @@ ci: $(SRAM_LIBS) $(W12_TREE)/tree.stamp
 	exit $$status
 
 ci-function: model-test cases-check bench eco1-ci reset-xsim reset-xsim-bad
+ci-eco2-function: eco2-ci eco2-reset-xsim eco2-reset-xsim-bad
 ci-w12-function: w12-ci
 ci-flow: lane-place check-flow-bad check-floorplan check-floorplan-bad top-place check-floorplan-top flat-timing-bad \
-    lane-early top-early
+    lane-early top-early eco2-place-early
 ci-w12-flow: lane-w12-place check-floorplan-w12 lane-w12-early top-w12-place check-floorplan-top-w12 top-w12-early
 
 clean:

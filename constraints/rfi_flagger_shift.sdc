@@ -65,14 +65,14 @@ set_max_delay 8.47 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 
 # ----------------------------------------------------------------------------
-# Functional crossings from reg_clk
+# Configuration crossings in capture
 # ----------------------------------------------------------------------------
 
-# The counters and the configuration registers of the clk domain take their
-# D inputs from reg_clk only in capture, where those paths are the
-# configuration crossings that the functional mode bounds, with stable data
-# for two periods and no hold relation. In shift they take their scan inputs.
-# With both clocks at 40 ns these paths would see the clk tree's extra
-# insertion (balanced to the lanes) as a hold miss. The chains' own crossing
-# through the lockup latch ends on a scan input and stays timed.
-set_false_path -hold -from [get_clocks reg_clk] -to [get_pins {u_counters.*/D u_config_sync*/D}]
+# The test procedure pulses clk and reg_clk in separate capture cycles, so no
+# capture edge of clk follows a launch from the transfer registers in the
+# same cycle, and these hold checks have no pair of edges. Pulsed together,
+# they would need the 5 ns by which the reg_clk edge leads the clk edge at
+# the strip's registers. In shift these flip-flops take their scan inputs,
+# which stay timed, as does the lockup latch between the clocks' segments.
+set_false_path -hold -from [get_pins {u_register_file.transfer_*/CLK}] \
+  -to [get_pins {u_counters.*/D u_config_sync*/D}]

@@ -4,7 +4,7 @@
 
 PYTHON      ?= python3
 W12_TREE    := build/w12
-W12_PATCHES := $(ECO1_PATCHES) derivative/w12/rtl.patch derivative/w12/model.patch derivative/w12/tb.patch
+W12_PATCHES := $(ECO1_PATCHES) $(ECO2_PATCHES) derivative/w12/rtl.patch derivative/w12/model.patch derivative/w12/tb.patch
 W12_CASES   ?= tests/cases/w12
 
 .PHONY: w12-tree w12-cases w12-cases-check w12-cases-compare w12-cases-check-bad

@@ -10,6 +10,8 @@
     "build/w12/rtl/rfi_threshold.sv",
     "build/w12/rtl/rfi_lane.sv",
     "build/w12/rtl/sync_bit.sv",
+    "build/w12/rtl/sync_bit_clear.sv",
+    "build/w12/rtl/reset_status_sync.sv",
     "build/w12/rtl/reset_sync.sv",
     "build/w12/rtl/rfi_delay_line.sv",
     "build/w12/rtl/rfi_sequencer.sv",

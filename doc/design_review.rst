@@ -111,9 +111,10 @@ each. Bench runs are named by their plusargs, as in the verification plan.
        0x00010000 read back as 0x0001FFFF).
      - medium
      - While the main domain is in reset, counters and ``clk``-side status
-       read 0 from the ``reg_clk`` side and the snapshot is never used. The
-       ``main_reset`` indication is set asynchronously by ``rst_n`` at the
-       same instant as the ``clk`` domain is reset.
+       read 0 from the ``reg_clk`` side and the snapshot is never used.
+       ``rst_n`` clears the first stage of the acknowledge synchronizer at
+       the same instant as the ``clk`` domain is reset, so an acknowledge
+       that it cut short never reaches the register file (plan, section 5.2).
      - ``test=reset_sweep``, ``test=first_access``
 
 3. Findings on the implementation

@@ -328,7 +328,11 @@ The chip must hold the conditions of the table below during scan test.
      - held high, so that the unscanned reset synchronizers stay inactive
        through shift and capture
    * - ``clk``, ``reg_clk``
-     - 40 ns each, timed together
+     - 40 ns each, timed together, pulsed together in shift. In capture a
+       pattern pulses either ``clk`` or ``reg_clk``, never both in the same
+       capture cycle, because the strip's shift constraints leave no hold
+       margin from the register file's transfer registers to the ``clk``
+       configuration and counter registers
    * - ``scan_en``
      - 1 in shift and 0 at the capture edges. It is timed as a port in the
        shift mode, within 20 ns of the 40 ns period, for setup and hold at

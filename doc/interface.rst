@@ -415,9 +415,12 @@ resource is given in the table below.
      - the master copy is updated and the access completes with no transfer.
        The copy is pushed when the domain leaves reset
    * - ``rst_n`` asserted while a transfer is in flight
-     - the register file stops waiting for the acknowledge, completes the
-       host access as for an access during reset (a read returns 0 for
-       counters), and marks the copy stale
+     - the register file marks the copy stale and completes the host access
+       on the first edge of ``reg_clk`` at which it sees either the transfer's
+       acknowledge or ``main_reset``. An acknowledge that had reached the last
+       stage of its synchronizer when ``rst_n`` fell gives the snapshot taken
+       before the reset. Otherwise the access completes as one during reset (a
+       counter reads 0). A snapshot that the reset cut short is never returned
    * - ``reg_rst_n`` asserted while a transfer is in flight
      - the reset withdraws the request and ends the access without
        ``reg_ack``. The ``clk`` side has taken either the whole transfer or
@@ -444,9 +447,10 @@ then any push that the read waited for is complete, and the read's own
 transfer has carried the whole master copy, so ``pending`` reads 0 in it.
 ``pending`` therefore reads 1 only together with ``main_reset``, in a
 read that is served with no transfer or that ``rst_n`` cuts short.
-``STATUS.main_reset`` is 1 from the moment ``rst_n`` falls until the
-register file has seen the release of ``rst_n`` through its own two-stage
-synchronizer.
+``STATUS.main_reset`` rises on the first or second rising edge of
+``reg_clk`` after ``rst_n`` falls, and falls on the third edge after the
+release of ``rst_n``. The register file takes every decision on these edges,
+so an access that meets ``rst_n`` has exactly one of the outcomes above.
 
 4. Operation at the ports
 =========================

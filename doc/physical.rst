@@ -885,6 +885,18 @@ handshake. Each crossing is bounded to one ``clk`` period by
 ``set_max_delay -ignore_clock_latency`` with its hold check removed, and the
 raw resets are bounded the same way from their pins.
 
+In ``shift`` one exception stays between the clocks. The hold checks from
+the register file's transfer registers to the functional inputs of the
+``clk`` copy, the request synchronizer and the counters are removed, because
+the test procedure pulses ``clk`` and ``reg_clk`` in separate capture cycles
+(integration notes, section 6.2). No capture edge of ``clk`` then follows a
+launch from those registers in the same cycle. The ``reg_clk`` edge reaches
+the register file about 5 ns before the ``clk`` edge reaches the strip's
+registers, so a capture that pulsed both clocks together would need that
+much hold on these paths. In shift the same flip-flops take their scan
+inputs, which stay timed, as does the lockup latch between the two clocks'
+segments.
+
 7. Scan
 =======
 

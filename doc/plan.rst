@@ -298,11 +298,21 @@ stable by the handshake and captured under an enable that follows from a
 synchronizer of the same transfer. The flip-flops that hold transfer data or
 the snapshot have no reset, so a reset of one side never changes data that
 the other side is capturing (design review finding R4). Only the request,
-the acknowledge and their synchronizers are reset. The ``rst_n`` pin also
-sets, asynchronously, a two-stage synchronizer in the ``reg_clk`` domain
-that gives ``STATUS.main_reset``. Because it is set at the same instant as
-the ``clk`` domain is reset, the register file never reads a snapshot that a
-reset has cut short.
+the acknowledge and their synchronizers are reset.
+
+The ``rst_n`` pin also clears one flip-flop of the ``reg_clk`` domain
+asynchronously, the first of ``u_main_status_sync``. The register file reads
+it only through the two stages behind it, as ``main_reset``
+(``STATUS.main_reset``), so that every input of its state, read and
+master-copy logic other than the host port changes on an edge of
+``reg_clk``. A read or write that meets ``rst_n`` therefore completes in one
+of the ways that interface section 3.4 gives, and never in a mixture of
+them. The same flip-flop also clears the first stage of the acknowledge
+synchronizer at once, so an acknowledge that ``rst_n`` cuts short never
+reaches the register file, and a snapshot that a reset has cut short is
+never read (design review finding R8). An acknowledge that reached the last
+stage of the synchronizer earlier belongs to a snapshot that was complete
+before the reset.
 
 5.3 Resets
 ----------
@@ -322,8 +332,10 @@ must clear, counted in periods of the slowest clock that the chain runs on.
      - chain to clear
      - length
    * - ``rst_n``
-     - ``main_reset`` synchronizer in the ``reg_clk`` domain (2 periods) and
-       one period of phase between the clocks
+     - ``u_main_status_sync`` in the ``reg_clk`` domain, whose first stage is
+       cleared at once and holds the reset for the two stages behind it
+       whatever its length (2 periods), and one period of phase between the
+       clocks
      - 3 x 40 ns
    * - ``reg_rst_n``
      - its own release synchronizer (2 periods), the acknowledge

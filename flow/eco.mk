@@ -56,14 +56,14 @@ lane-eco: $(LANE_STAMPS)/eco.done
 # ----------------------------------------------------------------------------
 
 # The routed database itself stands for the top's route inputs
-TOP_ECO_INPUTS := $(TOP_RESULTS)/6_final.odb flow/eco.mk flow/eco.tcl flow/stage_timing.tcl flow/rfi_flagger/config.mk \
-	flow/rfi_flagger/eco_lane_pins.tcl
+TOP_ECO_INPUTS := $(TOP_RESULTS)/6_final.odb flow/eco.mk flow/eco.tcl flow/stage_timing.tcl \
+	$(sort flow/$(TOP_FLOW)/config.mk flow/$(TOP_LEVEL)/config.mk) flow/$(TOP_FLOW)/eco_lane_pins.tcl
 
 $(TOP_STAMPS)/eco.sha: $(TOP_STAMPS)/gds.done flow-force
 	$(call refresh_hash,$@,$(TOP_ECO_INPUTS))
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.sha $(TOP_STAMPS)/gds.done
-	$(call eco_stage,rfi_flagger,$(TOP_WORK),$(TOP_DESIGN),$(TOP_FINAL_RESULTS),$(TOP_STAMPS),RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) RFI_LANE_GDS=$(TOP_LANE_GDS))
+	$(call eco_stage,$(TOP_LEVEL),$(TOP_WORK),$(TOP_DESIGN),$(TOP_FINAL_RESULTS),$(TOP_STAMPS),RFI_LANE_VIEWS=$(TOP_LANE_VIEWS) RFI_LANE_GDS=$(TOP_LANE_GDS))
 	@touch $@
 
 top-eco: $(TOP_STAMPS)/eco.done

@@ -40,18 +40,26 @@ LANE_FINAL_RESULTS := $(LANE_WORK)/results/$(ORFS_PLATFORM)/$(LANE_LEVEL)/$(ECO_
 TOP_FINAL_RESULTS  := $(TOP_WORK)/results/$(ORFS_PLATFORM)/$(TOP_LEVEL)/$(ECO_VARIANT)
 
 # The lane views that the top reads: from the placed lane for an early top
-# (CI), from the routed lane for the top's own layout
+# (CI), from the routed lane for the top's own layout, or from the routed
+# lane after release 1.2's metal change for the mended strip
 LANE_VIEWS       := $(LANE_WORK)/views
 LANE_FINAL_VIEWS := $(LANE_WORK)/final_views
 TOP_VIEWS        ?= final
+TOP_LANE_GDS     := $(LANE_FINAL_RESULTS)/6_final.gds
+TOP_LANE_ROUTED  := $(LANE_STAMPS)/eco.done
 ifeq ($(TOP_VIEWS),final)
 TOP_LANE_VIEWS   := $(LANE_FINAL_VIEWS)
 TOP_LANE_DONE    := $(LANE_STAMPS)/final_views.done
 else ifeq ($(TOP_VIEWS),placed)
 TOP_LANE_VIEWS   := $(LANE_VIEWS)
 TOP_LANE_DONE    := $(LANE_STAMPS)/views.done
+else ifeq ($(TOP_VIEWS),eco1)
+TOP_LANE_VIEWS   := $(LANE_WORK)/eco1_views
+TOP_LANE_DONE    := $(LANE_STAMPS)/eco1_views.done
+TOP_LANE_GDS     := $(LANE_WORK)/results/$(ORFS_PLATFORM)/$(LANE_LEVEL)/eco1/6_final.gds
+TOP_LANE_ROUTED  := $(LANE_STAMPS)/eco1.done
 else
-$(error TOP_VIEWS must be final or placed, not $(TOP_VIEWS))
+$(error TOP_VIEWS must be final, placed or eco1, not $(TOP_VIEWS))
 endif
 
 # $(call orfs,LEVEL,WORK,DESIGN) runs the ORFS makefile on one level

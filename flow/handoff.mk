@@ -36,9 +36,9 @@ HANDOFF_BUDGET_CONFIG ?= signoff/$(LANE_LEVEL).toml
 LANE_RUN ?=
 TOP_RUN  ?=
 
-handoff_results = $(HANDOFF_BUILD)/$(1)/results/ihp-sg13g2/$(1)/$(HANDOFF_VARIANT)
-HANDOFF_LANE_RESULTS := $(call handoff_results,$(LANE_LEVEL))
-HANDOFF_TOP_RESULTS  := $(call handoff_results,$(TOP_LEVEL))
+HANDOFF_LANE_RESULTS ?= $(HANDOFF_BUILD)/$(LANE_LEVEL)/results/ihp-sg13g2/$(LANE_LEVEL)/$(HANDOFF_VARIANT)
+HANDOFF_TOP_RESULTS  ?= $(HANDOFF_BUILD)/$(TOP_LEVEL)/results/ihp-sg13g2/$(TOP_LEVEL)/$(HANDOFF_VARIANT)
+handoff_results = $(if $(filter $(1),$(LANE_LEVEL)),$(HANDOFF_LANE_RESULTS),$(HANDOFF_TOP_RESULTS))
 HANDOFF_WORK         := $(HANDOFF)/work
 HANDOFF_BAD          := $(HANDOFF)-bad
 HANDOFF_CORNERS      := slow:slow_1p08V_125C typ:typ_1p20V_25C fast:fast_1p32V_m40C

@@ -56,7 +56,7 @@ lib  = { slow = "$lane_views/rfi_lane_w12_slow.lib", typical = "$lane_views/rfi_
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also sets the main_reset status synchronizer in the reg_clk domain"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also clears the first flip-flop of u_main_status_sync in the reg_clk domain, which the register file reads through the two stages behind it and which clears the first stage of its acknowledge synchronizer"
 
 [[crossing]]
 scheme = "other"
@@ -123,4 +123,4 @@ mode = "func"
 [[coverage.exclude]]
 module = "rfi_register_file"
 text   = ["default: begin"]
-reason = "the access state has three codes in two bits, and reset and every transition write one of them, so the fourth code never occurs and the default item that recovers from it cannot be reached"
+reason = "reset and every transition write one of the three state codes, and every input of the state logic but the host port is a flip-flop of reg_clk, so no input sequence reaches the fourth code; only an upset of the state flip-flops does, and the probe testbench forces it and checks the recovery (make eco2-probe)"
