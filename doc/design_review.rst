@@ -514,7 +514,7 @@ own work.
        a case.
      - high
      - The model patch derives the directed cases again for 12 with every
-       check kept (verification plan, section 1.6).
+       check kept (verification plan, section 1.7).
      - ``make w12-model-test``, ``w12-cases-check`` and their bad cases
    * - W2
      - A hardened block stands in the top with no parameter override, so a

@@ -520,7 +520,10 @@ Each lane pin has a buffer of its own just below it.
 The strip's registers hang on five taps, at the centre and at the four lane
 points, each register on the tap nearest along the strip. The tree builder
 grows a tree below each tap with the settings of section 5.2 and leaves the
-trunk alone. Each tap is then delayed by a chain of ``sg13g2_buf_2`` until
+trunk alone. Its buffers stand at most 200 um apart, as in the lane: at
+300 um the trees of the two middle taps of the mended strip, with about 160
+registers each and no leaf clusters, put 16 and 32 buffers on one driver,
+over the fanout limit of 8. Each tap is then delayed by a chain of ``sg13g2_buf_2`` until
 the mean arrival of its registers at the slow corner meets the lanes' latest
 register, which is the lane pin plus the ``max_clock_tree_path`` of the
 lane's view. A chain stage drives the next one only, so the chain takes a

@@ -307,7 +307,7 @@ it only through the two stages behind it, as ``main_reset``
 master-copy logic other than the host port changes on an edge of
 ``reg_clk``. A read or write that meets ``rst_n`` therefore completes in one
 of the ways that interface section 3.4 gives, and never in a mixture of
-them. The same flip-flop also clears the first stage of the acknowledge
+them. ``rst_n`` also clears the first stage of the acknowledge
 synchronizer at once, so an acknowledge that ``rst_n`` cuts short never
 reaches the register file, and a snapshot that a reset has cut short is
 never read (design review finding R8). An acknowledge that reached the last

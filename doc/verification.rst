@@ -166,13 +166,59 @@ each with its counterpart on a bad input.
      - a committed madfloor.case with one expected flag cleared must fail
        the comparison
 
-1.6 Derivative at L = 12 (release 1.3)
+1.6 Release 1.2.1 and the register file probe
+----------------------------------------------
+
+Release 1.2.1 mends the strip's register file (plan, section 5.2). Its
+sources are those of release 1.2 with the patch in eco/eco2 applied after
+eco/eco1, and ``make eco2-tree`` builds them in build/eco2 with the cases of
+release 1.2. The design description rfi_flagger_eco2 names the copy, and the
+testbench and its runs are those of release 1.2, unchanged.
+
+The mend acts inside the strip, where the testbench may not reach, so a
+probe testbench of its own (tb/rfi_register_probe_tb.sv) places
+``rfi_flagger`` and watches ``u_register_file`` directly. It is built by
+Verilator with the kit's cell and memory models (scripts/probe_bench.py)
+and has the two runs of the table below. ``make eco2-probe`` runs both on
+build/eco2, and ``make eco2-probe-bad`` runs both on the release 1.2 sources,
+where each must fail on its own message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - run
+     - stimulus and checks
+   * - ``test=reset_edges``
+     - 16 pulses of ``rst_n`` alone, each at least 160 ns, whose fall and
+       release lie 1, 3, 7, 13, 21, 29, 35 or 39 ns after a rising edge of
+       ``reg_clk``, under random register traffic. ``main_reset`` and
+       ``acknowledge_synced`` must change only in the time step of a rising
+       edge of ``reg_clk``, ``main_reset`` must rise by the second edge after
+       the fall and fall on the third after the release, every access must
+       be acknowledged within 20 periods and end on the edge after
+       ``reg_req`` falls, and the ``clk`` copy must load within 200 ns of each
+       release that no new pulse cuts short
+   * - ``test=upset_state``
+     - the fourth state code and ``reg_ack`` forced for one edge during a
+       counter read. ``reg_ack`` must fall within two edges after
+       ``reg_req`` falls, ``reg_rdata`` must be 0 with it, and an ``ID`` read
+       and a ``K_SAMPLE`` write and read back must then be served
+
+On the release 1.2 sources ``test=reset_edges`` stops on ``main_reset``
+rising between edges, 1 ns after an edge in its first pulse, and
+``test=upset_state`` on ``reg_ack`` still high two edges after ``reg_req``
+fell. The probe runs a simulation without delays, so it shows where the
+register file's inputs change, not the spread of arrival times that made
+the release 1.2 design split its decisions.
+
+1.7 Derivative at L = 12 (release 1.3)
 --------------------------------------
 
 The derivative's RTL, model, testbench and cases are derived in the build.
 ``make w12-tree`` applies the patches in derivative/w12 to a copy of the
-release sources in build/w12, after those of release 1.2, and a patch that
-needs fuzz stops it. The derived generator writes the derivative's cases to
+release sources in build/w12, after those of releases 1.2 and 1.2.1, and a
+patch that needs fuzz stops it. The derived generator writes the derivative's cases to
 tests/cases/w12, which the derived testbench reads by default. The design
 descriptions rfi_lane_w12 and rfi_flagger_w12 name the copy.
 
@@ -439,7 +485,8 @@ cycle seen. The figures and their goals are listed in the table below.
 
 The runs reach 100% of the lines and branches of both levels. The one
 exclusion is the default item of the register file's access state, whose
-fourth code no reset or transition writes. The mutant bars pass at both
+fourth code no reset or transition writes. The probe testbench forces that
+code and checks the recovery from it (section 1.6). The mutant bars pass at both
 levels (30 of 30 and 16 of 20 in control logic for the lane, 29 of 30 and
 19 of 20 for the top, in the sign-off runs of lane-route-13 and
 top-route-5), and the mutants that survive are listed in the table below
@@ -524,6 +571,17 @@ the table above: the four lost resets of the lane, and at the strip bit 27
 of ``FLAGGED_SAMPLES1`` and the lost reset of ``u_lane0.beat_valid``. An
 earlier run of the same sources drew the fetch gate enable of lane 1 at the
 strip, which survived for the reason given above.
+
+The mended strip of release 1.2.1, run with the groups lock, design, bench,
+coverage and mutants of rfi_flagger_eco2, reaches 100% of its 447 lines and
+160 branches with the same exclusion, and catches 29 of 30 mutants and 19 of
+20 in control logic. The survivors are bit 27 of ``FLAGGED_SAMPLES1`` and
+the lost reset of ``u_lane0.beat_valid``. With the same patch the
+derivative's strip reaches 100% of 447 lines and 160 branches and catches
+28 of 30 and 18 of 20. Its new draw left the fetch gate enable of lane 1 and
+the ``median_read`` mutant of lane 2 surviving beside those two, for the
+reasons in the table above, and its lane catches 30 of 30 and 16 of 20 as
+before.
 
 6. Not covered
 ==============

@@ -7,7 +7,7 @@ ECO2_TREE    := build/eco2
 ECO2_PATCHES := eco/eco2/rtl.patch
 ECO2_LEVEL   := rfi_flagger_eco2
 ECO2_JOBS    ?= 4
-ECO2_CHECKS  ?= lock,design,bench,mutants,coverage
+ECO2_CI_CHECKS ?= lock,design,bench,mutants,coverage
 
 .PHONY: eco2-tree eco2-bench eco2-probe eco2-probe-bad eco2-ci
 
@@ -40,7 +40,7 @@ $(ECO2_TREE)/tree.stamp: $(ECO1_PATCHES) $(ECO2_PATCHES) $(wildcard rtl/*.sv mod
 
 eco2-bench: $(ECO2_TREE)/tree.stamp
 	mkdir -p $(ECO2_TREE)/signoff
-	signoff run signoff/$(ECO2_LEVEL).toml --only $(ECO2_CHECKS) -j $(ECO2_JOBS) \
+	signoff run signoff/$(ECO2_LEVEL).toml --only $(ECO2_CI_CHECKS) -j $(ECO2_JOBS) \
 	  --out $(ECO2_TREE)/signoff/$(ECO2_LEVEL) > $(ECO2_TREE)/signoff/$(ECO2_LEVEL).log 2>&1 || \
 	  { tail -n 40 $(ECO2_TREE)/signoff/$(ECO2_LEVEL).log; exit 1; }
 	tail -n 25 $(ECO2_TREE)/signoff/$(ECO2_LEVEL).log

@@ -76,7 +76,7 @@ report = "build/signoff/rfi_lane_eco1/report.json"
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also clears the first flip-flop of u_main_status_sync in the reg_clk domain, which the register file reads through the two stages behind it and which clears the first stage of its acknowledge synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also clears the first flip-flop of u_main_status_sync in the reg_clk domain, which the register file reads through the two stages behind it, and the first stage of the register file's acknowledge synchronizer"
 
 [[crossing]]
 scheme = "other"

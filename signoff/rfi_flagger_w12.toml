@@ -56,7 +56,7 @@ lib  = { slow = "$lane_views/rfi_lane_w12_slow.lib", typical = "$lane_views/rfi_
 scheme = "reset"
 from   = ["rst_n", "reg_rst_n"]
 modes  = ["func"]
-reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also clears the first flip-flop of u_main_status_sync in the reg_clk domain, which the register file reads through the two stages behind it and which clears the first stage of its acknowledge synchronizer"
+reason = "each reset is asserted asynchronously and released through a two-stage synchronizer in its own domain; rst_n also clears the first flip-flop of u_main_status_sync in the reg_clk domain, which the register file reads through the two stages behind it, and the first stage of the register file's acknowledge synchronizer"
 
 [[crossing]]
 scheme = "other"

@@ -4,7 +4,7 @@
 
 --- a/rtl/reset_status_sync.sv
 +++ b/rtl/reset_status_sync.sv
-@@ -0,0 +1,36 @@
+@@ -0,0 +1,32 @@
 +// ----------------------------------------------------------------------------
 +// reset_status_sync.sv    Reset flag of another domain, synchronized
 +// ----------------------------------------------------------------------------
@@ -12,8 +12,6 @@
 +module reset_status_sync (
 +  input  logic clk,
 +  input  logic rst_n,
-+  input  logic scan_en,
-+  output logic reset_now,
 +  output logic reset_synced
 +);
 +
@@ -36,8 +34,6 @@
 +    stage2 <= stage1;
 +  end
 +
-+  // reset_now follows rst_n at once and is held inactive in shift
-+  assign reset_now    = !(caught || scan_en);
 +  assign reset_synced = stage2;
 +
 +endmodule
@@ -52,7 +48,7 @@
    logic main_reset;
  
    reset_sync u_main_reset_sync (
-@@ -51,17 +51,18 @@
+@@ -51,16 +51,17 @@
      .rst_sync_n (port_rst_n)
    );
  
@@ -65,21 +61,19 @@
 -    .rst_sync_n (main_released)
 +  // The register file takes its decisions on main_reset, which rises one or
 +  // two edges of reg_clk after rst_n falls and falls three edges after its
-+  // release. main_reset_async follows rst_n at once and only clears the
-+  // first stage of the acknowledge synchronizer.
++  // release. main_reset_async is rst_n itself and only clears the first
++  // stage of the acknowledge synchronizer.
 +  reset_status_sync u_main_status_sync (
 +    .clk          (reg_clk),
 +    .rst_n        (rst_n),
-+    .scan_en      (scan_en),
-+    .reset_now    (main_reset_async),
 +    .reset_synced (main_reset)
    );
  
 -  assign main_reset = !main_released;
--
++  assign main_reset_async = !rst_n;
+ 
    // ==========================================================================
    // Configuration transfer
-   // ==========================================================================
 @@ -92,6 +93,7 @@
    ) u_register_file (
      .reg_clk              (reg_clk),

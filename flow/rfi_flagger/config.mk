@@ -77,7 +77,9 @@ export RFI_CTS_ROOT_BUFFER       = sg13g2_buf_8
 export RFI_CTS_TREE_BUFFER       = sg13g2_buf_4
 export RFI_CTS_LEAF_BUFFER       = sg13g2_buf_4
 export CTS_CLUSTER_DIAMETER      = 100
-export CTS_BUF_DISTANCE          = 300
+# At 300 um the H trees of the two middle taps of the mended strip put 16
+# and 32 buffers on one driver, over the fanout limit of 8; at 200 um none
+export CTS_BUF_DISTANCE          = 200
 export RFI_TAP_DELAY_LIMIT       = 60
 export RFI_TAP_DELAY_COLUMNS     = 8
 # The ECO's repair pass delays the early lane pins by resizing the trunk

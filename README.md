@@ -141,38 +141,55 @@ placed lane's views. For release 1.2 it applies the patches of eco/eco1/ to
 a copy under build/eco1, runs the patched model's self-check, checks the
 committed ECO cases against the patched generator (each with its failure
 on a bad input), and runs `signoff` on both ECO configurations for the
-lock, design, bench and mutant checks. For the derivative of release 1.3
+lock, design, bench and mutant checks. For release 1.2.1 it applies the
+patch of eco/eco2/ after them to a copy under build/eco2, runs `signoff` on
+the mended strip (rfi_flagger_eco2) for the lock, design, bench, mutant and
+coverage checks, runs the register file probe testbench on that copy and on
+the release 1.2 sources (where both of its runs must fail), runs the
+four-state reset simulation on the mended strip (and its failure on a broken
+reset), and places the mended strip on the placed lane's views with its
+floorplan check and `signoff run --early`. For the derivative of release 1.3
 it builds the derived copy under build/w12, runs its model's self-check and
 checks the cases in tests/cases/w12 against the derived generator (each
 with its failure on a bad input), runs `signoff` on both derivative
 configurations for the lock, design, bench, mutant and coverage checks,
 and runs the derivative's flow through placement with the floorplan and
 scan target checks and `signoff run --early` on its placed lane and strip.
-The function checks and the flow of each product run as four groups side
+The function checks and the flow of each product run as five groups side
 by side, with a log each in build/ci. A CI trial of 0c883ff on a clean
 clone with an empty HOME took 697 s.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS, with
-their ECO stages, runs `signoff` in full on the lane and then on the top,
-and runs the project's own checks: the scan shift simulation of every chain
-of both levels and its failure on a broken chain, the four-state reset
-simulation, flat timing across both levels at three corners (which fails
-on any negative slack at a lane port), the floorplan and scan targets
-(outline, routed utilization, strip aspect, channel widths, pin sides,
-chains), the clock report with its slew limit at every kind of clock pin,
-the hold report at every memory input, the power split by kind of cell with
-the release 1.1 limits (each with its failure on a bad input), the
-`scan_en` report in shift (and its failure with `scan_en` held), and the
-hand-off views with their manifest (and the manifest's failure on a moved
-lane pin). It then builds release 1.2 on top (`make eco1-layout`: the
-patched RTL synthesized with the release's script, the floor stage on the
-routed lane, the lane views, the strip's GDS merged again), runs `signoff`
-on both ECO configurations, flat timing on the changed lanes
-(`make flat-timing-eco1`, strip ports judged too) and every own check of
-release 1.2 (`ECO1_CHECKS` in flow/eco1_checks.mk, the clock report and
-the memory hold report included), and hands over the release 1.2 views with
-their manifest (`make eco1-handoff`, into build/handoff_eco1). It fails if
-any step fails or a level's run ends in anything but SIGNOFF PASS.
+`make signoff` builds release 1.2.1 from a clean checkout. It takes the
+lane to GDS with its ECO stage and release 1.2's metal-only change on it
+(the patched RTL synthesized with the release's script, the floor stage on
+the routed lane, the lane views), then runs the strip's flow on the mended
+RTL and those lane views from synthesis to GDS with its ECO stage
+(`make eco2-layout`), and reads the strip's feed points from its routed
+grid. It runs `signoff` in full on `rfi_lane_eco1` and then on
+`rfi_flagger_eco2`, and then the project's own checks: the floorplan and
+scan targets of the placed and routed lane, flat timing across both levels
+at three corners with the strip's ports judged too (`make
+flat-timing-eco2`), and every check in `ECO2_CHECKS` (flow/eco2_checks.mk):
+the scan shift simulation of every chain of both levels and its failure on
+a broken chain, the four-state reset simulation, the floorplan and scan
+targets of the strip (outline, aspect, channel widths, pin sides, chains),
+the clock report with its slew limit at every kind of clock pin, the hold
+report at every memory input, the power split by kind of cell with the
+release 1.1 limits (each with its failure on a bad input), the `scan_en`
+report in shift (and its failure with `scan_en` held), and the hand-off
+views with their manifest (and the manifest's failure on a moved lane pin),
+into build/handoff_eco2. It fails if any step fails or a level's run ends in
+anything but SIGNOFF PASS.
+
+Releases 1.1 and 1.2 are built and signed off by `make signoff` at commit
+14f7bcb, which also runs the stages and checks that the new strip no longer
+needs and that stay in the tree outside the build and CI: the release 1.1
+strip from the clock tree on, its sign-off and its own checks
+(`SIGNOFF_CHECKS` of that commit), the
+release 1.2 strip stage that copies the release 1.1 strip and merges its GDS
+again with the changed lane (`make top-eco1`, flow/eco1.mk), `make
+flat-timing-eco1` and `ECO1_CHECKS` (flow/eco1_checks.mk) on the release 1.2
+strip.
 
 The derivative's flow runs through the product's targets with its own
 levels (`make lane-w12-synth lane-w12-place lane-w12-abstract
