@@ -29,6 +29,21 @@ rfi_flagger_eco1,setup_slack_ns,0.43375
 rfi_flagger_eco1,synth_cells,9514
 rfi_flagger_eco1,timed_endpoints,8843
 rfi_flagger_eco1,wire_length_um,1.04542e+06
+rfi_flagger_eco2,bench_latency_cycles,11
+rfi_flagger_eco2,bench_msamples_per_s,472.3
+rfi_flagger_eco2,cell_area_um2,197497
+rfi_flagger_eco2,core_area_um2,7.29251e+06
+rfi_flagger_eco2,die_area_um2,7.45767e+06
+rfi_flagger_eco2,excepted_endpoints,727
+rfi_flagger_eco2,exceptions,10
+rfi_flagger_eco2,hold_slack_ns,0.07008
+rfi_flagger_eco2,max_delays_ns,8.47
+rfi_flagger_eco2,period_ns,8.47
+rfi_flagger_eco2,power_mw,64.5115
+rfi_flagger_eco2,setup_slack_ns,0.250742
+rfi_flagger_eco2,synth_cells,9458
+rfi_flagger_eco2,timed_endpoints,8843
+rfi_flagger_eco2,wire_length_um,1.03625e+06
 rfi_lane,bench_latency_cycles,11
 rfi_lane,bench_msamples_per_s,472.3
 rfi_lane,cell_area_um2,209973
