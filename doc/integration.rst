@@ -264,9 +264,10 @@ behavior of each port group is listed in the table below.
        outputs are 0 while it is 0
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - no access is taken while ``reg_rst_n`` is low. While only ``rst_n`` is
-       low, accesses are served. Counters and ``STATUS.synced`` and
-       ``STATUS.warm`` then read 0 and ``STATUS.main_reset`` reads 1, and a
-       write updates the master copy, which is pushed after the release
+       low, accesses are served. Once ``STATUS.main_reset`` reads 1, one or
+       two ``reg_clk`` edges after ``rst_n`` falls, counters and
+       ``STATUS.synced`` and ``STATUS.warm`` read 0, and a write updates the
+       master copy, which is pushed after the release
    * - ``reg_ack``, ``reg_rdata``
      - ``reg_ack`` is 0 while ``reg_rst_n`` is low, and ``reg_rdata`` is 0
        whenever ``reg_ack`` is 0
@@ -309,7 +310,7 @@ lengths are listed in the table below, in flip-flops.
 The ``reg_clk`` flip-flops form one part of segment 1, with a lockup latch
 (``sg13g2_dllrq_1``) on each side, so that the first flip-flop after a
 change of clock never races the last one before it. The flip-flops of
-the five two-stage synchronizers (both reset synchronizers, the
+the five synchronizers (both reset synchronizers, the three stages of the
 ``main_reset`` status synchronizer and the two handshake synchronizers)
 stay out of the chains.
 

@@ -127,3 +127,43 @@ the table below.
    * - IR drop
      - 0.44%
      - 0.47%
+   * - strip own cells / own clock network (mW)
+     - 14.16 / 4.70
+     - 13.92 / 4.49
+   * - worst clock pin slew at typical, strip registers (ps)
+     - 133.8
+     - 142.0
+   * - lane pin spread at slow (ns)
+     - 0.047
+     - 0.035
+   * - flat timing, worst port slack, setup / hold (ns)
+     - +0.523 / +0.103
+     - +0.266 / +0.080
+
+In flat timing the worst port slack at slow is that of the scan inputs of
+``u_lane0`` (+0.266 ns), and the worst slack of the whole design there
+(+0.251 ns) equals sign-off's. The lane's figures, the memory clock advance (+0.088 ns) and the memory input
+hold (0.200 / 0.075 ns) are those of release 1.2.
+
+4. Own checks
+=============
+
+The own checks of ``make signoff`` ran on signoff-eco2-1 and signoff-eco2-3
+(``LANE_RUN=signoff-eco2-1 TOP_RUN=signoff-eco2-3``): the floorplan checks
+of the placed and routed lane, flat-eco2-1 (``make flat-timing-eco2``, six
+sessions) and the 17 targets of ``ECO2_CHECKS``. Every one passed, each bad
+case included. The shift mode's narrowed exception resolved to the clock
+pins of the register file's transfer registers in sign-off's own SDC
+record (effective.sdc of the shift runs), and hold in shift passed at every
+corner (+0.070 ns at fast).
+
+5. Derivative and CI
+====================
+
+With the same patch the derivative's two configurations passed the groups
+lock, design, bench, coverage and mutants (w12-bench-3): the lane as
+before, the strip with 447 lines and 160 branches and 28 of 30 and 18 of 20
+mutants (verification plan, section 5). A CI trial of 68c80d1 on a clean
+clone with an empty HOME passed all five groups in 739 s. It placed the
+derivative's mended strip at +0.222 ns (top-w12-place-2) and the product's
+mended strip on the placed lane's views, each with ``--early`` passing.

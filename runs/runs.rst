@@ -677,3 +677,93 @@ that measures them has run.
      -
      -
      - w12.rst
+   * - eco2-bench-1
+     - top
+     - rfi_flagger_eco2 function groups: bench, 447 lines and 160 branches, 29 of 30 and 19 of 20 mutants
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2.rst
+   * - eco2-probe-1
+     - top
+     - probe testbench: passes on the mended sources, both runs fail on release 1.2's; clk copy loaded at most 180.9 ns after a release
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2.rst
+   * - eco2-route-1
+     - top
+     - mended strip, first form, to GDS with its ECO stage; sign-off trial fails crossings (reset stage with two loads) and fanout (32 at a tap tree)
+     - +0.360
+     - 0.000
+     - +0.078
+     - 0
+     -
+     -
+     - eco2.rst
+   * - eco2-cts-1, 2
+     - top
+     - clock tree stage alone on eco2-route-1's placement, buffers every 200 and 150 um: no clock driver over 8 loads
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco2.rst
+   * - eco2-route-2
+     - top
+     - mended strip as committed, tap trees at 200 um, to GDS with its ECO stage
+     - +0.409
+     - 0.000
+     - +0.089
+     - 0
+     -
+     -
+     - eco2.rst
+   * - signoff-eco2-1
+     - lane
+     - rfi_lane_eco1 rebuilt on this machine: SIGNOFF PASS, 32 checks, figures equal to make-signoff-8
+     - +0.389
+     - 0.000
+     - +0.071
+     -
+     - 0
+     - 209,973
+     - eco2.rst
+   * - signoff-eco2-2
+     - top
+     - rfi_flagger_eco2 on eco2-route-2: every check but the run record passes
+     - +0.251
+     - 0.000
+     - +0.070
+     -
+     - 0
+     - 197,497
+     - eco2.rst
+   * - signoff-eco2-3
+     - top
+     - the same with --record: SIGNOFF PASS, 30 checks; flat-eco2-1 and the 19 own checks on it pass
+     - +0.251
+     - 0.000
+     - +0.070
+     -
+     - 0
+     - 197,497
+     - eco2.rst
+   * - top-w12-place-2
+     - top
+     - rfi_flagger_w12 with the mend, placed on the placed lane's views in the CI trial of 68c80d1; --early passes
+     - +0.222
+     - 0.000
+     -
+     -
+     -
+     -
+     - eco2.rst

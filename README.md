@@ -12,7 +12,7 @@ bits) is hardened once and placed four times in the top `rfi_flagger`.
 
 ![Routed rfi_lane (run make-signoff-5, with the spare gates): the four memories in yellow in the west column with their pin bands between them, logic to the east, signal pins on the south edge](doc/lane_routed.png)
 
-![Routed rfi_flagger (run make-signoff-6): u_lane0 and u_lane1, the shared column, u_lane2 and u_lane3 (mirrored) from west to east, with the south band and its clk trunk](doc/top_routed.png)
+![Routed rfi_flagger of release 1.2.1 (run eco2-route-2): u_lane0 and u_lane1, the shared column, u_lane2 and u_lane3 (mirrored) from west to east, with the south band and its clk trunk](doc/top_routed.png)
 
 Release 1.2 changes the sample rule so that the MAD counts as at least one
 LSB (specification, section 3.3), as a metal-only change of the routed lane
@@ -25,6 +25,18 @@ its lane draws 12.64 mW and its strip 64.71 mW, against 18.64 and 94.68 mW
 at release 1.0. The RTL of release 1.1 is frozen at commit 92a267a, and the
 change of release 1.2 stands as patches in eco/eco1/ that make applies to a
 copy.
+
+Release 1.2.1 mends the strip's register file, which took the reset of the
+`clk` domain as data at any moment between its own clock edges, and narrows
+a hold exception of the shift mode to a stated capture procedure (clock
+domains pulsed in separate capture cycles, integration notes, section 6.2).
+The mend stands as a patch in eco/eco2/ applied after those of release 1.2,
+and the strip is laid out again from synthesis on the release 1.2 lane,
+which is not touched. The mended strip signs off as `rfi_flagger_eco2` with
+the strip's own limits, since those of release 1.2's strip allow no added
+cell. Both levels of release 1.2.1 (`rfi_lane_eco1`, `rfi_flagger_eco2`)
+end in **SIGNOFF PASS**, and the strip draws 64.51 mW. The derivative
+carries the same mend.
 
 Release 1.3 is under way: a derivative at a window length of 12,
 `rfi_lane_w12` with three memories and its strip `rfi_flagger_w12`, built
@@ -47,7 +59,7 @@ commit.
 | 1.0 | fcf3d9c | make-signoff-2 (clean checkout of 6157fad, which fcf3d9c extends by its record only), repeated on fcf3d9c by make-signoff-3 | 18.64 mW | 94.68 mW | +0.216 / +0.067 ns | +0.409 / +0.029 ns | +0.083 / +0.072 ns (flat-3, slow and fast; flat-6 adds typical) |
 | 1.1 | 20ecf4a (later commits change documents and run records only) | make-signoff-7 (clean checkout of 20ecf4a), with the figures of make-signoff-5 (lane) and make-signoff-6 (strip) | 12.64 mW | 64.71 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.330 / +0.118 ns (three corners, lane ports) |
 | 1.2 | 14f7bcb | make-signoff-8 (clean checkout of 14f7bcb, every figure equal to signoff-eco1-3 and 4 on make-eco1-3) | 12.65 mW | 64.75 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.523 / +0.103 ns (three corners, lane and strip ports) |
-
+| 1.2.1 | 0592fa4 (later commits change documents and run records only) | signoff-eco2-1 (lane) and signoff-eco2-3 (strip) with the own checks on them (runs/eco2.rst) | 12.65 mW | 64.51 mW | +0.389 / +0.071 ns | +0.251 / +0.070 ns | +0.266 / +0.080 ns (three corners, lane and strip ports) |
 | 1.3 | under way | placed at both levels (lane-w12-place-1, top-w12-place-1); not routed or signed off | | | | | |
 
 ## Targets and results
@@ -65,31 +77,33 @@ with the own checks on those runs (runs/eco1.rst), and make-signoff-8
 repeated every one of them from a clean checkout of 14f7bcb
 (runs/make_signoff_8.rst). The metal-only change
 adds the goals of 0 cells added, removed, resized or moved at both levels
-and of no strip net rerouted, all met.
+and of no strip net rerouted, all met. Release 1.2.1's figures come from
+signoff-eco2-1 (the release 1.2 lane, rebuilt) and signoff-eco2-3 (the
+mended strip), with the own checks on those runs (runs/eco2.rst).
 
-| target | bound | release 1.0 | release 1.1 | run (1.1) | release 1.2 |
-|---|---|---|---|---|---|
-| throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | make-signoff-5 sign-off | 472.3 Msamples/s |
-| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | make-signoff-5 sign-off | 11 cycles |
-| lane power, workload | at most 14.9 mW | 18.64 mW | 12.64 mW | make-signoff-5 sign-off | 12.65 mW |
-| lane clock network | at most 4.3 mW | 8.83 mW | 2.94 mW | make-signoff-5 (`make power-split`) | 2.94 mW |
-| strip power | at most 75.7 mW | 94.68 mW | 64.71 mW | make-signoff-6 sign-off | 64.75 mW |
-| strip own cells | at most 15.1 mW | 20.12 mW | 14.16 mW | make-signoff-6 (`make power-split`) | 14.16 mW |
-| strip own clock network | at most 5.3 mW | 10.69 mW | 4.70 mW | make-signoff-6 (`make power-split`) | 4.70 mW |
-| clock pin slew at typical, every kind | at most 150 ps | 206.6 ps (lane clock gate) | lane: register 74.5, port register 66.4, gate 37.0, memory 34.6 ps; strip: register 133.8, port register 108.9, lane pin 80.2 ps | make-signoff-5, 6 (`make clock-report`) | lane: register 74.5, port register 66.4, gate 37.0, memory 34.6 ps; strip: register 133.8, port register 108.9, lane pin 80.4 ps |
-| memory clock advance at slow, A less B | at most 0.1 ns | +0.429 ns | +0.088 ns (A 1.051, B 0.963 ns; at fast 0.428, 0.421 ns) | make-signoff-5 (`make clock-report`) | +0.088 ns |
-| memory input hold, slow / fast | at least 0.05 ns | 0.291 / 0.067 ns | 0.200 / 0.075 ns | make-signoff-5 (`make lane-memory-hold`) | 0.200 / 0.075 ns |
-| hold cells in bands A / B | | 274 / 253 | 184 / 132 | make-signoff-5 (`make lane-memory-hold`) | 184 / 132 |
-| lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.389 / +0.071 ns | make-signoff-5 | +0.389 / +0.071 ns |
-| strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.434 / +0.100 ns | make-signoff-6 | +0.434 / +0.100 ns |
-| lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.047 ns | make-signoff-6 (`make clock-report`) | 0.047 ns |
-| flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | +0.330 / +0.118 ns | make-signoff-6 (`make flat-timing`) | +0.523 / +0.103 ns, strip ports judged too |
-| lane utilization, routed | 52% +/- 1 | 52.3% | 51.8% | make-signoff-5 sign-off | 51.8% |
-| lane outline | die area 1,570,000 to 1,600,000 um2 | 1,585,365 um2 | 1,585,365 um2 | make-signoff-5 sign-off | 1,585,365 um2 |
-| strip outline | 5:1, die area 7,390,000 to 7,530,000 um2 | 7,457,673 um2 | 7,457,673 um2 | make-signoff-6 sign-off | 7,457,673 um2 |
-| static IR drop | 1.5% per level | 0.15%, 0.62% | 0.09%, 0.44% | make-signoff-5, 6 sign-off | 0.09%, 0.44% |
-| scan | eight chains a level | 8 | 8 | make-signoff-5, 6 (`make check-floorplan-scan`) | 8 |
-| DRC, LVS | no marker | clean | clean (the lane with the kit's extra rules, the strip with its main rules) | make-signoff-5, 6 sign-off | clean (the strip with its main rules; see open items) |
+| target | bound | release 1.0 | release 1.1 | run (1.1) | release 1.2 | release 1.2.1 |
+|---|---|---|---|---|---|---|
+| throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | make-signoff-5 sign-off | 472.3 Msamples/s | 472.3 Msamples/s |
+| latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | make-signoff-5 sign-off | 11 cycles | 11 cycles |
+| lane power, workload | at most 14.9 mW | 18.64 mW | 12.64 mW | make-signoff-5 sign-off | 12.65 mW | 12.65 mW |
+| lane clock network | at most 4.3 mW | 8.83 mW | 2.94 mW | make-signoff-5 (`make power-split`) | 2.94 mW | 2.94 mW |
+| strip power | at most 75.7 mW | 94.68 mW | 64.71 mW | make-signoff-6 sign-off | 64.75 mW | 64.51 mW |
+| strip own cells | at most 15.1 mW | 20.12 mW | 14.16 mW | make-signoff-6 (`make power-split`) | 14.16 mW | 13.92 mW |
+| strip own clock network | at most 5.3 mW | 10.69 mW | 4.70 mW | make-signoff-6 (`make power-split`) | 4.70 mW | 4.49 mW |
+| clock pin slew at typical, every kind | at most 150 ps | 206.6 ps (lane clock gate) | lane: register 74.5, port register 66.4, gate 37.0, memory 34.6 ps; strip: register 133.8, port register 108.9, lane pin 80.2 ps | make-signoff-5, 6 (`make clock-report`) | lane: register 74.5, port register 66.4, gate 37.0, memory 34.6 ps; strip: register 133.8, port register 108.9, lane pin 80.4 ps | lane as at 1.2; strip: register 142.0, port register 136.9, lane pin 78.6 ps |
+| memory clock advance at slow, A less B | at most 0.1 ns | +0.429 ns | +0.088 ns (A 1.051, B 0.963 ns; at fast 0.428, 0.421 ns) | make-signoff-5 (`make clock-report`) | +0.088 ns | +0.088 ns |
+| memory input hold, slow / fast | at least 0.05 ns | 0.291 / 0.067 ns | 0.200 / 0.075 ns | make-signoff-5 (`make lane-memory-hold`) | 0.200 / 0.075 ns | 0.200 / 0.075 ns |
+| hold cells in bands A / B | | 274 / 253 | 184 / 132 | make-signoff-5 (`make lane-memory-hold`) | 184 / 132 | 184 / 132 |
+| lane setup / hold, every mode and corner | at least +0.15 / +0.05 ns | +0.216 / +0.067 ns | +0.389 / +0.071 ns | make-signoff-5 | +0.389 / +0.071 ns | +0.389 / +0.071 ns |
+| strip setup / hold | at least +0.15 / +0.05 ns | +0.409 / +0.029 ns | +0.434 / +0.100 ns | make-signoff-6 | +0.434 / +0.100 ns | +0.251 / +0.070 ns |
+| lane pins at slow, spread | at most 0.114 ns | 0.134 ns (0.114 ns without derates) | 0.047 ns | make-signoff-6 (`make clock-report`) | 0.047 ns | 0.035 ns |
+| flat timing, v2, slow, typical and fast | at least 0 | +0.083 / +0.072 ns | +0.330 / +0.118 ns | make-signoff-6 (`make flat-timing`) | +0.523 / +0.103 ns, strip ports judged too | +0.266 / +0.080 ns, strip ports judged too |
+| lane utilization, routed | 52% +/- 1 | 52.3% | 51.8% | make-signoff-5 sign-off | 51.8% | 51.8% |
+| lane outline | die area 1,570,000 to 1,600,000 um2 | 1,585,365 um2 | 1,585,365 um2 | make-signoff-5 sign-off | 1,585,365 um2 | 1,585,365 um2 |
+| strip outline | 5:1, die area 7,390,000 to 7,530,000 um2 | 7,457,673 um2 | 7,457,673 um2 | make-signoff-6 sign-off | 7,457,673 um2 | 7,457,673 um2 |
+| static IR drop | 1.5% per level | 0.15%, 0.62% | 0.09%, 0.44% | make-signoff-5, 6 sign-off | 0.09%, 0.44% | 0.09%, 0.47% |
+| scan | eight chains a level | 8 | 8 | make-signoff-5, 6 (`make check-floorplan-scan`) | 8 | 8 |
+| DRC, LVS | no marker | clean | clean (the lane with the kit's extra rules, the strip with its main rules) | make-signoff-5, 6 sign-off | clean (the strip with its main rules; see open items) | clean (the strip with its main rules) |
 
 The derivative of release 1.3 is judged against the same specification with
 its own locked limits. The table below holds what part of it is built, up
@@ -99,12 +113,12 @@ to placement (runs/w12.rst). Figures before routing are estimates.
 |---|---|---|---|---|
 | throughput | at least 472 Msamples/s | 472.3 Msamples/s | 472.3 Msamples/s | bench group of both configurations |
 | latency, `bf_` pin to `pk_` pin | at most 26 cycles | 11 cycles | 11 cycles | bench group |
-| coverage, lines and branches | 100% | 154 / 41 of 154 / 41 | 429 / 154 of 429 / 154 | coverage group |
-| mutants caught, all and control | the tool's bars | 30 of 30, 16 of 20 | 29 of 30, 19 of 20 | mutants group |
+| coverage, lines and branches | 100% | 154 / 41 of 154 / 41 | 447 / 160 of 447 / 160 | coverage group, with the mend of release 1.2.1 |
+| mutants caught, all and control | the tool's bars | 30 of 30, 16 of 20 | 28 of 30, 18 of 20 | mutants group, with the mend of release 1.2.1 |
 | cells | at most 13,000 and 22,000 | 5,618 synthesized | 10,786 own, by unit | w12-synth-1, w12-units-1 |
 | lane utilization, routed | 52% +/- 1 | 52.2% estimated (49.7% placed, 52.3% after the tree) | | lane-w12-place-1, lane-w12-cts-0 |
 | strip outline | 5:1, channels at most 40 um | | 5,368.96 x 1,073.90 um, 4.9995:1, 40 um | top-w12-place-1 |
-| setup at placement, slow | within about 5% of the period | -0.015 ns | +0.114 ns | lane-w12-place-1, top-w12-place-1 |
+| setup at placement, slow | within about 5% of the period | -0.015 ns | +0.114 ns (+0.222 ns with the mend of release 1.2.1) | lane-w12-place-1, top-w12-place-1 (top-w12-place-2) |
 | scan | eight chains a level | 8 (156 to 157) | 8 (812 to 813) | `make check-floorplan-w12 check-floorplan-top-w12` |
 | `signoff run --early` | pass | pass | pass | lane-w12-place-1, top-w12-place-1 |
 
@@ -122,6 +136,7 @@ to placement (runs/w12.rst). Figures before routing are estimates.
 | scripts/ | the project's own checks: floorplan and scan targets, four-state reset simulation |
 | signoff/ | sign-off configurations and the specification's limits |
 | designs/ | design descriptions of both levels for the sign-off |
+| eco/ | patches, cases and make targets of releases 1.2 and 1.2.1 |
 | derivative/ | patches and make targets of the derivative at a window length of 12 |
 | runs/ | the table of runs and a record of each run that decided something |
 
@@ -156,8 +171,8 @@ configurations for the lock, design, bench, mutant and coverage checks,
 and runs the derivative's flow through placement with the floorplan and
 scan target checks and `signoff run --early` on its placed lane and strip.
 The function checks and the flow of each product run as five groups side
-by side, with a log each in build/ci. A CI trial of 0c883ff on a clean
-clone with an empty HOME took 697 s.
+by side, with a log each in build/ci. A CI trial of 68c80d1 on a clean
+clone with an empty HOME took 739 s.
 
 `make signoff` builds release 1.2.1 from a clean checkout. It takes the
 lane to GDS with its ECO stage and release 1.2's metal-only change on it
@@ -236,8 +251,19 @@ signoff/pending lists each open item with its figure.
   lane-w12-cts-0, memory input hold read 0.041 ns at slow on the placement
   estimate, under the 0.05 ns planned). Its lane scan-out budget is the
   product's v2 figure, which flat timing of the derivative must confirm.
-- `ID` reads the same at releases 1.1 and 1.2: the strip holds no spare
-  gates, so the register map cannot carry a metal revision.
+- `ID` reads the same at releases 1.1, 1.2 and 1.2.1. The register map
+  fixes it to 0x5246_01LL (interface specification, section 3.2), so it
+  carries no revision.
+- The strip's shift constraints hold only for a test program that pulses
+  `clk` and `reg_clk` in separate capture cycles (integration notes,
+  section 6.2). A capture that pulses both would need about 5 ns of hold
+  from the register file's transfer registers to the `clk` configuration
+  and counter registers.
+- The register file mend rests on structure: every input of its state,
+  read and master-copy logic other than the host port is a flip-flop of
+  `reg_clk`. The probe testbench shows where those inputs change in a
+  simulation without delays, and so cannot show the spread of arrival
+  times that split the decisions of release 1.2.
 - The strip's DRC runs the kit's main rules only (`extra_rules = false`, as
   at a release of over 10,000 cells), and takes the lane as a black box once
   the lane's own run has passed; the lane's DRC takes each memory as one.
