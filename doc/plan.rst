@@ -312,7 +312,10 @@ synchronizer at once, so an acknowledge that ``rst_n`` cuts short never
 reaches the register file, and a snapshot that a reset has cut short is
 never read (design review finding R8). An acknowledge that reached the last
 stage of the synchronizer earlier belongs to a snapshot that was complete
-before the reset.
+before the reset. No other signal that a reset asserts asynchronously
+reaches the other domain except through a synchronizer: the request and
+the acknowledge pass their own, and the transfer data and the snapshot
+have no reset.
 
 5.3 Resets
 ----------
