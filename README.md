@@ -19,8 +19,8 @@ LSB (specification, section 3.3), as a metal-only change of the routed lane
 of release 1.1: 21 spare gates are rewired and 51 nets rerouted, and no cell
 is added, removed, resized or moved. The strip keeps every layer of its
 own. Both levels of release 1.2 (`rfi_lane_eco1`, `rfi_flagger_eco1`) end in
-**SIGNOFF PASS** with their own limits, and release 1.1 stays buildable and
-signed off as it was. Release 1.1 rebuilt the clock trees of both levels;
+**SIGNOFF PASS** with their own limits at commit 14f7bcb, where release 1.1
+also stays buildable and signed off as it was. Release 1.1 rebuilt the clock trees of both levels;
 its lane draws 12.64 mW and its strip 64.71 mW, against 18.64 and 94.68 mW
 at release 1.0. The RTL of release 1.1 is frozen at commit 92a267a, and the
 change of release 1.2 stands as patches in eco/eco1/ that make applies to a
