@@ -767,3 +767,13 @@ that measures them has run.
      -
      -
      - eco2.rst
+   * - make-signoff-9
+     - both
+     - make signoff on a clean checkout of 0592fa4, empty HOME: SIGNOFF PASS on rfi_lane_eco1 and rfi_flagger_eco2, 19 own checks pass, exit 0 after 6,604 s; databases and figures equal to eco2-route-2, signoff-eco2-1 and 3
+     - +0.251
+     - 0.000
+     - +0.070
+     -
+     - 0
+     -
+     - make_signoff_9.rst

@@ -59,7 +59,7 @@ commit.
 | 1.0 | fcf3d9c | make-signoff-2 (clean checkout of 6157fad, which fcf3d9c extends by its record only), repeated on fcf3d9c by make-signoff-3 | 18.64 mW | 94.68 mW | +0.216 / +0.067 ns | +0.409 / +0.029 ns | +0.083 / +0.072 ns (flat-3, slow and fast; flat-6 adds typical) |
 | 1.1 | 20ecf4a (later commits change documents and run records only) | make-signoff-7 (clean checkout of 20ecf4a), with the figures of make-signoff-5 (lane) and make-signoff-6 (strip) | 12.64 mW | 64.71 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.330 / +0.118 ns (three corners, lane ports) |
 | 1.2 | 14f7bcb | make-signoff-8 (clean checkout of 14f7bcb, every figure equal to signoff-eco1-3 and 4 on make-eco1-3) | 12.65 mW | 64.75 mW | +0.389 / +0.071 ns | +0.434 / +0.100 ns | +0.523 / +0.103 ns (three corners, lane and strip ports) |
-| 1.2.1 | 0592fa4 (later commits change documents and run records only) | signoff-eco2-1 (lane) and signoff-eco2-3 (strip) with the own checks on them (runs/eco2.rst) | 12.65 mW | 64.51 mW | +0.389 / +0.071 ns | +0.251 / +0.070 ns | +0.266 / +0.080 ns (three corners, lane and strip ports) |
+| 1.2.1 | 0592fa4 (later commits change documents and run records only) | make-signoff-9 (clean checkout of 0592fa4, every figure equal to signoff-eco2-1 and 3 with the own checks on them) | 12.65 mW | 64.51 mW | +0.389 / +0.071 ns | +0.251 / +0.070 ns | +0.266 / +0.080 ns (three corners, lane and strip ports) |
 | 1.3 | under way | placed at both levels (lane-w12-place-1, top-w12-place-1); not routed or signed off | | | | | |
 
 ## Targets and results
@@ -79,7 +79,9 @@ repeated every one of them from a clean checkout of 14f7bcb
 adds the goals of 0 cells added, removed, resized or moved at both levels
 and of no strip net rerouted, all met. Release 1.2.1's figures come from
 signoff-eco2-1 (the release 1.2 lane, rebuilt) and signoff-eco2-3 (the
-mended strip), with the own checks on those runs (runs/eco2.rst).
+mended strip), with the own checks on those runs (runs/eco2.rst), and
+make-signoff-9 repeated every one of them from a clean checkout of 0592fa4
+(runs/make_signoff_9.rst).
 
 | target | bound | release 1.0 | release 1.1 | run (1.1) | release 1.2 | release 1.2.1 |
 |---|---|---|---|---|---|---|
