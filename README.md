@@ -173,8 +173,8 @@ configurations for the lock, design, bench, mutant and coverage checks,
 and runs the derivative's flow through placement with the floorplan and
 scan target checks and `signoff run --early` on its placed lane and strip.
 The function checks and the flow of each product run as five groups side
-by side, with a log each in build/ci. A CI trial of 68c80d1 on a clean
-clone with an empty HOME took 739 s.
+by side, with a log each in build/ci. A CI trial of aa00515 on a clean
+clone with an empty HOME took 662 s.
 
 `make signoff` builds release 1.2.1 from a clean checkout. It takes the
 lane to GDS with its ECO stage and release 1.2's metal-only change on it
